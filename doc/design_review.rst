@@ -1,0 +1,141 @@
+=============
+Design review
+=============
+
+Before design work the plan was checked against the requirements by working concrete cases
+through it. Findings R1 to R9 come from the first pass and S1 to S5 from a second pass over the
+same plan. Each finding below had a failing case and has been fixed in the plan or its reason
+stated, and none of the fixes eases a requirement. The status column says whether the covering
+test or run has passed. It reads "planned" until that run has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A box-frame offset of -300.4 rounded to -300 moves the x far plane from 8008 to 8000, so
+       a ray entering the y slab at 8005 misses a box that it hits. A rotated direction
+       component of 0 with the ray on a face gives a far plane at 0.
+     - high
+     - The test carries error bounds and applies them once: extents widen, near planes move
+       down and far planes up, and small components count as parallel.
+     - model conservativeness tests (``model/test_model.py``), ``conserv`` vectors in the top
+       bench
+     - planned
+   * - R2
+     - A two-product Newton step on one shared multiplier collides with the next box's first
+       product when boxes come ``BOX_II`` cycles apart or after a one-cycle gap.
+     - medium
+     - The seed table holds ``r0`` and ``r0^2``, so the refinement takes one product per axis.
+       Every schedule holds for any spacing of ``BOX_II`` or more.
+     - tile bench runs ``ii``, ``ii_plus_one`` and ``random``
+     - planned
+   * - R3
+     - The queue SRAM has no write mask, so a lane write destroys its neighbours, and a burst of
+       16 requests with 8 leaves out needs 22 to 24 accesses in 16 cycles.
+     - medium
+     - Whole words are written from a tail register and read into a head register, reads go
+       first, requests issue from the tail, and the bypass counts the tail. That is 0.94
+       accesses per cycle.
+     - top bench run ``burst``
+     - planned
+   * - R4
+     - With exit 0xFFFF, a hit whose entry saturates to 0xFFFF ties with a miss at 0xFFFF, and
+       a lower-index miss then sorts first.
+     - medium
+     - The sort key is the miss bit, then the entry distance, then the box index.
+     - model sort test, ``sat`` vectors
+     - planned
+   * - R5
+     - With ``clk_en`` in cycle ``c`` and ``in_valid`` in ``c + 1``, the registered enable
+       drops one edge too early after idle. The box finishes a cycle late and meets the next
+       leaf in the shared multipliers.
+     - high
+     - The enable register loads ``clk_en``, ``in_valid``, any in-flight bit and reset, and the
+       gate stays open one cycle past the last ``out_valid``.
+     - tile bench run ``gaps``, top bench run ``idle_gaps``
+     - planned
+   * - R6
+     - At power-up the enable register can be 0, so the gated clock never ticks during reset,
+       and stale valid bits later give results for boxes that were never issued.
+     - high
+     - Reset opens the gate, and the minimum ``rst_n`` length covers the synchronizer, the
+       distribution, the gate opening and the clear.
+     - sign-off gate-level simulation from random starts, the project's four-state simulation
+       after reset, bench resets at the minimum length
+     - planned
+   * - R7
+     - When ``rst_n`` falls 0.3 ns before an edge, a registered ``req_ready`` is still high at
+       that edge, so a request is accepted and then dropped. ``fill_ready``, ``res_valid`` and
+       ``pready`` behave alike.
+     - medium
+     - Each ready and valid output is gated by its domain's asynchronous reset output, and the
+       reset-to-port path gets a bounded delay.
+     - top bench run ``reset_core``, with resets at several phases of a cycle
+     - planned
+   * - R8
+     - An enable register beside the tile clock pin (about 305 ps) captures from the top's
+       ``clk_en`` register (about 550 ps), with 245 ps of skew at SS against 100 ps.
+     - medium
+     - The enable register sits on an ungated branch balanced with the gated sinks. The gate
+       still samples at the root with about 530 ps of slack.
+     - the project's skew and insertion-delay script over every ``clk`` sink of the flattened
+       design
+     - planned
+   * - R9
+     - A core reset that clears the snapshot register while the APB side copies it leaves some
+       bits old and some cleared.
+     - medium
+     - The snapshot register has no reset, and the APB side copies only after a completed
+       handshake.
+     - top bench run ``reset_both``
+     - planned
+   * - S1
+     - A component at a coarse error bound counts as parallel, and a ray starting 1 u outside
+       the widened extent drifts inside before it reaches the box 40,000 u away, so a hit is
+       rejected.
+     - high
+     - The parallel rule takes only components below 4 LSB of 2^-18 and widens by 1 u more for
+       the drift along the ray (at most 0.99998 u over 65,535).
+     - model test against exact arithmetic
+     - planned
+   * - S2
+     - A 180-degree rotation about (1, 1, 1) rounds to ``|q|^2`` = 1.0027, so the unnormalized
+       matrix puts a ray at 1019 inside an extent of 1020 at 1021.7, outside a 1 u widening.
+     - high
+     - The box is defined by the normalized stored quaternion, records must keep ``|q|^2``
+       within 1 ± 2^-6, and extents widen by ``ceil(e / 64)`` for it.
+     - model test with the 180-degree case
+     - planned
+   * - S3
+     - When ``rst_n`` falls just before an edge, the asynchronous synchronizer output reaches
+       synchronous control flops inside their setup window, so a bank write can corrupt a word
+       and counter bits can clear unevenly.
+     - high
+     - An internal reset asserts and releases on the clock. The asynchronous output only gates
+       the ports, and bank writes are gated by the internal reset.
+     - top bench run ``reset_core``, the crossings check
+     - planned
+   * - S4
+     - A fill accepted in cycle 0 is still in the fill register when a core reset arrives in
+       cycle 1. The L1 counts it stored but the block drops it, and without reset nothing says
+       when a request is sure to see a new record.
+     - medium
+     - A request accepted with the fill's handshake or later sees the new record. A core reset
+       may lose fills from the last two edges before it, and the L1 repeats them.
+     - top bench runs ``fill_race`` and ``reset_core``
+     - planned
+   * - S5
+     - The top's drop analysis sees the SRAMs and its own cells but none of the tiles'
+       current, although it flows through the top's M7 to M9, so the top's figure is far too
+       low.
+     - high
+     - The top's drop analysis applies each tile's full-load power at the tile's supply pins.
+     - sign-off drop check at the top with the tile's power, still to run
+     - planned

@@ -1,0 +1,895 @@
+=========================
+Dandong-OBC specification
+=========================
+
+Dandong-OBC is the oriented-box leaf culler of a GPU ray-tracing core. The traversal unit
+sends it one ray and one leaf slot per request. A leaf holds up to eight oriented boxes, one
+in each of eight leaf banks. Eight tiles each test the ray against one box of the leaf, and
+the top sorts the eight entry distances and returns the hit mask, the box order and the
+distances. The L1 writes box records into the banks through a fill port, and an APB port
+gives control bits, status and counters.
+
+The block is hardened in ASAP7 at 1.125 GHz as eight copies of one hardened tile
+(``obc_tile``) under a top (``obc_top``) that holds the nine SRAMs, the feeders and the sort.
+The tiles hold about 216,000 of the about 233,000 placed cells.
+
+What is seen at the ports and registers (field layouts, handshakes, ordering, resets and the
+register map) is specified in the document *Dandong-OBC interface*. This document gives the
+design behind it and the numbers that the design must meet.
+
+Normal operation
+================
+
+A request is accepted into a request register. If the request queue is empty and the issue
+logic can take it, it goes straight to issue. Otherwise it waits in the queue SRAM. The issue
+logic sends one leaf every ``BOX_II`` cycles, as long as it holds a credit for a free
+result-buffer entry. In the issue cycle all eight banks are read at the leaf slot. Each column
+of the spine copies the ray into its own register and hands the ray and its two banks' records
+to its two tiles. Every tile returns a hit bit and an entry distance a fixed number of cycles
+later. The feeders register the eight results, the boxes at or beyond the request's box count
+are masked to misses, and the sort orders the boxes by miss bit, entry distance and box index.
+The result enters the result buffer, which returns results in request order.
+
+The tile pipeline never stalls. Back-pressure on the result port stops issue through the
+credits, and a full queue takes ``req_ready`` low.
+
+Levels, clocks and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Sign-off configuration
+   * - ``obc_tile``
+     - one box test per ``BOX_II`` cycles, hardened, 8 instances ``u_tile0`` to ``u_tile7``
+     - ``signoff/obc_tile.toml``
+   * - ``obc_top``
+     - queue, issue, feeders, banks, fill, sort, result buffer, APB, crossings, 8 tiles as
+       macros
+     - ``signoff/obc_top.toml``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Use
+   * - ``clk``
+     - 0.889 ns
+     - 10 ns
+     - core clock, reaches every tile
+   * - ``pclk``
+     - 5.0 ns
+     - 10 ns
+     - APB clock, top only, asynchronous to ``clk``
+
+The two modes are ``func`` and ``shift`` (scan shift at 100 MHz), named so in every
+constraint file and configuration. Setup and hold are checked at the SS corner (0.63 V, 100 C),
+hold also at FF, with 27 ps of setup and 8 ps of hold uncertainty.
+
+The resets are ``rst_n`` for the core and ``presetn`` for the APB domain. Both are asserted
+asynchronously and released through a reset synchronizer in their own domain (section
+`Resets`_). Everything else uses a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one.
+
+The sizing parameter is ``BOX_II``, the tile's initiation interval in cycles per box. It is
+a localparam of the package ``obc_pkg`` (``rtl/obc_pkg.sv``), set to 2, and it is never
+overridden at an instance. The RTL must also work at 3, which we may choose if the first
+synthesis shows the tile well above its planned size. The package also holds every latency
+derived from ``BOX_II``.
+
+Box test
+========
+
+The tile tests one ray against one oriented box. The arithmetic is bit exact. The reference
+model and the tile implement the algorithm below, and the benches compare them bit for bit.
+
+The exact box
+-------------
+
+A record stores a center ``c``, half-extents ``e`` and a quaternion ``q = (w, x, y, z)``. We
+define the exact box as the set of points ``p`` with ``|R^T (p - c)|_i <= e_i`` for each
+axis ``i``, where ``R`` is the rotation of the normalized stored quaternion ``q / |q|``. The
+ray is the segment ``o + t d`` for ``t_min <= t <= t_max``, taken exactly from the stored
+values. With a unit direction, ``t`` is the distance in the leaf unit ``u``.
+
+The test is conservative. For every record whose stored quaternion has
+``1 - 2^-6 <= |q|^2 <= 1 + 2^-6`` (258,048 to 266,240 in stored integers), whenever the exact
+segment meets the exact box, the test reports a hit, and its entry distance is at most the
+exact entry distance. False hits are allowed within the widening described below. Rounding
+any unit quaternion to Q1.9 keeps ``|q|^2`` within about ``1 ± 2^-8``, so the range only
+rejects records that were not written from a rotation. Outside the range the result is still
+defined by the same formulas, wraps included, but it is not conservative. Note that ``q`` and
+``-q`` give the same rotation, so the identity can be stored exactly as ``w = -512``.
+
+Numeric formats
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Format
+     - Unit
+   * - origin ``origin_j``
+     - 18
+     - signed
+     - u
+   * - direction ``d_j``
+     - 16
+     - signed Q1.15
+     -
+   * - entry and exit distance ``t_min``, ``t_max``
+     - 16
+     - unsigned
+     - u
+   * - center ``c_j``
+     - 14
+     - signed
+     - u
+   * - half-extent ``e_j``
+     - 10
+     - unsigned
+     - u
+   * - quaternion ``w``, ``x``, ``y``, ``z``
+     - 10
+     - signed Q1.9
+     -
+   * - matrix term ``a[i][j]``
+     - 20
+     - signed, wrapped
+     - 2^-18
+   * - offset ``o_j = origin_j - c_j``
+     - 19
+     - signed, exact
+     - u
+   * - rotated direction ``dp_i``
+     - 20
+     - signed, floor, wrapped
+     - 2^-18
+   * - rotated offset ``op_i``
+     - 20
+     - signed, floor, wrapped
+     - u
+   * - ``dmag_i = |dp_i|``
+     - 20
+     - unsigned
+     - 2^-18
+   * - mantissa ``mt``
+     - 16
+     - unsigned fraction of ``m = 1 + mt / 2^16``
+     -
+   * - seed ``r0`` and its square ``sq``
+     - 11, 21
+     - unsigned
+     - 2^-10, 2^-20
+   * - reciprocal ``r1``
+     - 17
+     - unsigned, about ``2^16 / m``
+     -
+   * - sign-folded offset ``oh_i``
+     - 21
+     - signed
+     - u
+   * - widened extent ``ew_i``
+     - 11
+     - unsigned
+     - u
+   * - plane numerators ``an``, ``af``
+     - 22
+     - signed
+     - u
+   * - products ``xn``, ``xf``
+     - 39
+     - signed
+     -
+   * - plane distances ``tn``, ``tf``
+     - 19 saturated, 20 after the adjustment
+     - signed
+     - u
+   * - box entry distance
+     - 16
+     - unsigned
+     - u
+
+In the permitted ``|q|^2`` range no wrap ever acts. Every term of ``a`` is a term of
+``n R^T`` with ``n = |q|^2``, so it is at most ``(1 + 2^-6) 2^18 = 266,240`` against the
+20-bit limit of 524,288. The rotated direction is at most ``sqrt(3) (1 + 2^-6) 2^18``, which
+is 0.88 of the limit, and the rotated offset at most
+``sqrt(3) (2^17 + 2^13) (1 + 2^-6) = 244,981`` u.
+
+Algorithm
+---------
+
+In the listing, integers are unbounded, ``>>`` is an arithmetic (floor) shift, and the tables
+``R0`` and ``K`` follow it.
+
+.. code-block:: python
+
+   def wrap(value, bits):
+       value &= (1 << bits) - 1
+       return value - (1 << bits) if value >> (bits - 1) else value
+
+   def sat19(value):
+       return max(-2**18, min(2**18 - 1, value))
+
+   def box_test(origin, d, t_min, t_max, c, e, q):
+       w, x, y, z = q
+
+       # quaternion group, 10 products, a = n * R^T in units of 2^-18
+       ww, xx, yy, zz = w * w, x * x, y * y, z * z
+       wx, wy, wz = w * x, w * y, w * z
+       xy, xz, yz = x * y, x * z, y * z
+       a = [[ww + xx - yy - zz, 2 * (xy + wz), 2 * (xz - wy)],
+            [2 * (xy - wz), ww - xx + yy - zz, 2 * (yz + wx)],
+            [2 * (xz + wy), 2 * (yz - wx), ww - xx - yy + zz]]
+       a = [[wrap(term, 20) for term in row] for row in a]
+
+       # rotation group, 18 products, direction first
+       o = [origin[j] - c[j] for j in range(3)]
+       dp = [wrap(sum(a[i][j] * d[j] for j in range(3)) >> 15, 20) for i in range(3)]
+       op = [wrap(sum(a[i][j] * o[j] for j in range(3)) >> 18, 20) for i in range(3)]
+
+       entry, exit_ = t_min, t_max
+       parallel_miss = False
+       for i in range(3):
+           dmag = abs(dp[i])
+           oh = -op[i] if dp[i] < 0 else op[i]
+           ew = e[i] + ((e[i] + 63) >> 6) + 1
+
+           # parallel axis
+           if dmag <= 3:
+               parallel_miss = parallel_miss or abs(oh) > ew + 1
+               continue
+
+           # reciprocal group, 1 product per axis
+           p = dmag.bit_length() - 1
+           if p >= 16:
+               mt = (dmag >> (p - 16)) - 2**16
+           else:
+               mt = (dmag << (16 - p)) - 2**16
+           r0 = R0[mt >> 10]
+           sq = r0 * r0
+           r1 = (r0 * 2**27 - (2**16 + mt) * sq) >> 20
+
+           # slab group, 2 products per axis
+           an = -ew - oh
+           af = ew - oh
+           s = p - 2
+           tn = sat19((an * r1) >> s)
+           tf = sat19(-((-(af * r1)) >> s))
+           k = K[p]
+           tn = tn - (abs(tn) >> k) - 1
+           tf = tf + (abs(tf) >> k) + 1
+
+           # reduction
+           entry = max(entry, tn)
+           exit_ = min(exit_, tf)
+
+       hit = not parallel_miss and entry <= exit_
+       return hit, (entry if hit else 0xFFFF)
+
+The seed table ``R0`` has 64 entries of 11 bits, ``R0[i] = round(2048 / (m_lo + m_hi))``
+with ``m_lo = 1 + i/64`` and ``m_hi = 1 + (i+1)/64``::
+
+   1016 1001  986  971  957  943  930  917  904  892  880  868  857  846  835  824
+    814  804  794  785  776  767  758  749  741  732  724  716  708  701  694  686
+    679  672  665  659  652  646  639  633  627  621  615  610  604  599  593  588
+    583  577  572  567  563  558  553  548  544  539  535  531  526  522  518  514
+
+The table also delivers ``sq``, so the tile spends no product on it. The shift table ``K``
+for ``p = 2 .. 19`` is::
+
+   p  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18 19
+   K  1  2  3  4  5  6  7  8  9 10 10 11 11 11 11 11 11 11
+
+What each step means
+--------------------
+
+The quaternion group forms ``a = n R^T`` from ten exact products, without normalizing. Both
+the rotated offset and the rotated direction therefore come out scaled by ``n``. A slab
+distance is a ratio of the two, so the scale cancels everywhere except against the extent,
+and the test against ``e`` in the scaled frame is the exact test against ``n e``.
+
+The rotation group turns the direction into the box frame in units of 2^-18 and the offset
+in units of u, each with one floor. ``dp`` is therefore below the exact ``n R^T d`` by less
+than one LSB, and ``op`` below the exact ``n R^T o`` by less than 1 u.
+
+``oh`` folds the sign of the direction into the offset, so each slab is crossed with a
+positive direction ``dmag``, and the near plane is always ``-ew`` and the far plane ``+ew``.
+
+The reciprocal group normalizes ``dmag`` to ``m 2^p`` with ``m`` in [1, 2), looks up a seed
+``r0`` for the top six bits of the mantissa and refines it once as ``2 r0 - m r0^2``. The
+refinement needs one product per axis, because the table holds ``r0^2``. ``r1`` is about
+``2^16 / m``, so a plane at numerator ``a`` lies at ``(a r1) >> (p - 2)``.
+
+The slab group forms the two plane distances. The near plane is shifted with floor and the
+far plane with ceiling, then both are saturated to 19 bits and moved outward by the relative
+error bound. The reduction intersects the three slabs with the ray's own interval.
+
+Why it is conservative
+----------------------
+
+*Offset floor and quaternion length.* ``ew = e + ceil(e / 64) + 1``. Since
+``n <= 1 + 2^-6``, ``ceil(e / 64) >= (n - 1) e``, so ``ew >= n e + 1``. The extra 1 u
+covers the floor of ``op`` for either sign of the direction. For a positive direction the
+exact scaled offset lies in ``[oh, oh + 1)``, and for a negative one in ``(oh - 1, oh]``. In
+both cases ``an`` is at or below the exact near numerator and ``af`` at or above the exact far
+numerator. A quaternion shorter than 1 only makes the scaled box larger.
+
+*Parallel rule.* A component with ``dmag <= 3`` has an exact scaled value below 4 LSB of
+2^-18. Over any ``t <= 65535`` the scaled position drifts by less than
+``4 x 65535 / 2^18 = 0.99998`` u along that axis. The rule rejects the box only when
+``|oh| > ew + 1``. Then the exact starting offset is beyond ``ew + 1`` in magnitude, the
+drift keeps it beyond ``ew``, and ``ew`` is beyond ``n e``, so the exact segment misses.
+Otherwise the axis sets no limit, which can only add hits. The extra 1 u in the rule is the
+drift along the ray.
+
+*Direction and reciprocal error.* For a non-parallel axis, ``dmag >= 2^p``, so the floor of
+``dp`` is a relative error below ``2^-p``. The reciprocal ``r1`` has a relative error of at
+most ``rho = 2^-12`` against ``2^16 / m`` over every mantissa, truncation for ``p > 16``
+included. The largest error over every ``dmag`` is ``2^-13.6``. Together the plane distance
+has a relative error below ``g / (1 - g)`` with ``g = rho + (1 + rho) 2^-p``. ``K[p]`` is the
+largest ``k`` with ``2^-k >= g / (1 - g)``, so ``|t| >> k`` plus 1 (for the floor of that
+shift) moves each plane outward by at least its error. The floor and ceiling of the ``s``
+shift already round outward.
+
+*Saturation.* ``sat19`` only acts far outside [0, 65535]. A near plane clamped up from below
+``-2^18`` stays below ``t_min``, and a far plane clamped down from above ``2^18 - 1`` stays
+above ``t_max``. The other two clamps move a plane outward.
+
+*Reduction.* Each computed slab contains its exact slab, so the computed interval contains the
+exact one. A hit is never lost, the reported entry is never later than the exact entry, and it
+lies within ``[t_min, t_max]``.
+
+We checked the tables and the bound ``2^-13.6`` by enumeration, and the guarantee on 80,000
+random records and rays (grazing, axis-aligned and general) against exact rational
+arithmetic, without a false miss or a late entry. The reference model's own tests repeat
+this.
+
+Worked examples
+---------------
+
+*Identity box.* The record holds ``c = (100, 0, 0)``, ``e = (50, 50, 50)`` and
+``q = (-512, 0, 0, 0)``, so ``n = 1`` and ``a = 2^18 I``. The ray has origin
+``(0, 10, -20)``, direction ``(32767, 0, 0)``, ``t_min = 0`` and ``t_max = 1000``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Axis x
+     - Axes y and z
+   * - offset ``o``, ``op``
+     - -100
+     - 10, -20
+   * - ``dp``
+     - 262,136
+     - 0, 0 (parallel)
+   * - ``ew``
+     - 50 + 1 + 1 = 52
+     - 52
+   * - parallel rule
+     -
+     - 10 and 20 are within 53, so no miss
+   * - ``p``, ``mt``, ``r0``, ``r1``
+     - 17, 65,532, 514, 32,768
+     -
+   * - ``an``, ``af``, ``s``
+     - 48, 152, 15
+     -
+   * - ``tn``, ``tf`` before and after the adjustment (``k = 11``)
+     - 48, 152, then 47, 153
+     -
+
+The entry is ``max(0, 47) = 47`` and the exit ``min(1000, 153) = 153``, so the box is hit at
+47. Exactly, the ray enters at 50.0015. Two units come from the widening and one from the
+adjustment. As a request to slot 5 with count 1 and tag 0xABC, the request is
+``0x2af04140fa0000000000001ffffffec000280000``, the bank 0 record is
+``0x000000000002000c8320c80000000064``, and the result is
+``0x4abcffffffffffffffffffffffffffff002ffac68801``.
+
+*Non-unit quaternion, near-parallel axis.* A 180-degree rotation about ``(1, 1, 1)`` is stored
+as ``q = (0, 296, 296, 296)``, with ``|q|^2 = 262,848 / 2^18 = 1.0027``. The box is centered at
+the origin with ``e = 1020`` on each axis. In the box frame the ray starts at
+``(1019, -2000, 0)`` and runs along y, which in the leaf is origin ``(-1673, 1346, -654)`` and
+direction ``(21845, -10923, 21845)``, with ``t_max = 4000``. The exact ray lies inside the x
+slab by 1 u and enters the box at 980.01.
+
+The test gives ``op = (1021, -2006, 0)`` and ``dp = (-3, 262845, -3)``. The x offset is
+``1.0027 x 1019 = 1021.7``, floored. Axes x and z are parallel, and ``ew = 1020 + 16 + 1 =
+1037``, so ``|oh| = 1021`` is well inside ``ew + 1``. Without the ``ceil(e / 64)`` term, ``ew``
+would be 1021 and the margin would be gone. On the y axis, ``p = 18``, ``mt = 175``,
+``r1 = 65,359``, ``an = 969`` and ``tn = 966``, lowered to 965. The box is hit at 965, 15 u
+before the exact entry.
+
+Sort
+====
+
+The sort takes the eight keys ``{miss, entry[15:0], index[2:0]}`` and orders them ascending.
+The box index makes every key unique, so the order is total and ties in distance go to the
+lower index. The miss bit keeps a hit whose entry saturated to 0xFFFF ahead of every miss. The
+network is Batcher's odd-even merge sort for eight keys (19 comparators in 6 layers) with
+three register stages, two layers each. The result fields are given in *Dandong-OBC
+interface*, section Result.
+
+Pipeline and latency
+====================
+
+The latency from an accepted request to ``res_valid`` is counted without contention, that is
+with an empty queue, a free credit, the last issue at least ``BOX_II`` cycles back and
+``res_ready`` high. A request accepted in cycle ``c`` (the edge that ends cycle ``c``
+completes the handshake) gives ``res_valid`` in cycle ``c + L``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Planned cycles at ``BOX_II`` = 2
+     - Built
+   * - request register, queue bypass, issue register
+     - 2
+     - as built
+   * - column registers, bank read
+     - 3
+     - as built
+   * - tile, ``in_valid`` to ``out_valid`` (``TILE_LATENCY``)
+     - 16 at most
+     - as built
+   * - receive register, sort in three stages
+     - 4
+     - as built
+   * - result buffer, output register
+     - 2
+     - as built
+   * - request accepted to ``res_valid`` (``L``)
+     - 27
+     - as built
+
+The built numbers are the localparams in ``rtl/obc_pkg.sv``, and the right-hand column is
+filled from them. The limit is 32 cycles. The top's sections take 11 cycles, so the tile may
+take at most 21 cycles at either interval. At ``BOX_II`` = 3 the tile grows by four to five
+cycles, to 31 or 32 in total, which leaves almost no margin.
+
+Tile
+----
+
+The tile registers ``in_ray`` and ``in_box`` in the ``in_valid`` cycle, and ``out_valid``,
+``out_hit`` and ``out_entry`` are registers. Boxes can arrive at any spacing of ``BOX_II``
+cycles or more, because issue waits whenever credits or requests run out. Every multiplier
+schedule must hold for every such spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Products per box
+     - Multipliers at ``BOX_II`` = 2
+     - Multipliers at ``BOX_II`` = 3
+   * - quaternion
+     - 10
+     - 5
+     - 4
+   * - rotation (direction first)
+     - 18
+     - 9
+     - 6
+   * - reciprocal
+     - 3
+     - 2
+     - 1
+   * - slab
+     - 6
+     - 3
+     - 2
+   * - total
+     - 37
+     - 19
+     - 13
+
+A group of ``P`` products gets ``ceil(P / BOX_II)`` multipliers. Multipliers keep their
+partial sums in carry-save form across one register, and the sums of products share one
+reduction tree, so no stage holds more than one tree and one carry-propagate adder. The
+rotation and slab pipeline registers have stable, bit-ordered names (for example
+``u_rot.dir_q[i]`` and ``u_slab.tn_q[i]``), because the slot placement script finds them by
+name.
+
+Credits
+-------
+
+A leaf takes a credit at issue and returns it when its result leaves the result buffer. At the
+planned numbers the loop from issue to the returned credit is about 26 cycles, so 13 leaves
+are in flight at one leaf every two cycles. The 16 credits (one per result-buffer entry) cover
+that with three to spare. At ``BOX_II`` = 3 the loop is about 31 cycles and needs 11.
+
+Throughput
+----------
+
+One leaf every ``BOX_II`` cycles gives 8 box tests per leaf, or 4,000 box tests per 1,000
+cycles at ``BOX_II`` = 2 (4.5 G box tests/s at 1.125 GHz) and 2,667 at 3. The top testbench
+prints ``FIGURE box_tests_per_kcycle`` in its sustained run and ``FIGURE idle_latency_cycles``
+in its latency run.
+
+Top units
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Job
+   * - request queue
+     - ``u_queue``
+     - request register, ``obc_queue_ram`` (``fakeram7_64x256``), tail and head registers,
+       bypass
+   * - issue
+     - ``u_issue``
+     - one leaf every ``BOX_II`` cycles at most, 16 credits, tag and count FIFO to the result
+       assembly
+   * - feeder, one per column
+     - ``u_feeder0`` to ``u_feeder3``
+     - ray copy register, bank address and write control for two banks, ``clk_en`` for two
+       tiles, receive registers for two tiles
+   * - leaf bank
+     - ``u_bank0`` to ``u_bank7``
+     - ``obc_bank_ram`` (``fakeram_256x128``), bank ``t`` feeds tile ``t``
+   * - fill
+     - ``u_fill``
+     - fill register, bank write in a cycle without a bank read
+   * - sort
+     - ``u_sort``
+     - eight-key network, three stages, at the spine center
+   * - result buffer
+     - ``u_resbuf``
+     - 16 entries of 176 bits, output register
+   * - APB registers
+     - ``u_apb``
+     - control, snapshot registers, error response
+   * - clock-domain crossing
+     - ``u_cdc``
+     - ``obc_sync`` synchronizers for the control bits, snapshot handshake
+
+Column ``c`` (0 to 3, west to east) holds tiles ``2c`` (upper row) and ``2c + 1`` (lower row),
+their banks and feeder ``u_feeder<c>``.
+
+*Request queue.* The queue SRAM has 64 words of 256 bits and no write mask. A request takes
+five 32-bit lanes, so eight requests fill five words. Lanes are assembled in a tail register
+and the SRAM only writes whole words, five writes per eight requests. A head register holds
+the word being read, so each issue needs at most one new read, five reads per eight issues.
+At one request per cycle and one leaf every two cycles that is
+``5/8 + 5/16 = 0.94`` accesses per cycle, and reads take priority. Requests still in the tail
+register issue from there. The 512 lanes hold ``floor(512 / 5) = 102`` requests, tail register
+included. When the queue is empty, tail register included, and issue can take the request, it
+bypasses the SRAM. ``fakeram7_64x256`` ships without a simulation model, so the project writes
+its own.
+
+*Banks and fill.* A bank is read in the leaf's issue cycle, all eight at the same slot, and
+written by the fill register in any other cycle. At ``BOX_II`` = 2 a bank is free at least
+every second cycle, so a fill is written within two cycles of its handshake. ``rd_out`` of
+``fakeram_256x128`` goes straight to the tile's ``in_box``. The macro model drives ``rd_out``
+unknown in the cycle after ``ce_in`` is low, which is harmless because the tile samples it
+only with ``in_valid``.
+
+*Result assembly.* The feeders' receive registers take the eight tile outputs. At the sort
+input, boxes with index at or beyond the count become misses, and a count error makes every
+box a miss and sets the error bit. A leaf with a count error still runs through the pipeline,
+so results stay in request order.
+
+*Control and status.* APB accesses complete in the APB domain and never wait for the core.
+The control bits reach the core through two-flop synchronizers. Status and counters cross by a
+request and acknowledge handshake, both level-based, so a reset of either side alone cannot
+leave it stuck. The core captures status and counters into a snapshot register that has no
+reset, so a core reset cannot tear a capture. The crossing of the snapshot data is
+quasi-static under the handshake.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+The tile is sized from its synthesized, scan-inserted cell area of about 3,190 um2 (27,000
+cells) at the starting utilization of 58%, which gives about 5,500 um2. We make it 120 x 46 um
+(5,520 um2), with the long edge against the spine.
+
+The top is two rows of four tiles with the spine between them. Its width is
+``4 x 120 + 3 x 10 = 510`` um of tiles and channels plus 5 um at the west and east ends, so
+about 520 um. The spine must hold the 84 um upright banks with 6 um above and below them, so
+it is 96 um high. The height is ``2 x 46 + 96 = 188`` um plus 4 um at the north and south
+edges, so about 196 um. The margins keep the tiles off the die edge and leave room for pin
+access. The top is about 101,900 um2.
+
+The spine has about 37,100 um2 left after the nine SRAMs (12,800 um2). At the tile's average
+of 0.12 um2 per cell, the top's own 17,000 cells need about 2,000 um2, so the spine's size is
+set by the banks and its wiring, not by placement density.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Orientation
+     - Place
+   * - ``u_tile0``, ``u_tile2``, ``u_tile4``, ``u_tile6``
+     - R0
+     - upper row, pins on the south edge facing the spine
+   * - ``u_tile1``, ``u_tile3``, ``u_tile5``, ``u_tile7``
+     - MX
+     - lower row, pins on the (mirrored) north edge facing the spine
+   * - ``u_bank0``, ``u_bank2``, ``u_bank4``, ``u_bank6``
+     - R180
+     - spine, west of the column's feeder channel, pins facing east, read data at the top
+   * - ``u_bank1``, ``u_bank3``, ``u_bank5``, ``u_bank7``
+     - R0
+     - spine, east of the column's feeder channel, pins facing west, read data at the bottom
+   * - queue SRAM
+     - MY
+     - west end of the spine, pins facing east
+
+The bank macro has all its pins on its west edge on M4, with ``rd_out`` in the lowest 36.6 um
+and the write data, address and controls above. Turning the upper tile's bank by 180 degrees
+puts its read data at the top, next to the upper tile, and leaves the lower tile's bank in R0
+with its read data next to the lower tile. The two read-data regions then cover the upper and
+lower 36.6 um of the spine inside the 6 um margins, and leave a band of
+``96 - 2 x 6 - 2 x 36.6 = 10.8`` um in the middle for the ray copy register.
+
+Between the two banks of a column runs the feeder channel. The tile's record pins sit directly
+above it. The 112 record pins at every second M5 track take ``112 x 0.096 = 10.8`` um, so the
+channel is about 12 um wide and the read data run straight up and down on M5. Both tiles of a
+column use the same tracks, because their read-data regions do not overlap. Each tile has 277
+signal pins in one group on its spine edge, which take about 27 um at every second M5 track of
+the 120 um edge. The group lies at the same place in every tile, so the banks line up in every
+column.
+
+In column 0 the space west of the banks must hold the queue SRAM (33.25 um wide) and its tail
+and head registers (about 20 um). That places the feeder channel about 70 to 82 um from the
+tile's west edge. The request and result registers and the APB logic sit next to the queue
+SRAM at the west end, and the result buffer and the issue logic between column 0 and column 1.
+The sort and the fill register sit at the spine center, below the center channel.
+
+Channels and pins
+-----------------
+
+The channels between the tiles of a row are 10 um wide, within the limit of 10 um for plain
+channels. The center channel (x about 255 to 265 um) carries the fill bus from the north edge
+down to the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Count
+     - Layers
+   * - core, request, result, APB, test
+     - west, within the spine's 96 um
+     - 499
+     - M4 and M6
+   * - fill
+     - north, above the center channel
+     - 141
+     - M5 and M7
+   * - tile pins
+     - tile's south edge
+     - 277
+     - M5
+
+The tiles block M1 to M6, so the west pins stay within the spine's part of the west edge. At
+every second track, 250 pins on M4 take 24 um and 249 on M6 take 32 um. The queue SRAM blocks
+M4 over its own 46.8 um, so the M4 pins go to the strips above and below it. The 141 fill pins
+do not fit on one vertical layer within 10 um (M5 at every second track holds 104). With 71 on
+M5 (6.8 um) and 70 on M7 (9.0 um) they fit above the center channel.
+
+The tiles route up to M6 and the top up to M7. The SRAMs block M1 to M4, so the top routes
+over them from M5 up.
+
+Slot placement
+--------------
+
+In the tile, data flow from the spine edge through stage columns from west to east: quaternion,
+rotation, reciprocal, slab. The project's own script places the rotation and slab pipeline
+registers in bit-ordered columns from a committed slot map, after the scan swap and before
+global placement, and fixes them. After routing, every one of those registers must lie within
+1 um of its slot.
+
+Clocking
+========
+
+The top's tree runs from ``clk`` at the west edge along the spine to a tap in each feeder
+channel. Each tap drives its two tile clock pins, its two banks, the feeder and the nearby top
+registers. The tile's tree starts at a root clock gate next to its clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - insertion delay, every ``clk`` sink of the flattened design, every corner
+     - 595 ps at most
+   * - skew over the same sinks
+     - 100 ps at most
+   * - top tree to the tile clock pins
+     - about 300 ps
+   * - tile tree, clock pin to the tile's registers
+     - about 250 ps
+   * - planned insertion and margin
+     - 550 ps, 45 ps to spare
+
+The top balances each tile pin against the tile's own insertion delay, and the top's own
+sinks and the bank clocks are balanced to the same arrival. Port budgets count from the mean
+clock arrival at the registers, which matches the traversal unit's clock.
+
+*Root clock gate.* One gate (wrapper ``obc_clock_gate``, cell ``ICGx1_ASAP7_75t_L``, test
+enable on ``scan_en``) drives every tile register except its enable register ``gate_en_q``.
+That register loads ``clk_en | in_valid | (any in-flight valid) | !rst_n`` on the ungated
+clock. The first box after idle therefore gets every edge, the gate stays open one cycle past
+the last ``out_valid``, and a synchronous reset always sees clock edges. The feeder raises
+``clk_en`` one cycle before ``in_valid``.
+
+``gate_en_q`` sits on an ungated branch that is balanced with the gated sinks at about 550 ps.
+A register at the early root (about 305 ps) would capture from the top's ``clk_en`` register at
+about 550 ps, a skew of 245 ps at SS and 150 ps at FF. The gate itself samples the enable at
+the root of the next cycle, at about ``300 + 889`` ps, so the enable path has about 530 ps of
+setup slack. The project's skew and insertion-delay script checks every ``clk`` sink of the
+flattened design at every corner.
+
+*Top gating.* The top's wide registers (result buffer, queue tail and head, column registers,
+sort stages) are clock gated by their enables, through ``obc_clock_gate`` with the test enable
+on ``scan_en``. An idle block clocks only its trunk, the tiles' enable registers, its
+pointers and the APB logic.
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Static IR drop share
+   * - tile
+     - M1 and M2 rails, M5 and M6 straps, power pins on the M6 straps
+     - 1.0%
+   * - top
+     - M5 and M6 in the spine (they reach the SRAMs' M4 supply rails), M7 straps that land on
+       the tile pins, M8 and M9 mesh fed at its M9 straps
+     - 2.0%
+
+The drops of the two levels add, so the limit of 3% per rail is shared out as 1%
+in the tile (from its M6 pins) and 2% at the top (to those pins). The M7 straps leave the fill
+pin span above the center channel free. Each SRAM is taken at 3 mW, 27 mW for the nine.
+
+The top's drop analysis applies each tile's full-load power, from the tile's routed power
+report, at that tile's supply pins. A timing Liberty carries no power, and the tiles draw most
+of the block's current through the top's M7 to M9, so without it the top's figure would be far
+too low. The total current of the top's run must match the sum over both levels. The tile's
+full-load power is as built.
+
+Standard-cell power with the request port idle must stay at or below 15% of full load at TT,
+measured from the top testbench's idle and sustained runs. The root gates and the top's
+register enables serve that target.
+
+The SRAM timing and power views are typical only. They are timed with a 10% derate, and every
+figure that rests on them is an estimate.
+
+Test
+====
+
+Every flop except the reset synchronizers is a scan flop (``SDFHx*``), swapped in by the
+project's script and stitched by location. Each tile has four chains and the top four more,
+36 in all, and each chain has its own port pair. The top's chains use ``scan_in[3:0]`` and
+``scan_out[3:0]``, and tile ``t`` uses ``scan_in[4+4t +: 4]`` and ``scan_out[4+4t +: 4]``. The
+RTL ties ``scan_out`` low and the flow stitches the chains. No chain mixes ``clk`` and ``pclk``
+flops, because the ``pclk`` flops form one of the top's four chains. Chain lengths are as built.
+
+Every clock gate takes ``scan_en`` on its test-enable pin, so all gated clocks run during
+shift. ``test_mode`` makes each reset synchronizer pass its reset input straight through, so
+the tester controls the resets in the ``shift`` mode. In ``func``, ``test_mode`` and
+``scan_en`` are held low.
+
+Resets
+======
+
+Each domain has a reset synchronizer (wrapper ``obc_reset_sync``), two flops cleared
+asynchronously by the reset input. Its output falls at once and rises two clock edges after
+the reset input rises. The synchronizer flops are not scan flops.
+
+In the core, one further register, ``rst_int_n``, loads the synchronizer output on ``clk``,
+so the internal reset both asserts and releases on the clock. Every synchronous reset in the
+core uses ``rst_int_n`` or a registered copy of it, including the tiles' ``rst_n``. Bank
+writes are gated by it. The asynchronous synchronizer output only gates the ports:
+``req_ready``, ``fill_ready`` and ``res_valid`` are ANDed with the synchronizer output and
+``rst_int_n``. They therefore fall without waiting for a clock edge and reopen only after the
+internal reset has ended. The APB domain has the same structure for ``pready``. The path from
+a reset input to these ports has no launching clock, so the constraints give it a maximum delay
+(as built) with a written reason.
+
+Minimum lengths
+---------------
+
+We add the steps in series from the fall of the reset, and we count the synchronizer's two
+cycles although its output falls at once, so the figure does not rest on the asynchronous
+path. The release gives the internal reset two to three more cycles, which we do not count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` step
+     - ``clk`` cycles
+   * - reset synchronizer
+     - 2
+   * - internal reset register ``rst_int_n``
+     - 1
+   * - distribution register to the tiles' ``rst_n``
+     - 1
+   * - tile root gate opens (``gate_en_q``, then the gate)
+     - 2
+   * - valid bits clear
+     - 1
+   * - core side of the snapshot handshake (request synchronizer, capture, acknowledge)
+     - 4
+   * - sum
+     - 11
+   * - margin
+     - 13
+   * - minimum length of ``rst_n`` low
+     - 24
+
+The tile's valid bits all clear on one gated edge, so the tile's depth does not add to the
+length. The snapshot handshake's four cycles let a capture that was under way when ``rst_n``
+fell settle before the core leaves reset. The margin covers the phase of the fall within a
+cycle, a synchronizer flop that resolves late and later growth of the reset distribution.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``presetn`` step
+     - ``pclk`` cycles
+   * - reset synchronizer
+     - 2
+   * - internal reset register
+     - 1
+   * - APB registers clear
+     - 1
+   * - minimum length of ``presetn`` low
+     - 4
+
+The APB side of the snapshot handshake needs no time of its own, because it corrects itself
+after the reset. What each reset does at the ports is given in *Dandong-OBC interface*,
+section Resets.
+
+Known risks
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Answer
+   * - the ray fans out from the spine to eight tiles
+     - one ray copy register per column, in the feeder channel between the read-data regions
+   * - each bank's record must reach its tile within one cycle of the read
+     - read pins face the tile across 6 um, record pins directly above them. With the
+       typical access time of 218 ps (240 ps with the derate), about 620 ps remain of the
+       862 ps cycle for the wire and the tile's input register
+   * - eight distances are pulled back to the spine center
+     - receive registers in each column, sort at the center
+   * - multiplier partial sums cross bit slices
+     - carry-save registers, bit-ordered register columns from the slot map
+   * - root clock gates cost insertion delay against the 595 ps cap
+     - gate next to the tile clock pin, short tile tree, 45 ps planned margin
+   * - the reset reaches the ports without a clock
+     - only the port gating uses the asynchronous output, with a bounded, reasoned delay
+   * - ``BOX_II`` = 3 leaves 0 to 1 cycle of latency margin
+     - the tile's stages are counted in the package, and the latency run checks the limit
+   * - 141 fill pins above a 10 um channel
+     - pins on two vertical layers, M5 and M7
+   * - SRAM views are typical only
+     - 10% derate, figures marked as estimates
