@@ -1,0 +1,102 @@
+# Dandong-OBC build: synthesis and physical design per level
+#
+#   make tile-synth tile-floorplan tile-place     one stage at a time, or the last one alone
+#   make tile-ci                                  synthesis through global placement and the
+#                                                 floorplan check
+#
+# A stage reruns when the content of one of its inputs changed: each stage keeps an md5 list
+# of its inputs (NAME.md5), rewritten only when it differs.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+BUILD ?= build
+RTL_DIR ?= rtl
+THREADS := 8
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_LIB := flow/lib/platform.tcl flow/lib/defaults.tcl
+FLOW_SESSION := $(FLOW_LIB) flow/lib/setup.tcl
+
+# ---------------------------------------------------------------------------------------------
+# obc_tile
+
+TILE := $(BUILD)/obc_tile
+TILE_ENV := LEVEL=obc_tile BUILD_DIR=$(TILE) RTL_DIR=$(RTL_DIR)
+TILE_RTL = $(RTL_DIR)/obc_pkg.sv $(RTL_DIR)/obc_clock_gate.sv $(sort $(wildcard $(RTL_DIR)/obc_tile*.sv))
+TILE_SETUP := flow/obc_tile/setup.tcl
+TILE_SDC := constraints/obc_tile.func.sdc
+TILE_OPENROAD = $(TILE_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) -log
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-ci tile-check \
+  tile-slot-map tile-image tile-early tile-clean
+
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-global-place: $(TILE)/3_1_place_gp.odb
+tile-place: $(TILE)/3_place.odb
+
+$(TILE)/synth.md5: $(TILE_RTL) flow/lib/synth.tcl $(FLOW_LIB) $(TILE_SETUP) FORCE
+	$(stamp)
+
+$(TILE)/1_synth.v: $(TILE)/synth.md5
+	@mkdir -p $(TILE)/logs
+	$(TILE_ENV) $(YOSYS) -q -l $(TILE)/logs/1_synth.log -c flow/lib/synth.tcl
+
+$(TILE)/floorplan.md5: $(TILE)/1_synth.v flow/obc_tile/floorplan.tcl flow/obc_tile/pins.tcl \
+  flow/obc_tile/pdn.tcl flow/obc_tile/slots.tcl flow/obc_tile/slot_map.csv flow/lib/scan.tcl \
+  $(FLOW_SESSION) $(TILE_SETUP) $(TILE_SDC) FORCE
+	$(stamp)
+
+$(TILE)/2_floorplan.odb: $(TILE)/floorplan.md5
+	$(TILE_OPENROAD) $(TILE)/logs/2_floorplan.log flow/obc_tile/floorplan.tcl
+
+$(TILE)/global_place.md5: $(TILE)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/scan.tcl \
+  $(FLOW_SESSION) $(TILE_SETUP) $(TILE_SDC) FORCE
+	$(stamp)
+
+$(TILE)/3_1_place_gp.odb: $(TILE)/global_place.md5
+	$(TILE_OPENROAD) $(TILE)/logs/3_1_place_gp.log flow/lib/global_place.tcl
+
+$(TILE)/place.md5: $(TILE)/3_1_place_gp.odb flow/lib/detail_place.tcl \
+  $(FLOW_SESSION) $(TILE_SETUP) $(TILE_SDC) FORCE
+	$(stamp)
+
+$(TILE)/3_place.odb: $(TILE)/place.md5
+	$(TILE_OPENROAD) $(TILE)/logs/3_place.log flow/lib/detail_place.tcl
+
+# The slot map follows the synthesized register names; it is committed, so rerun this after an
+# RTL change that renames or drops a slotted register.
+tile-slot-map: $(TILE)/1_synth.v
+	tclsh flow/obc_tile/slot_map.tcl $< > flow/obc_tile/slot_map.csv
+
+tile-check: $(TILE)/3_1_place_gp.odb
+	$(TILE_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+tile-ci: tile-check
+
+tile-image: $(TILE)/3_place.odb
+	@mkdir -p runs/obc_tile
+	$(TILE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -gui flow/lib/image.tcl
+
+tile-early: $(TILE)/3_place.odb
+	$(SIGNOFF) run signoff/obc_tile.toml --early $< --out $(BUILD)/flow_early
+
+tile-clean:
+	rm -rf $(TILE)
+
+# ---------------------------------------------------------------------------------------------
+# obc_top: targets named top-* live in flow/obc_top/top.mk
+
+-include flow/obc_top/top.mk

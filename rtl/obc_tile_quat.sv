@@ -1,0 +1,212 @@
+// Quaternion group. Ten products of the quaternion components run on QUAT_UNITS shared
+// multipliers over BOX_II phases and are held in carry-save form. The matrix step then adds
+// the products of each entry of A = n * R^T in one tree and one carry-propagate adder.
+module obc_tile_quat
+  import obc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic [TILE_LATENCY:0] stage_valid,
+  input  logic [3:0][9:0]       quaternion,
+  output logic [8:0][19:0]      matrix
+);
+
+  localparam int PRODUCTS = 10;
+
+  // components of each product, w = 0, x = 1, y = 2, z = 3
+  function automatic int first_factor(int product);
+    int table_first [PRODUCTS] = '{0, 1, 2, 3, 0, 0, 0, 1, 1, 2};
+    return table_first[product];
+  endfunction
+
+  function automatic int second_factor(int product);
+    int table_second [PRODUCTS] = '{0, 1, 2, 3, 1, 2, 3, 2, 3, 3};
+    return table_second[product];
+  endfunction
+
+  // sign of each product in each matrix entry (row-major), and the doubled entries
+  function automatic int coefficient(int entry, int product);
+    int table_sign [9][PRODUCTS] = '{
+      '{ 1,  1, -1, -1,  0,  0,  0,  0,  0,  0},
+      '{ 0,  0,  0,  0,  0,  0,  1,  1,  0,  0},
+      '{ 0,  0,  0,  0,  0, -1,  0,  0,  1,  0},
+      '{ 0,  0,  0,  0,  0,  0, -1,  1,  0,  0},
+      '{ 1, -1,  1, -1,  0,  0,  0,  0,  0,  0},
+      '{ 0,  0,  0,  0,  1,  0,  0,  0,  0,  1},
+      '{ 0,  0,  0,  0,  0,  1,  0,  0,  1,  0},
+      '{ 0,  0,  0,  0, -1,  0,  0,  0,  0,  1},
+      '{ 1, -1, -1,  1,  0,  0,  0,  0,  0,  0}
+    };
+    return table_sign[entry][product];
+  endfunction
+
+  function automatic int term_count(int entry);
+    int count;
+    count = 0;
+    for (int k = 0; k < PRODUCTS; k++) begin
+      if (coefficient(entry, k) != 0) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int negative_count(int entry);
+    int count;
+    count = 0;
+    for (int k = 0; k < PRODUCTS; k++) begin
+      if (coefficient(entry, k) < 0) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int term_product(int entry, int term);
+    int count;
+    int found;
+    count = 0;
+    found = 0;
+    for (int k = 0; k < PRODUCTS; k++) begin
+      if (coefficient(entry, k) != 0) begin
+        if (count == term) found = k;
+        count++;
+      end
+    end
+    return found;
+  endfunction
+
+  logic [19:0] product_sum_q [PRODUCTS];
+  logic [19:0] product_carry_q [PRODUCTS];
+
+  // shared multipliers
+  for (genvar u = 0; u < QUAT_UNITS; u++) begin : g_unit
+    logic [BOX_II-1:0][9:0] first_choice;
+    logic [BOX_II-1:0][9:0] second_choice;
+    logic [9:0]             multiplicand;
+    logic [9:0]             multiplier;
+    logic [5:0][19:0]       rows;
+    logic [19:0]            sum;
+    logic [19:0]            carry;
+
+    for (genvar p = 0; p < BOX_II; p++) begin : g_phase
+      localparam int K = p * QUAT_UNITS + u;
+
+      if (K < PRODUCTS) begin : g_used
+        assign first_choice[p] = stage_valid[QUAT_START+p] ? quaternion[first_factor(K)] : '0;
+        assign second_choice[p] = stage_valid[QUAT_START+p] ? quaternion[second_factor(K)] : '0;
+      end else begin : g_idle
+        assign first_choice[p] = '0;
+        assign second_choice[p] = '0;
+      end
+    end
+
+    always_comb begin
+      multiplicand = '0;
+      multiplier = '0;
+      for (int p = 0; p < BOX_II; p++) begin
+        multiplicand = multiplicand | first_choice[p];
+        multiplier = multiplier | second_choice[p];
+      end
+    end
+
+    logic [4:0]             one;
+    logic [4:0]             two;
+    logic [4:0]             minus;
+
+    obc_tile_booth_encode #(
+      .WIDTH(10),
+      .SIGNED(1'b1)
+    ) u_encode (
+      .multiplier(multiplier),
+      .one(one),
+      .two(two),
+      .minus(minus)
+    );
+
+    obc_tile_booth_rows #(
+      .MULTIPLICAND_WIDTH(10),
+      .DIGITS(5),
+      .WIDTH(20)
+    ) u_rows (
+      .multiplicand(multiplicand),
+      .one(one),
+      .two(two),
+      .minus(minus),
+      .negate(1'b0),
+      .rows(rows)
+    );
+
+    obc_tile_csa_tree #(
+      .ROWS(6),
+      .WIDTH(20)
+    ) u_tree (
+      .rows(rows),
+      .sum(sum),
+      .carry(carry)
+    );
+
+    for (genvar p = 0; p < BOX_II; p++) begin : g_hold
+      localparam int K = p * QUAT_UNITS + u;
+
+      if (K < PRODUCTS) begin : g_used
+        always_ff @(posedge clk) begin
+          if (stage_valid[QUAT_START+p]) begin
+            product_sum_q[K] <= sum;
+            product_carry_q[K] <= carry;
+          end
+        end
+      end
+    end
+  end
+
+  // Matrix entries. A subtracted product enters as ~sum + ~carry + 2, and the off-diagonal
+  // entries are doubled by a one-bit shift.
+  for (genvar e = 0; e < 9; e++) begin : g_entry
+    localparam int TERMS = term_count(e);
+    localparam int NEGATIVES = negative_count(e);
+    localparam int ROWS = 2 * TERMS + (NEGATIVES > 0 ? 1 : 0);
+    localparam int SHIFT = (e % 4 == 0) ? 0 : 1;
+    localparam logic [19:0] CONSTANT = 20'(2 * NEGATIVES) << SHIFT;
+
+    logic [ROWS-1:0][19:0] rows;
+    logic [19:0]           sum;
+    logic [19:0]           carry;
+    logic [19:0]           total;
+
+    for (genvar t = 0; t < TERMS; t++) begin : g_term
+      localparam int K = term_product(e, t);
+
+      if (coefficient(e, K) > 0) begin : g_add
+        assign rows[2*t] = product_sum_q[K] << SHIFT;
+        assign rows[2*t+1] = product_carry_q[K] << SHIFT;
+      end else begin : g_subtract
+        assign rows[2*t] = (~product_sum_q[K]) << SHIFT;
+        assign rows[2*t+1] = (~product_carry_q[K]) << SHIFT;
+      end
+    end
+
+    if (NEGATIVES > 0) begin : g_constant
+      assign rows[ROWS-1] = CONSTANT;
+    end
+
+    obc_tile_csa_tree #(
+      .ROWS(ROWS),
+      .WIDTH(20)
+    ) u_tree (
+      .rows(rows),
+      .sum(sum),
+      .carry(carry)
+    );
+
+    obc_tile_adder #(
+      .WIDTH(20)
+    ) u_adder (
+      .a(sum),
+      .b(carry),
+      .carry_in(1'b0),
+      .sum(total),
+      .carry_out()
+    );
+
+    always_ff @(posedge clk) begin
+      if (stage_valid[MATRIX_CYCLE]) matrix[e] <= total;
+    end
+  end
+
+endmodule

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Landing checks: model, benches and mutants, tile flow to global placement, early sign-off
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+export OBC_THREADS=8
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 30 "$log" | sed 's/^/    /'
+    fi
+}
+
+
+# tools
+step tools bash -c 'for tool in python3 yosys openroad sta verilator iverilog signoff; do command -v $tool || { echo "missing $tool"; exit 1; }; done'
+
+# reference model
+step model_tests python3 -m unittest discover -s model -p 'test_*.py' -v
+step vectors_generated python3 model/gen_vectors.py --check
+
+# benches, coverage and mutants at both levels
+step tile_function signoff run signoff/obc_tile.toml --only lock,design,bench,mutants --out build/ci/tile_function
+step top_function signoff run signoff/obc_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+
+# tile flow through global placement
+step tile_flow make tile-ci
+step tile_early signoff run signoff/obc_tile.toml --early build/obc_tile/3_1_place_gp.odb --out build/ci/tile_early
+step tile_floorplan_check python3 scripts/check_floorplan.py tile build/obc_tile/3_1_place_gp.odb
+
+# top constraints on its synthesized netlist
+step top_synth make top-synth
+step top_early signoff run signoff/obc_top.toml --early build/obc_top/1_synth.v --out build/ci/top_early
+
+echo
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
