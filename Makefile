@@ -1,6 +1,7 @@
 # Dandong-OBC build: synthesis and physical design per level
 #
 #   make tile-synth tile-floorplan tile-place     one stage at a time, or the last one alone
+#   make tile-cts tile-route                      clock tree and routing
 #   make tile-ci                                  synthesis through global placement and the
 #                                                 floorplan check
 #
@@ -39,13 +40,15 @@ TILE_SETUP := flow/obc_tile/setup.tcl
 TILE_SDC := constraints/obc_tile.func.sdc
 TILE_OPENROAD = $(TILE_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) -log
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-ci tile-check \
-  tile-slot-map tile-image tile-early tile-clean
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-ci \
+  tile-check tile-slot-map tile-image tile-early tile-clean
 
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-global-place: $(TILE)/3_1_place_gp.odb
 tile-place: $(TILE)/3_place.odb
+tile-cts: $(TILE)/4_cts.odb
+tile-route: $(TILE)/5_route.odb
 
 $(TILE)/synth.md5: $(TILE_RTL) flow/lib/synth.tcl $(FLOW_LIB) $(TILE_SETUP) FORCE
 	$(stamp)
@@ -76,6 +79,18 @@ $(TILE)/place.md5: $(TILE)/3_1_place_gp.odb flow/lib/detail_place.tcl \
 $(TILE)/3_place.odb: $(TILE)/place.md5
 	$(TILE_OPENROAD) $(TILE)/logs/3_place.log flow/lib/detail_place.tcl
 
+$(TILE)/cts.md5: $(TILE)/3_place.odb flow/lib/cts.tcl $(FLOW_SESSION) $(TILE_SETUP) $(TILE_SDC) FORCE
+	$(stamp)
+
+$(TILE)/4_cts.odb: $(TILE)/cts.md5
+	$(TILE_OPENROAD) $(TILE)/logs/4_cts.log flow/lib/cts.tcl
+
+$(TILE)/route.md5: $(TILE)/4_cts.odb flow/lib/route.tcl $(FLOW_SESSION) $(TILE_SETUP) $(TILE_SDC) FORCE
+	$(stamp)
+
+$(TILE)/5_route.odb: $(TILE)/route.md5
+	$(TILE_OPENROAD) $(TILE)/logs/5_route.log flow/lib/route.tcl
+
 # The slot map follows the synthesized register names; it is committed, so rerun this after an
 # RTL change that renames or drops a slotted register.
 tile-slot-map: $(TILE)/1_synth.v
@@ -88,7 +103,9 @@ tile-ci: tile-check
 
 tile-image: $(TILE)/3_place.odb
 	@mkdir -p runs/obc_tile
-	$(TILE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -gui flow/lib/image.tcl
+	$(TILE_ENV) $(OPENROAD) -no_init -exit -log $(TILE)/logs/image.log flow/lib/image.tcl
+	klayout -zz -r flow/lib/image.py -rd cell_file=$(TILE)/3_place.cells.csv \
+	  -rd image_file=runs/obc_tile/placed.png
 
 tile-early: $(TILE)/3_place.odb
 	$(SIGNOFF) run signoff/obc_tile.toml --early $< --out $(BUILD)/flow_early

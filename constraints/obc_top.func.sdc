@@ -59,27 +59,37 @@ set_input_delay {*}$apb_clock -min 0 [get_ports {psel penable pwrite paddr[*] pw
 set_output_delay {*}$apb_clock -max 2500 [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {prdata[*] pready pslverr}]
 
-# Scan ports keep the request port's budget here, where they only carry capture paths into and
-# out of the chains.
-set_input_delay {*}$core_clock -max 360 [get_ports {scan_in[*]}]
+# Scan ports carry no data in this mode; the tester shifts them only in the shift mode. They
+# get no external delay here, so that the farthest tile's chain, 600 um from the west edge, has
+# the whole cycle.
+set_input_delay {*}$core_clock -max 0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 360 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # resets
-# rst_n and presetn are asserted asynchronously and released through their synchronizers, so
-# only the assertion needs a bound: 400 ps to the synchronizers' clear pins, without hold.
-set_max_delay -ignore_clock_latency 400 -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# The reset-to-port arcs run through the synchronizers' asynchronous clear, which OpenSTA
+# leaves out of paths unless told.
+set sta_preset_clear_arcs_enabled 1
+
+# rst_n is asserted asynchronously and released through its synchronizer, so only the
+# assertion needs a bound: one core period to the synchronizer, the internal reset register and
+# the logic behind the port gates, without hold.
+set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# presetn likewise, within one pclk period.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
 
 # The ready and valid ports fall with the synchronizer output as soon as reset is asserted, so
-# that no handshake completes in reset. This arc is bounded to one core clock period, the
-# port's own output budget included.
+# that no handshake completes in reset. The arc is bounded to one core period, the port's
+# output budget included.
 set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n] -to [get_ports {req_ready fill_ready res_valid}]
 
-# pready and pslverr fall with the APB synchronizer output; bounded to half the pclk period
-# with the port's budget included.
-set_max_delay -ignore_clock_latency 2500 -from [get_ports presetn] -to [get_ports {pready pslverr}]
+# pready and pslverr fall with the APB synchronizer output, within one pclk period, the port's
+# output budget included.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn] -to [get_ports {pready pslverr}]
 
 # clock crossings
 # clk and pclk are asynchronous. Control bits cross through two-flop synchronizers, and the

@@ -13,15 +13,6 @@ module obc_counters (
   output logic [31:0] err_count
 );
 
-  // the carry into each bit is a reduction of the bits below, so no ripple chain is built
-  function automatic logic [31:0] increment(logic [31:0] value);
-    logic [31:0] result;
-    for (int i = 0; i < 32; i++) begin
-      result[i] = value[i] ^ (&(value | ~((32'd1 << i) - 32'd1)));
-    end
-    return result;
-  endfunction
-
   logic        req_seen_q;
   logic        err_seen_q;
   logic        res_seen_q;
@@ -48,16 +39,16 @@ module obc_counters (
       res_seen_q <= res_taken;
       fill_seen_q <= fill_accept;
       if (count_enable && req_seen_q) begin
-        req_count_q <= increment(req_count_q);
+        req_count_q <= req_count_q + 32'd1;
       end
       if (count_enable && res_seen_q) begin
-        res_count_q <= increment(res_count_q);
+        res_count_q <= res_count_q + 32'd1;
       end
       if (count_enable && fill_seen_q) begin
-        fill_count_q <= increment(fill_count_q);
+        fill_count_q <= fill_count_q + 32'd1;
       end
       if (count_enable && err_seen_q) begin
-        err_count_q <= increment(err_count_q);
+        err_count_q <= err_count_q + 32'd1;
       end
     end
   end

@@ -99,6 +99,7 @@ module obc_issue
   assign issue_valid = issue_valid_q;
   assign issue_ray = ray_q;
   assign issue_slot = slot_q;
+
   // FIFO head register, reloaded every cycle since an entry is written long before it is read
   assign pop_next = pop_ptr_q + {3'd0, leaf_done};
   assign next_leaf = leaf_q[pop_next];

@@ -1,8 +1,8 @@
-// Oriented-box test tile. One box enters every BOX_II cycles or more and its hit bit and entry
-// distance leave TILE_LATENCY cycles later; the pipeline never stalls. Four groups (quaternion,
-// rotation, reciprocal, slab) share their multipliers over BOX_II phases that are selected by
-// the valid bits, and a final step reduces the six plane distances.
-// Every register except the gate enable runs on the root-gated clock.
+// Oriented-box test tile. A box enters every BOX_II cycles or more, and its hit bit and entry
+// distance leave TILE_LATENCY cycles later without stalls. Four groups (quaternion, rotation,
+// reciprocal, slab) share their multipliers over BOX_II phases selected by the valid bits, and
+// a final step reduces the six plane distances. Every register except the gate enable runs on
+// the root-gated clock.
 module obc_tile
   import obc_pkg::*;
 (
@@ -89,7 +89,7 @@ module obc_tile
     assign offset[j] = {ray_q[18*j+17], ray_q[18*j +: 18]} - {{5{box_q[14*j+13]}}, box_q[14*j +: 14]};
     assign direction[j] = ray_q[54+16*j +: 16];
     assign half = box_q[42+10*j +: 10];
-    assign extent[j] = 11'(half) + 11'((11'(half) + 11'd63) >> 6) + 11'd1;
+    assign extent[j] = 11'(half) + 11'(half[9:6]) + 11'(|half[5:0]) + 11'd1;
   end
 
   obc_tile_relay #(

@@ -1,10 +1,12 @@
-// Radix-4 Booth digits of a multiplier: each digit is 0, +-1 or +-2, given as one, two, minus
+// Radix-4 Booth digits of a multiplier, each 0, +-1 or +-2 and given as one, two and minus.
+// The negate input flips the sign of every digit, giving the digits of -multiplier.
 module obc_tile_booth_encode #(
   parameter int WIDTH = 8,
   parameter bit SIGNED = 1'b1,
   localparam int DIGITS = SIGNED ? (WIDTH + 1) / 2 : WIDTH / 2 + 1
 ) (
   input  logic [WIDTH-1:0]  multiplier,
+  input  logic              negate,
   output logic [DIGITS-1:0] one,
   output logic [DIGITS-1:0] two,
   output logic [DIGITS-1:0] minus
@@ -27,7 +29,7 @@ module obc_tile_booth_encode #(
     assign triple = bits[2*j+2:2*j];
     assign one[j] = triple[1] ^ triple[0];
     assign two[j] = (triple[2] & ~triple[1] & ~triple[0]) | (~triple[2] & triple[1] & triple[0]);
-    assign minus[j] = triple[2];
+    assign minus[j] = triple[2] ^ negate;
   end
 
 endmodule

@@ -1,5 +1,5 @@
 // Reduces rows to a sum and a carry row with layers of full adders, modulo 2^WIDTH.
-// Rows are taken three at a time in each layer; the depth is set by the row count alone.
+// Rows are taken three at a time in each layer, so the depth is set by the row count alone.
 module obc_tile_csa_tree #(
   parameter int ROWS = 3,
   parameter int WIDTH = 8

@@ -4,7 +4,7 @@ module obc_tile_leading_zeros (
   output logic [4:0]  count
 );
 
-  // block b of level l covers 2^l bits; zero flag and count within the block
+  // block b of level l covers 2^l bits, with its zero flag and its count
   logic [31:0]     zero [6];
   logic [31:0][4:0] partial [6];
 

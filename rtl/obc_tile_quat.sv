@@ -14,29 +14,41 @@ module obc_tile_quat
 
   // components of each product, w = 0, x = 1, y = 2, z = 3
   function automatic int first_factor(int product);
-    int table_first [PRODUCTS] = '{0, 1, 2, 3, 0, 0, 0, 1, 1, 2};
-    return table_first[product];
+    case (product)
+      1, 7, 8: return 1;
+      2, 9: return 2;
+      3: return 3;
+      default: return 0;
+    endcase
   endfunction
 
   function automatic int second_factor(int product);
-    int table_second [PRODUCTS] = '{0, 1, 2, 3, 1, 2, 3, 2, 3, 3};
-    return table_second[product];
+    case (product)
+      1, 4: return 1;
+      2, 5, 7: return 2;
+      3, 6, 8, 9: return 3;
+      default: return 0;
+    endcase
   endfunction
 
-  // sign of each product in each matrix entry (row-major), and the doubled entries
+  // Sign of each product in each matrix entry (row-major) as {subtracted, added}. Bit k stands
+  // for product k in the order ww, xx, yy, zz, wx, wy, wz, xy, xz, yz.
   function automatic int coefficient(int entry, int product);
-    int table_sign [9][PRODUCTS] = '{
-      '{ 1,  1, -1, -1,  0,  0,  0,  0,  0,  0},
-      '{ 0,  0,  0,  0,  0,  0,  1,  1,  0,  0},
-      '{ 0,  0,  0,  0,  0, -1,  0,  0,  1,  0},
-      '{ 0,  0,  0,  0,  0,  0, -1,  1,  0,  0},
-      '{ 1, -1,  1, -1,  0,  0,  0,  0,  0,  0},
-      '{ 0,  0,  0,  0,  1,  0,  0,  0,  0,  1},
-      '{ 0,  0,  0,  0,  0,  1,  0,  0,  1,  0},
-      '{ 0,  0,  0,  0, -1,  0,  0,  0,  0,  1},
-      '{ 1, -1, -1,  1,  0,  0,  0,  0,  0,  0}
-    };
-    return table_sign[entry][product];
+    logic [2*PRODUCTS-1:0] signs;
+    case (entry)
+      0: signs = {10'b0000001100, 10'b0000000011};
+      1: signs = {10'b0000000000, 10'b0011000000};
+      2: signs = {10'b0000100000, 10'b0100000000};
+      3: signs = {10'b0001000000, 10'b0010000000};
+      4: signs = {10'b0000001010, 10'b0000000101};
+      5: signs = {10'b0000000000, 10'b1000010000};
+      6: signs = {10'b0000000000, 10'b0100100000};
+      7: signs = {10'b0000010000, 10'b1000000000};
+      default: signs = {10'b0000000110, 10'b0000001001};
+    endcase
+    if (signs[product]) return 1;
+    if (signs[PRODUCTS+product]) return -1;
+    return 0;
   endfunction
 
   function automatic int term_count(int entry);
@@ -114,6 +126,7 @@ module obc_tile_quat
       .SIGNED(1'b1)
     ) u_encode (
       .multiplier(multiplier),
+      .negate(1'b0),
       .one(one),
       .two(two),
       .minus(minus)
@@ -128,7 +141,6 @@ module obc_tile_quat
       .one(one),
       .two(two),
       .minus(minus),
-      .negate(1'b0),
       .rows(rows)
     );
 
@@ -144,7 +156,13 @@ module obc_tile_quat
     for (genvar p = 0; p < BOX_II; p++) begin : g_hold
       localparam int K = p * QUAT_UNITS + u;
 
-      if (K < PRODUCTS) begin : g_used
+      // products of the last phase are read in the next cycle and need no hold
+      if (K < PRODUCTS && p == BOX_II - 1) begin : g_last
+        always_ff @(posedge clk) begin
+          product_sum_q[K] <= sum;
+          product_carry_q[K] <= carry;
+        end
+      end else if (K < PRODUCTS) begin : g_held
         always_ff @(posedge clk) begin
           if (stage_valid[QUAT_START+p]) begin
             product_sum_q[K] <= sum;

@@ -1,8 +1,9 @@
-// Reciprocal group. Each shared unit takes one rotated direction component per phase, takes
-// its magnitude and normalizes it, looks up r0 and r0^2 for the top six mantissa bits and
-// forms r1 = r0 * (2 - m * r0) with a single product of the ten low mantissa bits and r0^2.
-// r1 leaves as Booth digits for the slab multipliers.
-// Unit stages: normalize, product in carry-save form, carry-propagate add.
+// Reciprocal group. Each shared unit takes one rotated direction component per phase,
+// normalizes its magnitude, looks up r0 and r0^2 for the top six mantissa bits and forms
+// r1 = r0 * (2 - m * r0) with one product of the ten low mantissa bits and r0^2. The unit
+// stages are normalize, product in carry-save form and carry-propagate add. r1 leaves as Booth
+// digits for the slab, negated unless the component is negative, since both slab products of
+// an axis take that sign.
 module obc_tile_recip
   import obc_pkg::*;
 (
@@ -62,7 +63,7 @@ module obc_tile_recip
     logic [8:0]              recip_minus;
 
     // Normalize. The leading zeros are counted on the one's complement while the increment
-    // runs; when the increment carries into a new top bit the shift overflows by one place,
+    // runs. When the increment carries into a new top bit, the shift overflows by one place,
     // which leaves the mantissa at zero and is taken off the count later.
     for (genvar p = 0; p < BOX_II; p++) begin : g_phase
       localparam int AXIS = p * RECIP_UNITS + c;
@@ -119,6 +120,7 @@ module obc_tile_recip
       .SIGNED(1'b0)
     ) u_encode (
       .multiplier(mantissa_q[9:0]),
+      .negate(1'b1),
       .one(one),
       .two(two),
       .minus(minus)
@@ -133,7 +135,6 @@ module obc_tile_recip
       .one(one),
       .two(two),
       .minus(minus),
-      .negate(1'b1),
       .rows(rows[6:0])
     );
 
@@ -172,6 +173,7 @@ module obc_tile_recip
       .SIGNED(1'b0)
     ) u_recip_encode (
       .multiplier(total[35:20]),
+      .negate(~negative_q2),
       .one(recip_one),
       .two(recip_two),
       .minus(recip_minus)

@@ -97,11 +97,9 @@ module obc_tile_reduce
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[REDUCE_CYCLE]) begin
-      entry_distance_q <= entry;
-      exit_distance_q <= exit_distance;
-      miss_q <= near_miss[0] | near_miss[1] | near_miss[2] | far_miss[0] | far_miss[1] | far_miss[2];
-    end
+    entry_distance_q <= entry;
+    exit_distance_q <= exit_distance;
+    miss_q <= near_miss[0] | near_miss[1] | near_miss[2] | far_miss[0] | far_miss[1] | far_miss[2];
   end
 
   // hit test

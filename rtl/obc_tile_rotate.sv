@@ -1,9 +1,9 @@
 // Rotation group. Each of ROTATE_DOTS dot-product units holds three shared multipliers whose
-// partial products meet in one carry-save tree; the pair is registered and resolved by one
-// carry-propagate adder in the next cycle. Phase p of unit g forms dot product
-// p * ROTATE_DOTS + g, the three rotated direction components first, then the three offsets.
-// The direction enters shifted left by three so that both results sit in bits [37:18].
-// Booth digits of the vector operand are formed and registered one cycle ahead of each phase.
+// partial products meet in one carry-save tree, registered and resolved by one carry-propagate
+// adder in the next cycle. Phase p of unit g forms dot product p * ROTATE_DOTS + g, the three
+// rotated direction components first, then the three offsets. The direction enters shifted
+// left by three so that both results sit in bits [37:18], and the Booth digits of the vector
+// operand are registered one cycle ahead of each phase.
 module obc_tile_rotate
   import obc_pkg::*;
 (
@@ -86,6 +86,7 @@ module obc_tile_rotate
         .SIGNED(1'b1)
       ) u_encode (
         .multiplier(vector),
+        .negate(1'b0),
         .one(one),
         .two(two),
         .minus(minus)
@@ -106,7 +107,6 @@ module obc_tile_rotate
         .one(one_q),
         .two(two_q),
         .minus(minus_q),
-        .negate(1'b0),
         .rows(rows[11*j+10:11*j])
       );
     end

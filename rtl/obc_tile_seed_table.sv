@@ -7,19 +7,17 @@ module obc_tile_seed_table (
   output logic [25:0] base
 );
 
-  localparam int SEED [64] = '{
-    1016, 1001, 986, 971, 957, 943, 930, 917, 904, 892, 880, 868, 857, 846, 835, 824,
-     814,  804, 794, 785, 776, 767, 758, 749, 741, 732, 724, 716, 708, 701, 694, 686,
-     679,  672, 665, 659, 652, 646, 639, 633, 627, 621, 615, 610, 604, 599, 593, 588,
-     583,  577, 572, 567, 563, 558, 553, 548, 544, 539, 535, 531, 526, 522, 518, 514
-  };
+  // R0[i] = round(2^11 / (m_lo + m_hi)) in units of 2^-10, m_lo = 1 + i/64, m_hi = 1 + (i+1)/64
+  function automatic int seed(int i);
+    return (262144 + 129 + 2 * i) / (2 * (129 + 2 * i));
+  endfunction
 
   function automatic logic [19:0] square_of(int i);
-    return 20'(SEED[i] * SEED[i]);
+    return 20'(seed(i) * seed(i));
   endfunction
 
   function automatic logic [25:0] base_of(int i);
-    return 26'(SEED[i] * 131072 - SEED[i] * SEED[i] * (64 + i));
+    return 26'(seed(i) * 131072 - seed(i) * seed(i) * (64 + i));
   endfunction
 
   always_comb begin

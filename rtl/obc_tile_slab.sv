@@ -1,9 +1,9 @@
-// Slab group. The offset step forms o' + e' and o' - e' for each axis. Each shared unit then
-// takes one plane per phase: the near plane distance is (-e' - o'') * r1 and the far plane
-// distance (e' - o'') * r1, with o'' the offset turned to the direction's sign. The product is
-// shifted down by s = p - 2 (floor for near planes, ceiling for far planes through an added
-// 2^s - 1), saturated to 19 bits and moved outward by |t| >> K[p] + 1.
-// Unit stages: product in carry-save form, add and shift, widen.
+// Slab group. The offset step forms o' + e' and o' - e' for each axis, and each shared unit then
+// takes one plane per phase, the near plane (-e' - o'') * r1 or the far plane (e' - o'') * r1,
+// with o'' the offset turned to the direction's sign. The unit stages are product in carry-save
+// form, add and shift, and widen. The product is shifted down by s = p - 2 (floor for near
+// planes, ceiling for far planes through an added 2^s - 1), saturated to 19 bits and moved
+// outward by |t| >> K[p] + 1.
 module obc_tile_slab
   import obc_pkg::*;
 (
@@ -70,7 +70,6 @@ module obc_tile_slab
     logic [BOX_II-1:0][8:0]  two_choice;
     logic [BOX_II-1:0][8:0]  minus_choice;
     logic [BOX_II-1:0][17:0] round_choice;
-    logic [BOX_II-1:0]       negate_choice;
     logic [BOX_II-1:0][4:0]  shift_choice;
     logic [BOX_II-1:0][3:0]  adjust_choice;
     logic [BOX_II-1:0]       far_choice;
@@ -82,7 +81,6 @@ module obc_tile_slab
     logic [8:0]              two;
     logic [8:0]              minus;
     logic [17:0]             round;
-    logic                    negate;
     logic [4:0]              unit_shift;
     logic [3:0]              unit_adjust;
     logic                    far;
@@ -148,7 +146,6 @@ module obc_tile_slab
         assign two_choice[p] = active ? recip_two[AXIS] : '0;
         assign minus_choice[p] = active ? recip_minus[AXIS] : '0;
         assign round_choice[p] = (active && FAR) ? mask : '0;
-        assign negate_choice[p] = active & ~negative[AXIS];
         assign shift_choice[p] = active ? shift[AXIS] : '0;
         assign adjust_choice[p] = active ? adjust[AXIS] : '0;
         assign far_choice[p] = active & FAR;
@@ -160,7 +157,6 @@ module obc_tile_slab
         assign two_choice[p] = '0;
         assign minus_choice[p] = '0;
         assign round_choice[p] = '0;
-        assign negate_choice[p] = 1'b0;
         assign shift_choice[p] = '0;
         assign adjust_choice[p] = '0;
         assign far_choice[p] = 1'b0;
@@ -188,7 +184,6 @@ module obc_tile_slab
       end
     end
 
-    assign negate = |negate_choice;
     assign far = |far_choice;
     assign unit_parallel = |parallel_choice;
     assign unit_outside = |outside_choice;
@@ -203,7 +198,6 @@ module obc_tile_slab
       .one(one),
       .two(two),
       .minus(minus),
-      .negate(negate),
       .rows(rows[9:0])
     );
 
@@ -230,7 +224,7 @@ module obc_tile_slab
     end
 
     // Add and shift. The margin |t| >> K is taken from the product shifted by s + K, which
-    // equals it whenever t is in range and not negative; the range test looks at the product
+    // equals it whenever t is in range and not negative. The range test looks at the product
     // bits that the shift by s would bring into the top of the 19-bit distance.
     obc_tile_adder #(
       .WIDTH(38)
@@ -262,7 +256,7 @@ module obc_tile_slab
     end
 
     // Saturate and widen. A near plane at or behind the origin is replaced by 0 and a far plane
-    // is kept unsigned, since the entry and exit distances never go below 0; a far plane that
+    // is kept unsigned, since the entry and exit distances never go below 0. A far plane that
     // stays below 0 after widening marks the box a miss instead.
     for (genvar b = 0; b < 18; b++) begin : g_saturated
       assign saturated_margin[b] = 5'(b) < 5'd18 - 5'(adjust_q2);

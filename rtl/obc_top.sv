@@ -3,10 +3,7 @@
 // column feeders, each of which reads its two banks and starts its two tiles. The tiles' results
 // come back through the column receive registers to the sort and the result buffer. Each bank
 // and tile is instantiated here by name for the floorplan.
-module obc_top
-  import obc_pkg::*;
-  import obc_top_pkg::*;
-(
+module obc_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         req_valid,

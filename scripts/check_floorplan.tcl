@@ -42,8 +42,9 @@ verdict [expr {$max_routing_layer eq $target_top_layer}] \
 verdict [expr {$scan_chains == $target_chains}] "chain setting $scan_chains, target $target_chains"
 
 # starting utilization, from the floorplan before placement
-read_db $build_dir/2_floorplan.odb
-set block [ord::get_db_block]
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $build_dir/2_floorplan.odb
+set block [[$floorplan getChip] getBlock]
 set unit [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
@@ -59,8 +60,6 @@ verdict [expr {abs($start - $utilization_target) <= $utilization_tolerance}] \
   [format "starting utilization %.1f%% (%.0f of %.0f um2), setting %.0f%% +- %.0f" \
   [expr {100 * $start}] $cell_area $core_area [expr {100 * $utilization_target}] \
   [expr {100 * $utilization_tolerance}]]
-ord::get_db
-[ord::get_db] clear
 
 # the placed database
 read_db $placed_db
@@ -140,34 +139,51 @@ foreach inst $macros {
 verdict [expr {$misplaced == 0}] "[llength $macros] macros, $misplaced misplaced"
 
 # Scan chains, traced from each scan_in through SI pins, buffers and inverters to scan_out.
-proc next_flop {net} {
-  while {1} {
-    set step ""
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} {
+# Repair may have split a chain net with buffers, so each step searches every buffer path.
+proc driven_through_buffers {net} {
+  set nets [list $net]
+  set seen [dict create $net 1]
+  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    foreach term [[lindex $nets $index] getITerms] {
+      if {![$term isInputSignal] || ![regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} {
         continue
       }
-      set master [[$term getInst] getMaster]
-      if {[string match SDFH* [$master getName]] && [[$term getMTerm] getName] eq "SI"} {
-        return [$term getInst]
-      }
-      if {[regexp {^(BUF|INV)} [$master getName]] && $step eq ""} {
-        set step [$term getInst]
-      }
-    }
-    if {$step eq ""} {
-      return ""
-    }
-    foreach term [$step getITerms] {
-      if {[$term isOutputSignal]} {
-        set net [$term getNet]
+      foreach output [[$term getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $seen [$output getNet]]} {
+          dict set seen [$output getNet] 1
+          lappend nets [$output getNet]
+        }
       }
     }
   }
+  return $nets
+}
+
+proc next_flop {net} {
+  foreach reached [driven_through_buffers $net] {
+    foreach term [$reached getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SI" &&
+          [string match SDFH* [[[$term getInst] getMaster] getName]]} {
+        return [$term getInst]
+      }
+    }
+  }
+  return ""
 }
 
 proc reaches_port {net port} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  foreach reached [driven_through_buffers $net] {
+    foreach bterm [$reached getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc reaches_port_backward {net port} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1
@@ -175,7 +191,7 @@ proc reaches_port {net port} {
     }
     set step ""
     foreach term [$net getITerms] {
-      if {[$term isInputSignal] && [regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} {
+      if {[$term isOutputSignal] && [regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} {
         set step [$term getInst]
       }
     }
@@ -183,7 +199,7 @@ proc reaches_port {net port} {
       return 0
     }
     foreach term [$step getITerms] {
-      if {[$term isOutputSignal]} {
+      if {[$term isInputSignal]} {
         set net [$term getNet]
       }
     }

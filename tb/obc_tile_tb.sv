@@ -72,7 +72,6 @@ module obc_tile_tb;
     fail("watchdog expired");
   end
 
-  // ---------------------------------------------------------------------------
   // Vectors {in_ray, in_box, hit, entry}
 
   logic [262:0] vectors [$];
@@ -126,7 +125,6 @@ module obc_tile_tb;
     if (vectors.size() == 0) fail($sformatf("%s is empty", path));
   endtask
 
-  // ---------------------------------------------------------------------------
   // Output check: out_valid exactly TILE_LATENCY cycles after each in_valid, and never otherwise
 
   typedef struct {
@@ -186,7 +184,6 @@ module obc_tile_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Driver: inputs change a quarter period after the edge, since Verilator lets a nonblocking
   // write from a resumed process reach flops on the same edge
 
@@ -236,8 +233,6 @@ module obc_tile_tb;
     if (pick < 85) return BOX_II + $urandom_range(10);
     return BOX_II + $urandom_range(TILE_LATENCY + 10);
   endfunction
-
-  // ---------------------------------------------------------------------------
 
   initial begin
     int next;

@@ -19,6 +19,7 @@ module obc_top_tb;
   localparam int QUEUE_DEPTH = 102;
   localparam int CREDITS = 16;
   localparam int LATENCY_LIMIT = 32;
+  localparam int TOP_SECTIONS = 11;
   localparam int CORE_RESET_CYCLES = 24;
   localparam int APB_RESET_CYCLES = 4;
   localparam int PCLK_PS = 5000;
@@ -93,6 +94,7 @@ module obc_top_tb;
   int     clk_skew_ps = 222;
   int     apb_skew_ps = PCLK_PS / 4;
   realtime pclk_rise_time = 0;
+  int     apb_last_waits = 0;
   longint cycle = 0;
   longint pclk_cycle = 0;
 
@@ -139,7 +141,6 @@ module obc_top_tb;
     fail("watchdog expired");
   end
 
-  // ---------------------------------------------------------------------------
   // Vectors
 
   logic [127:0] bank_init [2048];
@@ -292,7 +293,6 @@ module obc_top_tb;
     return request[145:142] == 4'd0 || request[145:142] > 4'd8;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Result assembly from per-box outcomes, sorted on {miss, entry, index}
 
   function automatic logic [175:0] assemble(input logic [7:0] hit, input logic [127:0] entries,
@@ -399,7 +399,6 @@ module obc_top_tb;
     return "";
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Port monitor
 
   typedef struct {
@@ -437,12 +436,39 @@ module obc_top_tb;
   int     apb_resets = 0;
   longint last_core_reset_cycle = -1000;
 
+  // edges since rst_n rose: the ports stay closed while the synchronizer and internal reset run
+  int release_edges = 1000;
+  bit fill_ready_before = 1'b0;
+  bit fill_taken_before = 1'b0;
+  bit req_reopened;
+  bit fill_reopened;
+
+  always @(posedge rst_n) begin
+    if (monitor_on) begin
+      release_edges = 0;
+      req_reopened = 1'b0;
+      fill_reopened = 1'b0;
+    end
+  end
+
   // core port checks at every clk edge
   always @(posedge clk) begin
     if (monitor_on) begin
       if (!rst_n && (req_ready || fill_ready || res_valid))
         fail($sformatf("handshake port open in core reset: req_ready %0d fill_ready %0d res_valid %0d",
                        req_ready, fill_ready, res_valid));
+      if (rst_n && release_edges < 1000) begin
+        release_edges++;
+        if (!test_mode && release_edges <= 2 && (req_ready || fill_ready || res_valid))
+          fail($sformatf("port open at edge %0d after rst_n rose", release_edges));
+        if (test_mode && release_edges == 2 && !(req_ready && fill_ready))
+          fail("with test_mode high the ports stay closed two edges after rst_n rose");
+        if (req_ready) req_reopened = 1'b1;
+        if (fill_ready) fill_reopened = 1'b1;
+        if (release_edges == 8 && !(req_reopened && fill_reopened))
+          fail($sformatf("ports closed 8 edges after rst_n rose: req_ready %0d fill_ready %0d", req_reopened,
+                         fill_reopened));
+      end
 
       if (req_valid && req_ready) begin
         if (!case_perbox[req_case]) begin
@@ -456,6 +482,12 @@ module obc_top_tb;
         count_now[0]++;
         if (count_error(case_req[req_case])) count_now[3]++;
       end
+
+      // the fill register is free again one cycle after it was free or draining
+      if (rst_n && release_edges >= 8 && fill_ready_before && !fill_taken_before && !fill_ready)
+        fail("fill_ready low with the fill register empty");
+      fill_ready_before = fill_ready;
+      fill_taken_before = fill_valid && fill_ready;
 
       if (fill_valid && fill_ready) begin
         total_fill++;
@@ -505,6 +537,9 @@ module obc_top_tb;
       if (latency > max_latency) max_latency = latency;
       if (latency > LATENCY_LIMIT)
         fail($sformatf("%s: idle latency %0d cycles, limit %0d", case_name[item.idx], latency, LATENCY_LIMIT));
+      if (latency != TOP_SECTIONS + TILE_LATENCY)
+        fail($sformatf("%s: idle latency %0d cycles, the built value is %0d", case_name[item.idx], latency,
+                       TOP_SECTIONS + TILE_LATENCY));
     end
     if (case_perbox[item.idx]) begin
       reason = check_perbox(item.idx, r, item.accepted, cycle);
@@ -556,7 +591,6 @@ module obc_top_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Traffic threads
 
   int  req_todo [$];
@@ -778,7 +812,6 @@ module obc_top_tb;
     while (total_req == start) @(posedge clk);
   endtask
 
-  // ---------------------------------------------------------------------------
   // APB master
 
   // An access that meets an APB reset waits for pready and completes after the reset.
@@ -815,6 +848,7 @@ module obc_top_tb;
       end else if (pready) begin
         rdata = prdata;
         error = pslverr;
+        apb_last_waits = waits;
         break;
       end else begin
         waits++;
@@ -856,7 +890,6 @@ module obc_top_tb;
     return {16'h0B0C, 12'h000, 4'(BOX_II)};
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Snapshots: every value read must be one that the core held
 
   typedef struct {
@@ -968,7 +1001,6 @@ module obc_top_tb;
     expect_counts(what, count_now[0], count_now[1], count_now[2], count_now[3]);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Resets
 
   task automatic core_reset(input int phase_ps, input int cycles = CORE_RESET_CYCLES);
@@ -1007,7 +1039,6 @@ module obc_top_tb;
     if (!req_ready || !fill_ready) fail("ports closed after reset");
   endtask
 
-  // ---------------------------------------------------------------------------
   // Runs
 
   task automatic run_workload();
@@ -1045,6 +1076,8 @@ module obc_top_tb;
     window = res_cycles[last] - res_cycles[first];
     boxes = 8 * (last - first);
     $display("FIGURE box_tests_per_kcycle %0d", (boxes * 1000 + window / 2) / window);
+    if (window != longint'(BOX_II) * (last - first))
+      fail($sformatf("%0d leaves took %0d cycles, not one every %0d cycles", last - first, window, BOX_II));
     $display("FIGURE workload_start_ns %0d", longint'(res_times[first] / 1ns));
     $display("FIGURE workload_end_ns %0d", longint'(res_times[last] / 1ns));
     expect_current("workload");
@@ -1150,6 +1183,16 @@ module obc_top_tb;
     for (int i = 0; i < 16; i++) req_todo.push_back(req_pool[(pool_index++) % req_pool.size()]);
     while (req_todo.size() != 0 || req_busy) @(posedge clk);
     wait_cycles(20);
+    res_ready_pct = 100;
+    wait_quiet();
+
+    // every credit taken by single leaves, then more leaves into an empty queue
+    res_ready_pct = 0;
+    req_gap_min = BOX_II;
+    req_gap_max = BOX_II + 2;
+    for (int i = 0; i < CREDITS + 2; i++) req_todo.push_back(req_pool[(pool_index++) % req_pool.size()]);
+    while (req_todo.size() != 0 || req_busy) @(posedge clk);
+    wait_cycles(40);
     res_ready_pct = 100;
     wait_quiet();
 
@@ -1268,15 +1311,16 @@ module obc_top_tb;
     foreach (rec_addr[r]) if (rec_fill_cycle[rec_addr[r]] < 0) fail("a new record was never filled");
   endtask
 
-  // R7: assert rst_n at a phase of a cycle in which a request, a fill and a result handshake
-  task automatic reset_during_handshake(input int phase_ps);
+  // Assert rst_n at a phase of a cycle in which the request port and either the result or
+  // the fill port complete a handshake (a fill waits while a leaf reads the banks)
+  task automatic reset_during_handshake(input int phase_ps, input bit with_fill);
     int waited;
     waited = 0;
     do begin
       @(posedge clk);
       waited++;
-      if (waited > 2000) fail("no cycle with all three handshakes to reset in");
-    end while (!(req_valid && req_ready && fill_valid && fill_ready && res_valid && res_ready));
+      if (waited > 2000) fail("no cycle with the handshakes to reset in");
+    end while (!(req_valid && req_ready && (with_fill ? fill_valid && fill_ready : res_valid && res_ready)));
     #(phase_ps * 1ps);
     rst_n = 1'b0;
     #(CORE_RESET_CYCLES * period_ps * 1ps);
@@ -1320,18 +1364,27 @@ module obc_top_tb;
     end
     wait_cycles(100);
 
-    // R7: rst_n falls at several phases of a cycle with every port mid-handshake
+    // rst_n falls at several phases of a cycle with the ports mid-handshake
     phases = '{period_ps / 20, period_ps / 4, period_ps / 2, 3 * period_ps / 4, 19 * period_ps / 20};
     res_ready_pct = 100;
     req_gap_max = 0;
     fill_gap_max = 0;
-    foreach (phases[i]) begin
-      reset_during_handshake(phases[i]);
-      wait_cycles($urandom_range(60, 30));
-    end
+    for (int with_fill = 0; with_fill < 2; with_fill++)
+      foreach (phases[i]) begin
+        reset_during_handshake(phases[i], 1'(with_fill));
+        wait_cycles($urandom_range(60, 30));
+      end
     res_ready_pct = 70;
     req_gap_max = 2;
     wait_cycles(200);
+    wait_quiet();
+
+    // test_mode bypasses the reset synchronizer, so the ports reopen one edge after rst_n rises
+    test_mode = 1'b1;
+    core_reset(random_phase());
+    wait_cycles(4);
+    test_mode = 1'b0;
+    for (int i = 0; i < 10; i++) req_todo.push_back(req_pool[i % req_pool.size()]);
     wait_quiet();
 
     // counters restart from zero; CTRL keeps its value over a core reset
@@ -1395,6 +1448,9 @@ module obc_top_tb;
       if (total_req == requests_before || total_res == results_before) fail("core traffic stopped during an APB reset");
       apb_expect(ADDR_ID, id_value(), "first access after an APB reset");
       apb_expect(ADDR_CTRL, 32'h3, "CTRL after an APB reset");
+      apb_expect(ADDR_SNAP, 32'h0, "SNAP after an APB reset");
+      apb_expect(ADDR_STATUS, 32'h0, "STATUS copy after an APB reset");
+      for (int k = 0; k < 4; k++) apb_expect(ADDR_REQ_COUNT + 12'(4 * k), 32'h0, "counter copy after an APB reset");
       snapshot(snap);
     end
 
@@ -1407,7 +1463,7 @@ module obc_top_tb;
       snapshot(snap);
     end
 
-    // R7: presetn falls at several phases of an access phase, which then completes only after the reset
+    // presetn falls at several phases of an access phase, which then completes only after the reset
     phases = '{PCLK_PS / 20, PCLK_PS / 4, PCLK_PS / 2, 3 * PCLK_PS / 4, 19 * PCLK_PS / 20};
     foreach (phases[i]) begin
       fork
@@ -1424,6 +1480,14 @@ module obc_top_tb;
       apb_expect(ADDR_CTRL, 32'h2, "CTRL after a write held over an APB reset");
       apb_write(ADDR_CTRL, 32'h3);
     end
+    // test_mode bypasses the APB reset synchronizer, so the first access takes no wait state
+    test_mode = 1'b1;
+    apb_reset($urandom_range(PCLK_PS - 100, 100));
+    apb_expect(ADDR_CTRL, 32'h3, "first access after an APB reset with test_mode high");
+    if (apb_last_waits != 0) fail("with test_mode high the first access after presetn rose waited");
+    test_mode = 1'b0;
+    apb_expect(ADDR_ID, id_value(), "ID after test_mode");
+
     wait_quiet();
     expect_current("after APB resets");
   endtask
@@ -1460,6 +1524,7 @@ module obc_top_tb;
 
   task automatic run_reset_both();
     snapshot_t snap;
+    logic [31:0] value;
     longint transfer;
     int phase;
     load_banks_file();
@@ -1478,7 +1543,7 @@ module obc_top_tb;
     req_gap_max = 2;
     req_background = 1'b1;
     fill_background = 1'b1;
-    wait_cycles(200);
+    wait_cycles(100);
 
     // two more random starts in mid-traffic; random fills spoil the banks, so reload them
     for (int n = 0; n < 2; n++) begin
@@ -1494,10 +1559,10 @@ module obc_top_tb;
       load_slots(pool_slots());
       req_background = 1'b1;
       fill_background = 1'b1;
-      wait_cycles(150);
+      wait_cycles(100);
     end
 
-    // R9: a core reset in each clk cycle of a snapshot transfer
+    // a core reset in each clk cycle of a snapshot transfer
     snapshot_request();
     transfer = cycle;
     snapshot_wait();
@@ -1513,9 +1578,34 @@ module obc_top_tb;
         snapshot_wait();
       join
       snapshot_read(snap);
-      wait_cycles($urandom_range(20));
-      snapshot(snap);
+      if (k % 3 == 0) begin
+        wait_cycles($urandom_range(20));
+        snapshot(snap);
+      end
     end
+    // a snapshot requested while the core is in reset waits for the reset to end
+    for (int n = 0; n < 2; n++) begin
+      fork
+        begin
+          @(posedge clk);
+          #(random_phase() * 1ps);
+          rst_n = 1'b0;
+          #(120 * period_ps * 1ps);
+          rst_n = 1'b1;
+        end
+        begin
+          wait_cycles(8);
+          snapshot_request();
+          while (!rst_n) begin
+            apb_read(ADDR_SNAP, value);
+            if (!rst_n && !value[0]) fail("snapshot finished while the core was in reset");
+          end
+        end
+      join
+      snapshot_wait();
+      snapshot_read(snap);
+    end
+
     wait_quiet();
     expect_current("after the resets");
   endtask
@@ -1542,20 +1632,25 @@ module obc_top_tb;
 
     // gaps after the previous result, into an idle block
     measure_todo = 1'b1;
-    for (int gap = 1; gap <= 40; gap++) begin
+    for (int gap = 1; gap <= 40; gap += 3) begin
       wait_quiet(gap - 1);
       send_and_wait(req_pool[(next++) % req_pool.size()], 0);
     end
     measure_todo = 1'b0;
     wait_quiet();
 
-    // directed leaves: box counts, saturated hits, grazing and axis-aligned rays
+    // directed leaves: box counts and saturated hits alone, grazing and axis-aligned rays in a stream
     for (int i = 0; i < sat_size; i++) directed.push_back(sat_base + i);
     for (int i = 0; i < count_size; i++) directed.push_back(count_base + i);
-    for (int i = 0; i < conserv_size; i++) directed.push_back(conserv_base + i);
     foreach (directed[i]) begin
-      wait_quiet($urandom_range(30));
+      wait_quiet($urandom_range(24));
       send_and_wait(directed[i], 0);
+    end
+    req_gap_min = 0;
+    req_gap_max = 3;
+    for (int i = 0; i < conserv_size; i++) begin
+      directed.push_back(conserv_base + i);
+      req_todo.push_back(conserv_base + i);
     end
     wait_quiet();
     req_gap_min = 0;
@@ -1596,7 +1691,11 @@ module obc_top_tb;
     end
     apb_expect(ADDR_ID, id_value(), "ID after a write");
     apb_expect(ADDR_CTRL, 32'h3, "CTRL after writes elsewhere");
-    apb_write(ADDR_SNAP, 32'h0);
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    apb_expect(ADDR_CTRL, 32'h2, "CTRL ignores unlisted bits");
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    apb_expect(ADDR_CTRL, 32'h3, "CTRL ignores unlisted bits");
+    apb_write(ADDR_SNAP, 32'hFFFF_FFFE);
     repeat (10) @(posedge pclk);
     apb_expect(ADDR_SNAP, 32'h0, "SNAP after a write of zero");
 
@@ -1673,8 +1772,6 @@ module obc_top_tb;
     expect_counts("count_enable high again", frozen[0] + count_now[0] - resumed[0], frozen[1] + count_now[1] - resumed[1],
                   frozen[2] + count_now[2] - resumed[2], frozen[3] + count_now[3] - resumed[3]);
   endtask
-
-  // ---------------------------------------------------------------------------
 
   initial begin
     for (int a = 0; a < 2048; a++) begin

@@ -107,4 +107,27 @@ proc report_stage {name} {
   report_tns -digits 1 >> $file
   report_worst_slack -max -digits 1 >> $file
   report_design_area >> $file
+  set message [report_vt_share]
+  utl::info FLW 33 $message
+  exec echo $message >> $file
+}
+
+# share of each threshold flavor among the cells, taps left out
+proc report_vt_share {} {
+  set counts {}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match TAPCELL* $name] || ![regexp {_ASAP7_75t_(\w+)$} $name -> vt]} {
+      continue
+    }
+    dict incr counts $vt
+    incr total
+  }
+  set message "$total cells:"
+  foreach vt $::vt_tags {
+    set count [expr {[dict exists $counts $vt] ? [dict get $counts $vt] : 0}]
+    append message [format " %sVT %.1f%%" $vt [expr {100.0 * $count / max($total, 1)}]]
+  }
+  return $message
 }

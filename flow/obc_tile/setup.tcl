@@ -12,14 +12,15 @@ set rtl_files [concat $rtl_dir/obc_pkg.sv $rtl_dir/obc_clock_gate.sv [lsort [glo
 # multiplier trees are mapped one group at a time.
 set synth_keep_modules {obc_tile_quat obc_tile_rotate obc_tile_recip obc_tile_slab obc_tile_reduce}
 
-# ABC aims below the 889 ps period by the register overhead at SS: about 90 ps clock to
-# output, 25 ps setup, 27 ps uncertainty and 5% derate.
-set abc_delay_target 600
+# ABC's estimate leaves out the flops' clock to output and setup, the uncertainty and the
+# wires, together about 300 ps once placed. At 575 ps the placed tile came within 15 ps of the
+# period with a quarter of its cells SLVT; 550 ps met it with 30% SLVT, over the 28% limit.
+set abc_delay_target 575
 
 # floorplan
-# The core is sized for 58% of the scan-inserted netlist's cells (4,705 um2), at the planned
-# aspect of about 2.6 to 1: 207 rows of 2,688 sites. The die adds two rows below the core, for
-# the pins, and one row or ten sites on the other sides, so that no rail lies on its edge.
+# The core is sized for 58% of the scan-inserted cells of the first netlist (4,705 um2), at the
+# planned aspect of about 2.6 to 1: 207 rows of 2,688 sites. The die adds 1.08 um below the core
+# for the pins and 0.54 um on the other sides, so that no rail lies on its edge.
 set die_area {0 0 146.232 57.51}
 set core_area {0.54 1.08 145.692 56.97}
 set utilization_target 0.58

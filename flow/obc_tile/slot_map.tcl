@@ -8,7 +8,8 @@
 #   u_slab    plus_q[0][k], minus_q[0][k]           offset plus and minus extent, axis k / 21,
 #                                                   bit k % 21
 #   u_slab    g_unit[u].sum_q, g_unit[u].carry_q    carry-save plane distance of unit u
-#   u_slab    g_unit[u].distance_q                  shifted and saturated distance, 19 bits
+#   u_slab    g_unit[u].scaled_q, reduced_q         distance shifted by s (19 bits) and its
+#                                                   margin shifted by s + k (18 bits)
 #   u_slab    near_q[k], far_q[k]                   widened planes, axis 2 - k / 19, bit k % 19
 #
 # Rotation output i (directions 0 to 2, offsets 3 to 5) comes from unit i mod units, and slab
@@ -51,11 +52,14 @@ proc unit_count {module} {
 }
 
 # Geometry: sites of 0.054 um, rows of 0.27 um from the core's corner, even rows R0, odd MX.
-# Taps stand every tap_distance along each row, so columns start clear of them.
+# Tap cells, two sites wide, stand in every row at multiples of 462 sites (the platform's tap
+# distance of 25 um, on the site grid), so that a column that would cover one moves past it.
 lassign $core_area core_west core_south core_east core_north
 set site 0.054
 set row_height 0.27
 set flop_sites 25
+set tap_pitch 462
+set tap_sites 2
 set rows [expr {int(round(($core_north - $core_south) / $row_height))}]
 
 puts "# obc_tile register slots: instance, x and y of the lower left corner in um, orientation."
@@ -72,66 +76,83 @@ proc slot {module name column_site row} {
   puts "$instance,$x,$y,$orient"
 }
 
-# first row of a block of height rows, centered in band index of count bands
-proc band_row {index count height} {
-  set band [expr {$::rows / $count}]
-  return [expr {$index * $band + ($band - $height) / 2}]
+# the next free column of flops at or east of the cursor, which moves past it
+proc next_column {cursor_name} {
+  upvar $cursor_name cursor
+  set tap [expr {($cursor / $::tap_pitch + 1) * $::tap_pitch}]
+  if {$cursor + $::flop_sites > $tap} {
+    set cursor [expr {$tap + $::tap_sites}]
+  }
+  set column $cursor
+  incr cursor $::flop_sites
+  return $column
 }
 
-# rotation, at the east side of the rotation column
+proc site_of {x} {
+  return [expr {int(round(($x - $::core_west) / $::site))}]
+}
+
+# Every block is centered in the core's height, and the units of a group stand side by side
+# with bit b of each in the same row, since they share their Booth encoders and operands.
+set base [expr {($rows - 38) / 2}]
+
+# rotation: per unit the product pair, then the results of that unit
 set rotate obc_tile_rotate
 set units [unit_count $rotate]
-set west [expr {int(round((76.032 - $core_west) / $site))}]
+set cursor [site_of 64.044]
 for {set unit 0} {$unit < $units} {incr unit} {
-  set base [band_row $unit $units 38]
+  set sum [next_column cursor]
+  set carry [next_column cursor]
   for {set bit 0} {$bit < 38} {incr bit} {
-    slot $rotate "g_unit\[$unit\].sum_q\[$bit\]_reg" $west [expr {$base + $bit}]
-    slot $rotate "g_unit\[$unit\].carry_q\[$bit\]_reg" [expr {$west + $flop_sites}] [expr {$base + $bit}]
+    slot $rotate "g_unit\[$unit\].sum_q\[$bit\]_reg" $sum [expr {$base + $bit}]
+    slot $rotate "g_unit\[$unit\].carry_q\[$bit\]_reg" $carry [expr {$base + $bit}]
   }
-  set column 2
   for {set output $unit} {$output < 6} {incr output $units} {
     set signal [expr {$output < 3 ? "direction_q" : "offset_q"}]
     set axis [expr {$output % 3}]
+    set column [next_column cursor]
     for {set bit 0} {$bit < 20} {incr bit} {
       set index [expr {20 * (2 - $axis) + $bit}]
-      slot $rotate "$signal\[$index\]_reg" [expr {$west + $column * $flop_sites}] [expr {$base + 18 + $bit}]
+      slot $rotate "$signal\[$index\]_reg" $column [expr {$base + 18 + $bit}]
     }
-    incr column
   }
 }
 
-# slab offsets, one block an axis at the west side of the slab column
+# slab offsets, plus and minus of each axis
 set slab obc_tile_slab
-set west [expr {int(round((101.088 - $core_west) / $site))}]
+set cursor [site_of 101.088]
 for {set axis 0} {$axis < 3} {incr axis} {
-  set base [band_row $axis 3 21]
+  set plus [next_column cursor]
+  set minus [next_column cursor]
   for {set bit 0} {$bit < 21} {incr bit} {
     set index [expr {21 * $axis + $bit}]
-    slot $slab "plus_q\[0\]\[$index\]_reg" $west [expr {$base + $bit}]
-    slot $slab "minus_q\[0\]\[$index\]_reg" [expr {$west + $flop_sites}] [expr {$base + $bit}]
+    slot $slab "plus_q\[0\]\[$index\]_reg" $plus [expr {$base + $bit}]
+    slot $slab "minus_q\[0\]\[$index\]_reg" $minus [expr {$base + $bit}]
   }
 }
 
-# slab units and their widened planes
+# slab units: product pair, shifted distance and margin, then the widened planes
 set units [unit_count $slab]
-set west [expr {int(round((116.046 - $core_west) / $site))}]
 for {set unit 0} {$unit < $units} {incr unit} {
-  set base [band_row $unit $units 38]
+  set sum [next_column cursor]
+  set carry [next_column cursor]
   for {set bit 0} {$bit < 38} {incr bit} {
-    slot $slab "g_unit\[$unit\].sum_q\[$bit\]_reg" $west [expr {$base + $bit}]
-    slot $slab "g_unit\[$unit\].carry_q\[$bit\]_reg" [expr {$west + $flop_sites}] [expr {$base + $bit}]
+    slot $slab "g_unit\[$unit\].sum_q\[$bit\]_reg" $sum [expr {$base + $bit}]
+    slot $slab "g_unit\[$unit\].carry_q\[$bit\]_reg" $carry [expr {$base + $bit}]
   }
+  set scaled [next_column cursor]
+  set reduced [next_column cursor]
   for {set bit 0} {$bit < 19} {incr bit} {
-    slot $slab "g_unit\[$unit\].distance_q\[$bit\]_reg" [expr {$west + 2 * $flop_sites}] [expr {$base + $bit}]
+    slot $slab "g_unit\[$unit\].scaled_q\[$bit\]_reg" $scaled [expr {$base + $bit}]
+    slot $slab "g_unit\[$unit\].reduced_q\[$bit\]_reg" $reduced [expr {$base + $bit}]
   }
-  set column 3
   for {set product $unit} {$product < 6} {incr product $units} {
     set signal [expr {$product % 2 == 0 ? "near_q" : "far_q"}]
     set axis [expr {$product / 2}]
+    set column [next_column cursor]
     for {set bit 0} {$bit < 19} {incr bit} {
       set index [expr {19 * (2 - $axis) + $bit}]
-      slot $slab "$signal\[$index\]_reg" [expr {$west + $column * $flop_sites}] [expr {$base + $bit}]
+      slot $slab "$signal\[$index\]_reg" $column [expr {$base + $bit}]
     }
-    incr column
   }
 }

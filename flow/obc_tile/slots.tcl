@@ -5,7 +5,7 @@ set slot_map $level_dir/slot_map.csv
 set slotted_registers {
   u_rotate/g_unit*.sum_q* u_rotate/g_unit*.carry_q* u_rotate/direction_q* u_rotate/offset_q*
   u_slab/plus_q* u_slab/minus_q* u_slab/g_unit*.sum_q* u_slab/g_unit*.carry_q*
-  u_slab/g_unit*.distance_q* u_slab/near_q* u_slab/far_q*
+  u_slab/g_unit*.scaled_q* u_slab/g_unit*.reduced_q* u_slab/near_q* u_slab/far_q*
 }
 
 set block [ord::get_db_block]

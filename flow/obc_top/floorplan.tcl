@@ -1,9 +1,11 @@
 # obc_top floorplan: die sized from the tile and bank masters, macros, pins, taps and grid
 source [file dirname [file normalize [info script]]]/../lib/setup.tcl
+source $flow_lib/scan.tcl
+load_netlist
 
-read_verilog $build_dir/1_synth.v
-link_design $design
-read_sdc $sdc_file
+# scan flops and clock gate test enables
+scan_swap
+scan_tie_clock_gates
 
 proc master_of {name} {
   set master [[ord::get_db] findMaster $name]
@@ -104,6 +106,9 @@ initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
+routing_layers
+repair_tie_fanout -separation 5 [lindex [get_lib_pins [join [lrange $tie_cells 2 3] /]] 0]
+repair_tie_fanout -separation 5 [lindex [get_lib_pins [join [lrange $tie_cells 0 1] /]] 0]
 
 # layout of the rows, shared with the macro, pin and grid scripts
 set column_x0 [expr {$core_x + $west_strip}]
@@ -145,6 +150,54 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set macro_halo [expr {4 * $row_height}]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The core reset synchronizer and internal reset register gate the ready and valid ports on the
+# west edge and the fill port on the north edge, so they are fixed halfway between the two in
+# the spine, where neither path outruns its budget. Each goes to the first free sites of its row.
+proc free_at {west south east north} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isPlaced]} {
+      set other [$inst getBBox]
+      if {[$other xMin] < $east && [$other xMax] > $west && [$other yMin] < $north && [$other yMax] > $south} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set fill_center [expr {$column_x0 + 2 * $tile_width + 1.5 * $tile_gap}]
+set reset_x [expr {$core_x + ($fill_center - $core_x) / 2}]
+set reset_y [expr {$spine_y + $spine_height / 2}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reset_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_reset_sync\..*|rst_int_n)_reg$} [$inst getName]]} {
+    lappend reset_cells $inst
+  }
+}
+if {[llength $reset_cells] != 3} {
+  utl::error FLW 44 "expected the reset synchronizer's two flops and rst_int_n_reg, found [lmap inst $reset_cells {$inst getName}]"
+}
+set reset_count 0
+foreach inst $reset_cells {
+  set y [expr {round(($core_y + round(($reset_y - $core_y) / $row_height + $reset_count) * $row_height) * $dbu)}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      $inst setOrient [$row getOrient]
+    }
+  }
+  set x [expr {round(($core_x + round(($reset_x - $core_x) / $site_width) * $site_width) * $dbu)}]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  while {![free_at $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
+    incr x [expr {round($site_width * $dbu)}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr reset_count
+}
 
 source $level_dir/pdn.tcl
 

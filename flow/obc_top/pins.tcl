@@ -1,10 +1,12 @@
 # Port placement: request, result, APB, clock, reset and test on the west edge, fill on the north
 
 # The west groups share the spine's height, from north to south in this order, each with a
-# share of the edge in proportion to its pin count.
+# share of the edge in proportion to its pin count. rst_n leads, as the west pin nearest the fill
+# port, whose ready it gates.
 set west_groups {
+  reset {rst_n}
   request {req_valid req_ready req_data[*]}
-  core {clk rst_n test_mode scan_en scan_in[*] scan_out[*]}
+  core {clk test_mode scan_en scan_in[*] scan_out[*]}
   result {res_valid res_ready res_data[*]}
   apb {pclk presetn psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr}
 }

@@ -16,12 +16,15 @@ foreach file [lsort [glob $rtl_dir/obc_*.sv]] {
 
 # macros: the tile's abstract and timing views, written from its database, and the SRAMs
 set tile_view_dir $::env(BUILD_DIR)/tile
+if {[info exists ::env(TILE_VIEWS)] && $::env(TILE_VIEWS) ne ""} {
+  set tile_view_dir $::env(TILE_VIEWS)
+}
 set sram_lef [list $platform_dir/lef/fakeram_256x128.lef $platform_dir/lef/fakeram7_64x256.lef]
 set sram_liberty [list $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram7_64x256.lib]
 set macro_lef [concat $sram_lef [list $tile_view_dir/obc_tile.lef]]
 set macro_liberty [dict create]
-foreach corner {ss ff tt} {
-  dict set macro_liberty $corner [concat $sram_liberty [list $tile_view_dir/obc_tile_$corner.lib]]
+foreach {corner name} {ss SS tt TT ff FF} {
+  dict set macro_liberty $corner [concat $sram_liberty [list $tile_view_dir/obc_tile_$name.lib]]
 }
 
 # synthesis
@@ -40,5 +43,9 @@ set thread_count 4
 # floorplan and routing: tiles route to M6, the top to M7, M8 and M9 carry power
 set max_routing_layer M7
 
-# scan: the top's own four chains
+# scan: the top's own four chains, none ending on a synchronizer's first stage
 set scan_chains 4
+set scan_not_last {*u_sync_*.meta_q*}
+
+# asserted asynchronously, bounded by set_max_delay and released through their synchronizers
+set asynchronous_inputs {rst_n presetn}
