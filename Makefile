@@ -41,7 +41,7 @@ TILE_SDC := constraints/obc_tile.func.sdc
 TILE_OPENROAD = $(TILE_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) -log
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-ci \
-  tile-check tile-slot-map tile-image tile-early tile-clean
+  tile-check tile-report tile-slot-map tile-image tile-early tile-clean
 
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
@@ -100,6 +100,9 @@ tile-check: $(TILE)/3_1_place_gp.odb
 	$(TILE_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 tile-ci: tile-check
+
+tile-report: $(TILE)/3_place.odb
+	$(TILE_OPENROAD) $(TILE)/logs/report.log flow/lib/report.tcl
 
 tile-image: $(TILE)/3_place.odb
 	@mkdir -p runs/obc_tile

@@ -59,12 +59,12 @@ set_input_delay {*}$apb_clock -min 0 [get_ports {psel penable pwrite paddr[*] pw
 set_output_delay {*}$apb_clock -max 2500 [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {prdata[*] pready pslverr}]
 
-# Scan ports carry no data in this mode; the tester shifts them only in the shift mode. They
-# get no external delay here, so that the farthest tile's chain, 600 um from the west edge, has
-# the whole cycle.
-set_input_delay {*}$core_clock -max 0 [get_ports {scan_in[*]}]
+# Scan ports carry no data in this mode; the tester shifts them only in the shift mode. They get
+# 100 ps outside the chip, so that the farthest tile's chain, 600 um from the west edge, keeps
+# most of the cycle.
+set_input_delay {*}$core_clock -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # resets
@@ -83,13 +83,15 @@ set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # The ready and valid ports fall with the synchronizer output as soon as reset is asserted, so
-# that no handshake completes in reset. The arc is bounded to one core period, the port's
-# output budget included.
-set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n] -to [get_ports {req_ready fill_ready res_valid}]
+# that no handshake completes in reset. Each port falls within one core period of rst_n,
+# measured at the port; OpenSTA counts the port's output budget into the bound, so it is added.
+set_max_delay -ignore_clock_latency [expr {889 + 360}] -from [get_ports rst_n] -to [get_ports req_ready]
+set_max_delay -ignore_clock_latency [expr {889 + 400}] -from [get_ports rst_n] -to [get_ports res_valid]
+set_max_delay -ignore_clock_latency [expr {889 + 480}] -from [get_ports rst_n] -to [get_ports fill_ready]
 
-# pready and pslverr fall with the APB synchronizer output, within one pclk period, the port's
-# output budget included.
-set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn] -to [get_ports {pready pslverr}]
+# pready and pslverr fall with the APB synchronizer output, within one pclk period of presetn
+# at the port, their output budget added likewise.
+set_max_delay -ignore_clock_latency [expr {5000 + 2500}] -from [get_ports presetn] -to [get_ports {pready pslverr}]
 
 # clock crossings
 # clk and pclk are asynchronous. Control bits cross through two-flop synchronizers, and the

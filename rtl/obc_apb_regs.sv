@@ -18,6 +18,7 @@ module obc_apb_regs
   output logic         count_enable,
   output logic         snap_req,
   input  logic         snap_ack,
+  input  logic         snap_ready,
   input  logic [139:0] snap_data
 );
 
@@ -53,7 +54,7 @@ module obc_apb_regs
   assign error = !mapped || (pwrite && !writable);
   assign setup = psel && !penable;
   assign write = psel && penable && pwrite && mapped && writable;
-  assign complete = busy_q && (snap_ack == req_q);
+  assign complete = busy_q && snap_ready && (snap_ack == req_q);
 
   always_comb begin
     case (index)

@@ -2,7 +2,7 @@
 package obc_pkg;
 
   // cycles per box in each tile
-  localparam int BOX_II = 2;
+  localparam int BOX_II = 3;
 
   // shared multipliers per tile group
   localparam int QUAT_UNITS = (10 + BOX_II - 1) / BOX_II;

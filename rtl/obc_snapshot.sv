@@ -1,8 +1,10 @@
 // Clock-domain crossing of control, status and counters
 // CTRL bits enter the core through synchronizers. A snapshot is a toggle handshake: the APB side
 // flips its request, and the core, seeing request and acknowledge differ, captures status and
-// counters and sets its acknowledge equal to the request. Both levels return to equal from any
-// reset of either side, and the captured word has no reset, so a core reset cannot tear it.
+// counters and sets its acknowledge equal to the request. A core reset holds the acknowledge
+// unequal to the request and clears a ready level, which rises one cycle after the first
+// capture that follows the reset, so a request pending over a core reset completes only with
+// a capture made after it. The captured word has no reset, so a core reset cannot tear it.
 module obc_snapshot (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,11 +21,14 @@ module obc_snapshot (
   input  logic [31:0]  fill_count,
   input  logic [31:0]  err_count,
   output logic [139:0] snap_data,
-  output logic         snap_ack_apb
+  output logic         snap_ack_apb,
+  output logic         snap_ready_apb
 );
 
   logic         snap_req;
   logic         ack_q;
+  logic         started_q;
+  logic         ready_q;
   logic         capture;
   logic [139:0] snap_q;
 
@@ -51,9 +56,20 @@ module obc_snapshot (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_q <= 1'b0;
+      ack_q <= !snap_req;
     end else begin
       ack_q <= snap_req;
+    end
+  end
+
+  // ready one cycle after the first capture, so that it never reaches the APB side first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started_q <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      started_q <= 1'b1;
+      ready_q <= started_q;
     end
   end
 
@@ -68,6 +84,12 @@ module obc_snapshot (
     .clk      (pclk),
     .data_in  (ack_q),
     .data_out (snap_ack_apb)
+  );
+
+  obc_sync u_sync_ready (
+    .clk      (pclk),
+    .data_in  (ready_q),
+    .data_out (snap_ready_apb)
   );
 
   assign snap_data = snap_q;

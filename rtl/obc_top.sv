@@ -98,6 +98,7 @@ module obc_top (
   logic         count_enable;
   logic         snap_req_apb;
   logic         snap_ack_apb;
+  logic         snap_ready_apb;
   logic [139:0] snap_data;
   logic [31:0]  req_count;
   logic [31:0]  res_count;
@@ -574,7 +575,8 @@ module obc_top (
     .fill_count        (fill_count),
     .err_count         (err_count),
     .snap_data         (snap_data),
-    .snap_ack_apb      (snap_ack_apb)
+    .snap_ack_apb      (snap_ack_apb),
+    .snap_ready_apb    (snap_ready_apb)
   );
 
   // APB registers
@@ -592,6 +594,7 @@ module obc_top (
     .count_enable  (count_enable_apb),
     .snap_req      (snap_req_apb),
     .snap_ack      (snap_ack_apb),
+    .snap_ready    (snap_ready_apb),
     .snap_data     (snap_data)
   );
 

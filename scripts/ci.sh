@@ -37,10 +37,10 @@ step vectors_generated python3 model/gen_vectors.py --check
 step tile_function signoff run signoff/obc_tile.toml --only lock,design,bench,mutants --out build/ci/tile_function
 step top_function signoff run signoff/obc_top.toml --only lock,design,bench,mutants --out build/ci/top_function
 
-# tile flow through global placement
+# tile flow through global placement, with the floorplan and scan check
+step design_files python3 scripts/design_files.py --check
 step tile_flow make tile-ci
 step tile_early signoff run signoff/obc_tile.toml --early build/obc_tile/3_1_place_gp.odb --out build/ci/tile_early
-step tile_floorplan_check python3 scripts/check_floorplan.py tile build/obc_tile/3_1_place_gp.odb
 
 # top constraints on its synthesized netlist
 step top_synth make top-synth

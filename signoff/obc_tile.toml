@@ -23,3 +23,44 @@ reason = "scan flops are swapped in and stitched by location after placement"
 
 [power]
 workload = "test=random +seed=1"
+
+# Tile port budgets, derived from the top's side of each path (see the tile's functional SDC):
+# feeder registers drive the ray, valid, clock request and reset, the banks drive the box words
+# and the feeders' receive registers take the results.
+[[timing.port]]
+name = ["in_ray*", "in_valid", "clk_en", "rst_n"]
+input_ns = [0.02, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["in_box*"]
+input_ns = [0.19, 0.30]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["out_valid", "out_hit", "out_entry*"]
+output_ns = [0.0, 0.30]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.02, 0.25]
+output_ns = [0.0, 0.30]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.02, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk", "scan_en"]
+driver = "BUFx2_ASAP7_75t_R"

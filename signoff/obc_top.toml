@@ -25,9 +25,9 @@ model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "obc_tile"
-lef = "build/obc_tile/views/obc_tile.lef"
+lef = "build/obc_top/tile/obc_tile.lef"
 gds = "build/obc_tile/6_final.gds"
-lib = { slow = "build/obc_tile/views/obc_tile_SS.lib", typical = "build/obc_tile/views/obc_tile_TT.lib", fast = "build/obc_tile/views/obc_tile_FF.lib" }
+lib = { slow = "build/obc_top/tile/obc_tile_SS.lib", typical = "build/obc_top/tile/obc_tile_TT.lib", fast = "build/obc_top/tile/obc_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -37,3 +37,26 @@ reason = "scan flops are swapped in and stitched by location after placement"
 
 [power]
 workload = "test=workload"
+
+# Scan ports have no budget in the specification. We give them 100 ps outside the block in
+# func and 2 ns in shift, and the clock, reset and test inputs the specification's driver.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn", "test_mode", "scan_en"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

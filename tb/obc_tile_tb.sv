@@ -125,7 +125,7 @@ module obc_tile_tb;
     if (vectors.size() == 0) fail($sformatf("%s is empty", path));
   endtask
 
-  // Output check: out_valid exactly TILE_LATENCY cycles after each in_valid, and never otherwise
+  // out_valid exactly TILE_LATENCY cycles after each in_valid and never otherwise
 
   typedef struct {
     int     idx;
@@ -138,7 +138,6 @@ module obc_tile_tb;
   longint  reset_edge = -1;
   longint  checked = 0;
   longint  last_issue = -1;
-  longint  min_spacing = 0;
 
   always @(posedge clk) begin
     if (monitor_on) begin
@@ -184,8 +183,8 @@ module obc_tile_tb;
     end
   end
 
-  // Driver: inputs change a quarter period after the edge, since Verilator lets a nonblocking
-  // write from a resumed process reach flops on the same edge
+  // Inputs change a quarter period after the edge. Verilator lets a nonblocking write from a
+  // resumed process reach flops on the same edge, so the bench never drives at an edge.
 
   int current = 0;
 
@@ -202,7 +201,7 @@ module obc_tile_tb;
     tick();
   endtask
 
-  // one box, spacing cycles after the previous one; clk_en is high only in the cycle before
+  // one box spacing cycles after the previous one, with clk_en high only in the cycle before
   task automatic issue(input int idx, input int spacing);
     for (int k = 0; k < spacing - 1; k++) idle_cycle(k == spacing - 2);
     in_valid = 1'b1;
@@ -242,9 +241,8 @@ module obc_tile_tb;
     void'($urandom(seed));
     load_vectors();
 
-    // reset with the gate closed from the first cycle
-    #(1ns);
-    tick();
+    // reset with the gate closed, before the first clock edge
+    #(50ps);
     rst_n = 1'b0;
     repeat (RESET_GRACE) tick();
     monitor_on = 1'b1;
@@ -279,7 +277,7 @@ module obc_tile_tb;
         reset_tile(RESET_CYCLES);
         for (int i = 0; i < 40; i++) issue((next++) % vectors.size(), BOX_II);
 
-        // reset with boxes in flight: those not yet out are dropped
+        // reset with boxes in flight, which are dropped
         for (int i = 0; i < 8; i++) issue((next++) % vectors.size(), BOX_II);
         reset_tile(RESET_CYCLES);
         drain();

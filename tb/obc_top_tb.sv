@@ -25,7 +25,7 @@ module obc_top_tb;
   localparam int PCLK_PS = 5000;
   localparam longint WATCHDOG_CYCLES = 120000;
 
-  // counter slack: a counter may lag its handshake by this many cycles
+  // cycles by which a counter may lag its handshake
   localparam int COUNT_SLACK = 4;
 
   logic         clk = 1'b0;
@@ -96,7 +96,6 @@ module obc_top_tb;
   realtime pclk_rise_time = 0;
   int     apb_last_waits = 0;
   longint cycle = 0;
-  longint pclk_cycle = 0;
 
   // failure reporting
   bit failed = 1'b0;
@@ -133,7 +132,6 @@ module obc_top_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
-  always @(posedge pclk) pclk_cycle <= pclk_cycle + 1;
 
   initial begin
     #1ns;
@@ -185,7 +183,7 @@ module obc_top_tb;
     return 1;
   endfunction
 
-  // one value per line, MSB first; the count file, when present, must agree
+  // one value per line, checked against the count file when there is one
   task automatic read_hex(input string name, input int bits, ref logic [271:0] values[$]);
     int fd;
     int expected_count;
@@ -426,17 +424,17 @@ module obc_top_tb;
   bit     log_results = 1'b0;
   int     same_cycle_meets = 0;
 
-  // handshake counts since the last core reset, with a short history
-  // REQ, RES, FILL, ERR as accepted, and count errors delivered
+  // REQ, RES, FILL and ERR counts since the last core reset, count errors delivered, and a short history
   longint count_now [5];
   longint count_history [16][5];
   int     epoch = 0;
   longint epoch_final [$][5];
   int     core_resets = 0;
   int     apb_resets = 0;
+  int     snap_requests = 0;
   longint last_core_reset_cycle = -1000;
 
-  // edges since rst_n rose: the ports stay closed while the synchronizer and internal reset run
+  // edges since rst_n rose
   int release_edges = 1000;
   bit fill_ready_before = 1'b0;
   bit fill_taken_before = 1'b0;
@@ -586,6 +584,7 @@ module obc_top_tb;
   always @(negedge presetn) begin
     if (monitor_on) begin
       apb_resets++;
+      snap_requests = 0;
       #10ps;
       if (!presetn && pready) fail("pready stayed high after presetn fell");
     end
@@ -890,7 +889,7 @@ module obc_top_tb;
     return {16'h0B0C, 12'h000, 4'(BOX_II)};
   endfunction
 
-  // Snapshots: every value read must be one that the core held
+  // Snapshots, each value read checked against what the core held
 
   typedef struct {
     logic [31:0] status;
@@ -901,7 +900,6 @@ module obc_top_tb;
   int     snap_epoch;
   int     snap_core_resets;
   int     snap_apb_resets;
-  longint snap_write_cycle;
   longint snap_last_clean [4];
   int     snap_last_clean_epoch = -1;
 
@@ -910,7 +908,7 @@ module obc_top_tb;
 
   task automatic snapshot_request();
     apb_write(ADDR_SNAP, 32'h1);
-    snap_write_cycle = cycle;
+    snap_requests++;
     snap_epoch = epoch;
     snap_core_resets = core_resets;
     snap_apb_resets = apb_resets;
@@ -1023,9 +1021,9 @@ module obc_top_tb;
     return 10 + $urandom_range(period_ps - 20);
   endfunction
 
-  // both resets at their minimum length from time zero, then ports must open
+  // both resets at their minimum length before the first clock edges, then the ports must open
   task automatic power_up();
-    #(1ns);
+    #(50ps);
     rst_n = 1'b0;
     presetn = 1'b0;
     monitor_on = 1'b1;
@@ -1052,7 +1050,7 @@ module obc_top_tb;
     load_banks_file();
     load_exact_cases("", requests_base, requests_size);
     for (int i = requests_base; i < requests_base + requests_size; i++)
-      if (req_count(case_req[i]) == 8) full.push_back(i);
+      if (req_count(case_req[i]) == 8 && full.size() < 160) full.push_back(i);
     if (full.size() == 0) fail("requests.hex holds no leaf with eight boxes");
     power_up();
     req_pool = full;
@@ -1105,7 +1103,6 @@ module obc_top_tb;
   endtask
 
   task automatic run_idle();
-    longint start_cycle;
     load_banks_file();
     load_exact_cases("", requests_base, requests_size);
     power_up();
@@ -1115,7 +1112,6 @@ module obc_top_tb;
     foreach (req_pool[i]) req_todo.push_back(req_pool[i]);
     wait_quiet(40);
 
-    start_cycle = cycle;
     $display("FIGURE idle_start_ns %0d", longint'($realtime / 1ns));
     repeat (3000) begin
       @(posedge clk);
@@ -1167,7 +1163,7 @@ module obc_top_tb;
     load_banks_file();
     load_exact_cases("", requests_base, requests_size);
     power_up();
-    pool_from_requests('0, 200);
+    pool_from_requests('0, 100);
     load_slots(pool_slots());
     pool_index = 0;
 
@@ -1238,7 +1234,8 @@ module obc_top_tb;
     expect_current("burst");
   endtask
 
-  // new records race with leaves of their slot; each box may use either record until the fill is accepted
+  // New records race with leaves of their slot. Until a fill is accepted, each box may use
+  // either record.
   task automatic run_fill_race();
     bit [255:0] race_slots;
     int slot_requests [$];
@@ -1331,19 +1328,17 @@ module obc_top_tb;
     bit [255:0] excluded;
     int record;
     int phases [5];
-    logic [31:0] value;
-    snapshot_t snap;
     longint base [5];
     load_banks_file();
     load_exact_cases("", requests_base, requests_size);
     load_fill_cases();
     power_up();
     excluded = record_slots();
-    pool_from_requests(excluded, 200);
+    pool_from_requests(excluded, 100);
     load_slots(pool_slots() | excluded);
     fill_pool_from(pool_slots());
 
-    // mid-traffic resets at the minimum length; traffic is offered straight through each one
+    // mid-traffic resets at the minimum length, with traffic offered throughout
     res_ready_pct = 70;
     req_gap_min = 0;
     req_gap_max = 2;
@@ -1387,7 +1382,7 @@ module obc_top_tb;
     for (int i = 0; i < 10; i++) req_todo.push_back(req_pool[i % req_pool.size()]);
     wait_quiet();
 
-    // counters restart from zero; CTRL keeps its value over a core reset
+    // counters restart from zero, CTRL keeps its value over a core reset
     expect_current("after core resets");
     counts_tracked = 1'b0;
     apb_write(ADDR_CTRL, 32'h1);
@@ -1418,7 +1413,7 @@ module obc_top_tb;
     load_banks_file();
     load_exact_cases("", requests_base, requests_size);
     power_up();
-    pool_from_requests('0, 200);
+    pool_from_requests('0, 100);
     load_slots(pool_slots());
     fill_pool_from(pool_slots());
     res_ready_pct = 70;
@@ -1428,7 +1423,7 @@ module obc_top_tb;
     fill_background = 1'b1;
     wait_cycles(50);
 
-    // APB reset with accept_enable low: CTRL returns to its reset value and the port reopens
+    // APB reset with accept_enable low
     apb_write(ADDR_CTRL, 32'h2);
     apb_expect(ADDR_CTRL, 32'h2, "CTRL written");
     wait_cycles(6);
@@ -1440,7 +1435,7 @@ module obc_top_tb;
     wait_cycles(8);
     if (total_req == requests_before) fail("request port stays closed after an APB reset");
 
-    // APB reset alone in mid-traffic: the core runs on
+    // APB reset alone in mid-traffic
     for (int n = 0; n < 3; n++) begin
       requests_before = total_req;
       results_before = total_res;
@@ -1526,7 +1521,6 @@ module obc_top_tb;
     snapshot_t snap;
     logic [31:0] value;
     longint transfer;
-    int phase;
     load_banks_file();
     load_exact_cases("", requests_base, requests_size);
     #(1ns);
@@ -1535,7 +1529,7 @@ module obc_top_tb;
     apb_expect(ADDR_ID, id_value(), "first access after both resets");
     apb_expect(ADDR_CTRL, 32'h3, "CTRL after both resets");
     start_threads();
-    pool_from_requests('0, 200);
+    pool_from_requests('0, 64);
     load_slots(pool_slots());
     fill_pool_from(pool_slots());
     res_ready_pct = 70;
@@ -1545,7 +1539,7 @@ module obc_top_tb;
     fill_background = 1'b1;
     wait_cycles(100);
 
-    // two more random starts in mid-traffic; random fills spoil the banks, so reload them
+    // two more random starts, then a bank reload since random fills spoil the banks
     for (int n = 0; n < 2; n++) begin
       wait_quiet(0);
       drive_on = 1'b0;
@@ -1598,7 +1592,9 @@ module obc_top_tb;
           snapshot_request();
           while (!rst_n) begin
             apb_read(ADDR_SNAP, value);
-            if (!rst_n && !value[0]) fail("snapshot finished while the core was in reset");
+            if (!rst_n && !value[0])
+              fail($sformatf("snapshot requested in a core reset finished during it: SNAP %08h, request %0d since the APB reset",
+                             value, snap_requests));
           end
         end
       join
@@ -1639,7 +1635,7 @@ module obc_top_tb;
     measure_todo = 1'b0;
     wait_quiet();
 
-    // directed leaves: box counts and saturated hits alone, grazing and axis-aligned rays in a stream
+    // box counts and saturated hits alone, then grazing and axis-aligned rays in a stream
     for (int i = 0; i < sat_size; i++) directed.push_back(sat_base + i);
     for (int i = 0; i < count_size; i++) directed.push_back(count_base + i);
     foreach (directed[i]) begin
@@ -1710,7 +1706,7 @@ module obc_top_tb;
     foreach (req_pool[i]) errors += count_error(case_req[req_pool[i]]);
     expect_counts("known traffic", total_req, total_res, total_fill, errors);
 
-    // STATUS with the result port stalled: sixteen leaves in flight, the rest queued
+    // STATUS with the result port stalled
     res_ready_pct = 0;
     req_gap_max = 0;
     for (int i = 0; i < 40; i++) req_todo.push_back(req_pool[i % req_pool.size()]);

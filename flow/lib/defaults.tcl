@@ -26,12 +26,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 10
 set routing_adjustment 0.25
-set fill_cells {
-  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
-}
 
 # scan
 set scan_chains 0
 set scan_exclude {}
 set scan_not_last {}
+set scan_enable_buffer BUFx6f_ASAP7_75t_L

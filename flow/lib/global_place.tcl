@@ -11,6 +11,7 @@ global_placement -timing_driven -density $place_density
 
 if {$scan_chains > 0} {
   scan_stitch $scan_chains
+  scan_buffer_enable
 }
 
 # Port buffers come after the chains, so that the scan ports get theirs too.

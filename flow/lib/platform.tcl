@@ -42,3 +42,11 @@ set flop_cells {DFFHQNx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L}
 set clock_gate_cell ICGx1_ASAP7_75t_L
 set tie_cells {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
 set tap_cell TAPCELL_ASAP7_75t_L
+
+# Fill needs each flavor's own cells, since a gap takes the implant of its neighbours.
+set fill_cells {}
+foreach vt $vt_tags {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

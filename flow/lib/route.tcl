@@ -1,4 +1,4 @@
-# Global and detailed routing, then fill
+# Global routing and repair on its parasitics, detailed routing, then fill
 
 source [file dirname [file normalize [info script]]]/setup.tcl
 load_stage 4_cts
@@ -12,8 +12,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+# repaired cells are routed again incrementally
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin $hold_margin -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt
 
 filler_placement $fill_cells
 global_connect

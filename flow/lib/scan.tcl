@@ -190,3 +190,56 @@ proc scan_connect_chain {index order} {
   $output connect $net
   utl::info FLW 17 "Chain $index: [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]."
 }
+
+# The scan enable is constant in each mode, so repair leaves its net alone. It gets a tree of
+# its own: a buffer for the loads in each bin of about 10 um, a buffer for each column of bins,
+# and a root buffer at their centre, which the port drives.
+proc scan_buffer_enable {{bin 10.0}} {
+  set net [[scan_enable_net] getName]
+  set bins {}
+  foreach pin [scan_enable_loads $net] {
+    lassign [scan_pin_location $pin] x y
+    dict lappend bins [expr {int($x / $bin)}],[expr {int($y / $bin)}] $pin
+  }
+  set columns {}
+  foreach key [lsort -dictionary [dict keys $bins]] {
+    set buffer [scan_enable_buffer $net [dict get $bins $key] scan_en_bin]
+    dict lappend columns [lindex [split $key ,] 0] [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  foreach column [dict keys $columns] {
+    scan_enable_buffer $net [dict get $columns $column] scan_en_column
+  }
+  scan_enable_buffer $net [scan_enable_loads $net] scan_en_root
+  utl::info FLW 18 "Buffered scan_en in [dict size $bins] bins and [dict size $columns] columns."
+}
+
+proc scan_enable_loads {net} {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+proc scan_pin_location {pin} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  return [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+}
+
+# One buffer at the centroid of the given loads of net, driving them. The buffer and its net
+# get a stem of a name, which insert_buffer numbers, since it crashes when it has none.
+proc scan_enable_buffer {net pins name} {
+  set sx 0.0
+  set sy 0.0
+  foreach pin $pins {
+    lassign [scan_pin_location $pin] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [llength $pins]
+  return [insert_buffer -buffer_cell $::scan_enable_buffer -net $net -load_pins $pins \
+    -location [list [expr {$sx / $count}] [expr {$sy / $count}]] -buffer_name $name -net_name $name]
+}

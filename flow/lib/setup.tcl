@@ -94,7 +94,7 @@ proc check_stage {} {
   }
 }
 
-# slack, area and utilization of a stage, to the log and to reports/NAME.rpt
+# slack, area and threshold flavors of a stage, to the log and to reports/NAME.rpt
 proc report_stage {name} {
   set file $::build_dir/reports/$name.rpt
   estimate_parasitics -placement
@@ -109,7 +109,9 @@ proc report_stage {name} {
   report_design_area >> $file
   set message [report_vt_share]
   utl::info FLW 33 $message
-  exec echo $message >> $file
+  set handle [open $file a]
+  puts $handle $message
+  close $handle
 }
 
 # share of each threshold flavor among the cells, taps left out

@@ -4,7 +4,7 @@ source [file dirname [file normalize [info script]]]/../lib/setup.tcl
 source $flow_lib/scan.tcl
 load_netlist
 
-# scan flops and clock gate test enables, ahead of sizing the die
+# scan flops and clock gate test enables, so that the utilization counts the scan netlist
 scan_swap
 scan_tie_clock_gates
 
@@ -15,10 +15,11 @@ routing_layers
 repair_tie_fanout -separation 5 [lindex [get_lib_pins [join [lrange $tie_cells 2 3] /]] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins [join [lrange $tie_cells 0 1] /]] 0]
 
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] * 1e-6}]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
 }
 lassign $core_area core_west core_south core_east core_north
 set utilization [expr {$cell_area / (($core_east - $core_west) * ($core_north - $core_south))}]

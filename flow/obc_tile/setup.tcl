@@ -18,11 +18,12 @@ set synth_keep_modules {obc_tile_quat obc_tile_rotate obc_tile_recip obc_tile_sl
 set abc_delay_target 575
 
 # floorplan
-# The core is sized for 58% of the scan-inserted cells of the first netlist (4,705 um2), at the
-# planned aspect of about 2.6 to 1: 207 rows of 2,688 sites. The die adds 1.08 um below the core
-# for the pins and 0.54 um on the other sides, so that no rail lies on its edge.
-set die_area {0 0 146.232 57.51}
-set core_area {0.54 1.08 145.692 56.97}
+# The core is sized for 58% of the scan-inserted cells of the first netlist at BOX_II = 3
+# (about 3,510 um2), at the planned aspect of about 2.6 to 1: 179 rows of 2,320 sites. The
+# die adds 1.08 um below the core for the pins and 0.54 um on the other sides, so that no rail
+# lies on its edge.
+set die_area {0 0 126.36 49.95}
+set core_area {0.54 1.08 125.82 49.41}
 set utilization_target 0.58
 
 # timing

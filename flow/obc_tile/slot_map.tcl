@@ -97,9 +97,12 @@ proc site_of {x} {
 set base [expr {($rows - 38) / 2}]
 
 # rotation: per unit the product pair, then the results of that unit
+# The rotation columns start 44% and the slab columns 69% of the way across the core, where
+# the placed groups meet their inputs.
+set core_width [expr {$core_east - $core_west}]
 set rotate obc_tile_rotate
 set units [unit_count $rotate]
-set cursor [site_of 64.044]
+set cursor [site_of [expr {$core_west + 0.44 * $core_width}]]
 for {set unit 0} {$unit < $units} {incr unit} {
   set sum [next_column cursor]
   set carry [next_column cursor]
@@ -120,7 +123,7 @@ for {set unit 0} {$unit < $units} {incr unit} {
 
 # slab offsets, plus and minus of each axis
 set slab obc_tile_slab
-set cursor [site_of 101.088]
+set cursor [site_of [expr {$core_west + 0.69 * $core_width}]]
 for {set axis 0} {$axis < 3} {incr axis} {
   set plus [next_column cursor]
   set minus [next_column cursor]

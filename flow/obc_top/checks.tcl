@@ -1,7 +1,8 @@
 # Stage checks of the top. The asynchronous resets are bounded by set_max_delay alone and have
 # no input delay, which check_setup would report; every other finding stops the stage.
 proc check_top_stage {} {
-  if {![check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks -no_output_delay]} {
+  if {![check_setup -verbose -no_clock -multiple_clock -unconstrained_endpoints -loops \
+    -generated_clocks -no_output_delay]} {
     utl::error FLW 41 "check_setup found unconstrained or unclocked paths"
   }
 

@@ -152,8 +152,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # The core reset synchronizer and internal reset register gate the ready and valid ports on the
-# west edge and the fill port on the north edge, so they are fixed halfway between the two in
-# the spine, where neither path outruns its budget. Each goes to the first free sites of its row.
+# west edge and the fill port on the north edge, so they are fixed halfway between the two, at
+# the top of the spine, where neither path outruns its budget. Each goes to the first free sites
+# of its row.
 proc free_at {west south east north} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isPlaced]} {
@@ -168,7 +169,7 @@ proc free_at {west south east north} {
 
 set fill_center [expr {$column_x0 + 2 * $tile_width + 1.5 * $tile_gap}]
 set reset_x [expr {$core_x + ($fill_center - $core_x) / 2}]
-set reset_y [expr {$spine_y + $spine_height / 2}]
+set reset_y [expr {$bank_y + $bank_height - 2.0}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reset_cells {}

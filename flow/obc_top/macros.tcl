@@ -18,10 +18,10 @@ proc place_on_grid {inst x y orient pin_name} {
   set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
   set step [expr {$vertical ? $::site_width : $::row_height}]
 
+  set dbu [[ord::get_db] getDbuPerMicron]
   foreach k {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
     set try_x [expr {$vertical ? $x + $k * $step : $x}]
     set try_y [expr {$vertical ? $y : $y + $k * $step}]
-    set dbu [[ord::get_db] getDbuPerMicron]
     $inst setOrient $orient
     $inst setLocation [expr {round($try_x * $dbu)}] [expr {round($try_y * $dbu)}]
     set box [$iterm getBBox]

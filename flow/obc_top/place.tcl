@@ -16,6 +16,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 detailed_placement
+
+# a second round on the legal positions, and legal sites for what it changed
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+global_connect
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -33,6 +33,10 @@ foreach {corner name} {ss SS tt TT ff FF} {
 lappend flop_cells DFFASRHQNx1_ASAP7_75t_L
 set dont_use_cells [lsearch -all -inline -not $dont_use_cells DFFASRHQN*]
 
+# The feeders keep their own modules. Flat synthesis would merge the four columns' equal ray
+# copies into one register set that drives all eight tiles.
+set synth_keep_modules {obc_feeder$*}
+
 # ABC aims below the 889 ps period by the register overhead at SS, as in the tile.
 set abc_delay_target 700
 

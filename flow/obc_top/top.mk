@@ -66,7 +66,7 @@ $(TOP)/global_place.md5: $(TOP)/2_floorplan.odb flow/obc_top/global_place.tcl fl
 $(TOP)/3_1_place_gp.odb: $(TOP)/global_place.md5
 	$(TOP_OPENROAD) $(TOP)/logs/3_1_place_gp.log flow/obc_top/global_place.tcl
 
-$(TOP)/place.md5: $(TOP)/3_1_place_gp.odb flow/obc_top/place.tcl flow/obc_top/paths.tcl \
+$(TOP)/place.md5: $(TOP)/3_1_place_gp.odb flow/obc_top/place.tcl flow/obc_top/paths.tcl flow/obc_top/checks.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
@@ -75,7 +75,9 @@ $(TOP)/3_place.odb: $(TOP)/place.md5
 
 top-image: $(TOP)/3_place.odb
 	@mkdir -p runs/obc_top
-	$(TOP_ENV) $(OPENROAD) -no_init -exit flow/obc_top/image.tcl
+	$(TOP_ENV) $(OPENROAD) -no_init -exit flow/obc_top/def.tcl
+	klayout -zz -rd tile_lef=$(abspath $(TOP)/tile/obc_tile.lef) -rd def_file=$(TOP)/3_place.def \
+	  -rd png=runs/obc_top/placed.png -rd width=2400 -r flow/obc_top/image.py
 
 top-early: $(TOP)/3_place.odb
 	$(SIGNOFF) run signoff/obc_top.toml --early $< --out $(BUILD)/flow_top_early

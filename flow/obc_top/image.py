@@ -1,0 +1,36 @@
+# Picture of the placed top: cell and macro outlines, the M9 straps and the ports, from the DEF
+import os
+import pya
+
+lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.read_lef_with_def = False
+lefdef.macro_resolution_mode = 1
+lefdef.produce_cell_outlines = True
+lefdef.cell_outline_layer = "OUTLINE"
+lefdef.produce_lef_pins = False
+lefdef.lef_files = [lef_dir + name for name in (
+    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeram7_64x256.lef")] + [tile_lef]
+
+view = pya.LayoutView()
+view.load_layout(def_file, options, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+
+# outlines of every cell and macro, the M9 straps and the ports
+style = {"OUTLINE": (0x1f4e79, 1), "M9": (0xb8d08a, 9), "M4.PIN": (0xc0504d, 0), "M5.PIN": (0xc0504d, 0),
+         "M6.PIN": (0xc0504d, 0), "M7.PIN": (0xc0504d, 0)}
+for layer in view.each_layer():
+    name = str(layer.source).split()[0]
+    layer.visible = name in style
+    if name in style:
+        layer.frame_color, layer.dither_pattern = style[name]
+        layer.fill_color = layer.frame_color
+
+view.zoom_fit()
+box = view.active_cellview().cell.bbox()
+width = int(width)
+view.save_image(png, width, int(width * box.height() / box.width()) + 20)
