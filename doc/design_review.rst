@@ -4,9 +4,11 @@ Design review
 
 Before design work the plan was checked against the requirements by working concrete cases
 through it. Findings R1 to R9 come from the first pass and S1 to S5 from a second pass over the
-same plan. Each finding below had a failing case and has been fixed in the plan or its reason
+same plan. L1 is a later finding of the top bench. Each finding below had a failing case and has been fixed in the plan or its reason
 stated, and none of the fixes eases a requirement. The status column says whether the covering
-test or run has passed. It reads "planned" until that run has been made.
+test or run has passed, from the top and tile benches under ``signoff run --only bench`` and
+the model's unit tests at the commit that sets ``BOX_II`` to 3. It reads "planned" until that
+run has been made.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ test or run has passed. It reads "planned" until that run has been made.
        down and far planes up, and small components count as parallel.
      - model conservativeness tests (``model/test_model.py``), ``conserv`` vectors in the top
        bench
-     - planned
+     - passed
    * - R2
      - A two-product Newton step on one shared multiplier collides with the next box's first
        product when boxes come ``BOX_II`` cycles apart or after a one-cycle gap.
@@ -35,7 +37,7 @@ test or run has passed. It reads "planned" until that run has been made.
      - The seed table holds ``r0`` and ``r0^2``, so the refinement takes one product per axis.
        Every schedule holds for any spacing of ``BOX_II`` or more.
      - tile bench runs ``ii``, ``ii_plus_one`` and ``random``
-     - planned
+     - passed
    * - R3
      - The queue SRAM has no write mask, so a lane write destroys its neighbours, and a burst of
        16 requests with 8 leaves out needs 22 to 24 accesses in 16 cycles.
@@ -44,14 +46,14 @@ test or run has passed. It reads "planned" until that run has been made.
        first, requests issue from the tail, and the bypass counts the tail. That is 0.94
        accesses per cycle.
      - top bench run ``burst``
-     - planned
+     - passed
    * - R4
      - With exit 0xFFFF, a hit whose entry saturates to 0xFFFF ties with a miss at 0xFFFF, and
        a lower-index miss then sorts first.
      - medium
      - The sort key is the miss bit, then the entry distance, then the box index.
      - model sort test, ``sat`` vectors
-     - planned
+     - passed
    * - R5
      - With ``clk_en`` in cycle ``c`` and ``in_valid`` in ``c + 1``, the registered enable
        drops one edge too early after idle. The box finishes a cycle late and meets the next
@@ -60,7 +62,7 @@ test or run has passed. It reads "planned" until that run has been made.
      - The enable register loads ``clk_en``, ``in_valid``, any in-flight bit and reset, and the
        gate stays open one cycle past the last ``out_valid``.
      - tile bench run ``gaps``, top bench run ``idle_gaps``
-     - planned
+     - passed
    * - R6
      - At power-up the enable register can be 0, so the gated clock never ticks during reset,
        and stale valid bits later give results for boxes that were never issued.
@@ -69,7 +71,7 @@ test or run has passed. It reads "planned" until that run has been made.
        distribution, the gate opening and the clear.
      - sign-off gate-level simulation from random starts, the project's four-state simulation
        after reset, bench resets at the minimum length
-     - planned
+     - bench resets passed; gatesim and four-state run not yet run
    * - R7
      - When ``rst_n`` falls 0.3 ns before an edge, a registered ``req_ready`` is still high at
        that edge, so a request is accepted and then dropped. ``fill_ready``, ``res_valid`` and
@@ -78,7 +80,7 @@ test or run has passed. It reads "planned" until that run has been made.
      - Each ready and valid output is gated by its domain's asynchronous reset output, and the
        reset-to-port path gets a bounded delay.
      - top bench run ``reset_core``, with resets at several phases of a cycle
-     - planned
+     - passed
    * - R8
      - An enable register beside the tile clock pin (about 305 ps) captures from the top's
        ``clk_en`` register (about 550 ps), with 245 ps of skew at SS against 100 ps.
@@ -87,7 +89,7 @@ test or run has passed. It reads "planned" until that run has been made.
        still samples at the root with about 530 ps of slack.
      - the project's skew and insertion-delay script over every ``clk`` sink of the flattened
        design
-     - planned
+     - planned (no clock tree yet)
    * - R9
      - A core reset that clears the snapshot register while the APB side copies it leaves some
        bits old and some cleared.
@@ -95,7 +97,7 @@ test or run has passed. It reads "planned" until that run has been made.
      - The snapshot register has no reset, and the APB side copies only after a completed
        handshake.
      - top bench run ``reset_both``
-     - planned
+     - passed
    * - S1
      - A component at a coarse error bound counts as parallel, and a ray starting 1 u outside
        the widened extent drifts inside before it reaches the box 40,000 u away, so a hit is
@@ -104,7 +106,7 @@ test or run has passed. It reads "planned" until that run has been made.
      - The parallel rule takes only components below 4 LSB of 2^-18 and widens by 1 u more for
        the drift along the ray (at most 0.99998 u over 65,535).
      - model test against exact arithmetic
-     - planned
+     - passed
    * - S2
      - A 180-degree rotation about (1, 1, 1) rounds to ``|q|^2`` = 1.0027, so the unnormalized
        matrix puts a ray at 1019 inside an extent of 1020 at 1021.7, outside a 1 u widening.
@@ -112,7 +114,7 @@ test or run has passed. It reads "planned" until that run has been made.
      - The box is defined by the normalized stored quaternion, records must keep ``|q|^2``
        within 1 ± 2^-6, and extents widen by ``ceil(e / 64)`` for it.
      - model test with the 180-degree case
-     - planned
+     - passed
    * - S3
      - When ``rst_n`` falls just before an edge, the asynchronous synchronizer output reaches
        synchronous control flops inside their setup window, so a bank write can corrupt a word
@@ -121,7 +123,7 @@ test or run has passed. It reads "planned" until that run has been made.
      - An internal reset asserts and releases on the clock. The asynchronous output only gates
        the ports, and bank writes are gated by the internal reset.
      - top bench run ``reset_core``, the crossings check
-     - planned
+     - reset_core passed; crossings not yet run
    * - S4
      - A fill accepted in cycle 0 is still in the fill register when a core reset arrives in
        cycle 1. The L1 counts it stored but the block drops it, and without reset nothing says
@@ -130,7 +132,7 @@ test or run has passed. It reads "planned" until that run has been made.
      - A request accepted with the fill's handshake or later sees the new record. A core reset
        may lose fills from the last two edges before it, and the L1 repeats them.
      - top bench runs ``fill_race`` and ``reset_core``
-     - planned
+     - passed
    * - S5
      - The top's drop analysis sees the SRAMs and its own cells but none of the tiles'
        current, although it flows through the top's M7 to M9, so the top's figure is far too
@@ -138,4 +140,14 @@ test or run has passed. It reads "planned" until that run has been made.
      - high
      - The top's drop analysis applies each tile's full-load power at the tile's supply pins.
      - sign-off drop check at the top with the tile's power, still to run
-     - planned
+     - planned (no routed tile yet)
+   * - L1
+     - Found by the top bench's ``reset_both`` run. A snapshot requested during a core reset
+       completed inside it with an old capture, because the reset cleared the acknowledge to
+       the level that the new request toggle had just reached.
+     - medium
+     - A core reset holds the acknowledge unequal to the request and clears a ready level that
+       rises one cycle after the first capture after the reset. The APB side completes only
+       with ready high.
+     - top bench run ``reset_both``
+     - passed

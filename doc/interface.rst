@@ -276,8 +276,8 @@ Latency and throughput
 
 Without contention (empty queue, a free credit, no issue in the last ``BOX_II`` cycles,
 ``res_ready`` high), a request accepted in cycle ``c`` gives ``res_valid`` in cycle ``c + L``.
-``L`` is planned at 27 cycles at ``BOX_II`` = 2, and the built value is ``11 + TILE_LATENCY``
-from ``rtl/obc_pkg.sv`` (as built). The specification's limit is 32 cycles.
+``L`` is ``11 + TILE_LATENCY`` from ``rtl/obc_pkg.sv``, which is 28 cycles at the built
+``BOX_II`` = 3. The specification's limit is 32 cycles.
 
 The block issues one leaf every ``BOX_II`` cycles, eight box tests per leaf whatever the box
 count. That is 4,000 box tests per 1,000 cycles at ``BOX_II`` = 2 and 2,667 at 3, with requests
@@ -292,7 +292,8 @@ Resets
 alone or together with the other.
 
 When a reset falls, its ports go low without waiting for a clock edge, within the reset-to-port
-delay of the constraints (as built). No transfer completes at a clock edge that the fall
+delay of the constraints (one ``clk`` period for ``rst_n`` and one ``pclk`` period for
+``presetn``). No transfer completes at a clock edge that the fall
 precedes by more than that delay. A transfer at an edge closer to the fall may still complete,
 and it then counts as completed before the reset. After the reset rises, its ports go high
 again after the third or fourth clock edge of their domain, when the internal reset has ended.
@@ -356,7 +357,7 @@ specified.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0B0C0002
+     - 0x0B0C0003
      - [31:16] 0x0B0C, [3:0] ``BOX_II``
    * - 0x004
      - ``CTRL``
@@ -397,7 +398,7 @@ specified.
 
 Bits not listed read 0 and ignore writes. An access to an address outside the map, or a write
 to a read-only register, gets ``pslverr`` = 1 and ``prdata`` = 0, and changes nothing. The
-``ID`` reset value is given for ``BOX_II`` = 2.
+``ID`` value is given for the built ``BOX_II`` = 3.
 
 *Control.* ``accept_enable`` = 0 holds ``req_ready`` low, while queued requests still issue.
 ``count_enable`` = 0 holds all four counters. A write to ``CTRL`` takes effect in the core

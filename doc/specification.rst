@@ -76,9 +76,10 @@ asynchronously and released through a reset synchronizer in their own domain (se
 asynchronous one.
 
 The sizing parameter is ``BOX_II``, the tile's initiation interval in cycles per box. It is
-a localparam of the package ``obc_pkg`` (``rtl/obc_pkg.sv``), set to 2, and it is never
-overridden at an instance. The RTL must also work at 3, which we may choose if the first
-synthesis shows the tile well above its planned size. The package also holds every latency
+a localparam of the package ``obc_pkg`` (``rtl/obc_pkg.sv``), and it is never overridden at
+an instance. It was planned at 2, and the RTL works at 2 and 3. The first synthesis gave
+34,657 tile cells at 2 and 25,396 at 3 against the planned 27,000, so ``BOX_II`` is 3 (the
+run record *Choice of the tile's initiation interval*). The package also holds every latency
 derived from ``BOX_II``.
 
 Box test
@@ -430,30 +431,32 @@ completes the handshake) gives ``res_valid`` in cycle ``c + L``.
 
    * - Section
      - Planned cycles at ``BOX_II`` = 2
-     - Built
+     - Built at ``BOX_II`` = 3
    * - request register, queue bypass, issue register
      - 2
-     - as built
+     - 2
    * - column registers, bank read
      - 3
-     - as built
+     - 3
    * - tile, ``in_valid`` to ``out_valid`` (``TILE_LATENCY``)
      - 16 at most
-     - as built
+     - 17
    * - receive register, sort in three stages
      - 4
-     - as built
+     - 4
    * - result buffer, output register
      - 2
-     - as built
+     - 2
    * - request accepted to ``res_valid`` (``L``)
      - 27
-     - as built
+     - 28
 
-The built numbers are the localparams in ``rtl/obc_pkg.sv``, and the right-hand column is
-filled from them. The limit is 32 cycles. The top's sections take 11 cycles, so the tile may
-take at most 21 cycles at either interval. At ``BOX_II`` = 3 the tile grows by four to five
-cycles, to 31 or 32 in total, which leaves almost no margin.
+The built numbers follow from the localparams in ``rtl/obc_pkg.sv`` and
+``rtl/obc_top_pkg.sv``, and the top bench's latency run measures 28 cycles. The limit is 32
+cycles. The top's sections take 11 cycles, so the tile may take at most 21 cycles at either
+interval. The tile takes 15 cycles at ``BOX_II`` = 2 and 17 at 3, because its groups share
+fewer multipliers over more phases. A request that waits in the queue SRAM, rather than
+bypassing it, reaches the issue register 3 cycles later.
 
 Tile
 ----
@@ -495,8 +498,8 @@ A group of ``P`` products gets ``ceil(P / BOX_II)`` multipliers. Multipliers kee
 partial sums in carry-save form across one register, and the sums of products share one
 reduction tree, so no stage holds more than one tree and one carry-propagate adder. The
 rotation and slab pipeline registers have stable, bit-ordered names (for example
-``u_rot.dir_q[i]`` and ``u_slab.tn_q[i]``), because the slot placement script finds them by
-name.
+``u_rotate.direction_q`` and ``u_slab.near_q``), because the slot placement script finds them
+by name.
 
 Credits
 -------
@@ -510,7 +513,8 @@ Throughput
 ----------
 
 One leaf every ``BOX_II`` cycles gives 8 box tests per leaf, or 4,000 box tests per 1,000
-cycles at ``BOX_II`` = 2 (4.5 G box tests/s at 1.125 GHz) and 2,667 at 3. The top testbench
+cycles at ``BOX_II`` = 2 (4.5 G box tests/s at 1.125 GHz) and 2,667 at 3 (3.0 G box tests/s),
+which is what we build. The specification's floor is 2,640. The top testbench
 prints ``FIGURE box_tests_per_kcycle`` in its sustained run and ``FIGURE idle_latency_cycles``
 in its latency run.
 
@@ -584,7 +588,11 @@ so results stay in request order.
 The control bits reach the core through two-flop synchronizers. Status and counters cross by a
 request and acknowledge handshake, both level-based, so a reset of either side alone cannot
 leave it stuck. The core captures status and counters into a snapshot register that has no
-reset, so a core reset cannot tear a capture. The crossing of the snapshot data is
+reset, so a core reset cannot tear a capture. A core reset holds the acknowledge unequal to
+the request and clears a ready level, which is synchronized to the APB side beside the
+acknowledge and rises one cycle after the first capture that follows the reset. The APB side
+completes a request only with ready high, so a request made during a core reset waits for it
+to end and then returns a capture made after it. The crossing of the snapshot data is
 quasi-static under the handshake.
 
 Floorplan
@@ -770,7 +778,7 @@ The top's drop analysis applies each tile's full-load power, from the tile's rou
 report, at that tile's supply pins. A timing Liberty carries no power, and the tiles draw most
 of the block's current through the top's M7 to M9, so without it the top's figure would be far
 too low. The total current of the top's run must match the sum over both levels. The tile's
-full-load power is as built.
+full-load power comes from its routed power report, which does not exist yet.
 
 Standard-cell power with the request port idle must stay at or below 15% of full load at TT,
 measured from the top testbench's idle and sustained runs. The root gates and the top's
@@ -786,8 +794,11 @@ Every flop except the reset synchronizers is a scan flop (``SDFHx*``), swapped i
 project's script and stitched by location. Each tile has four chains and the top four more,
 36 in all, and each chain has its own port pair. The top's chains use ``scan_in[3:0]`` and
 ``scan_out[3:0]``, and tile ``t`` uses ``scan_in[4+4t +: 4]`` and ``scan_out[4+4t +: 4]``. The
-RTL ties ``scan_out`` low and the flow stitches the chains. No chain mixes ``clk`` and ``pclk``
-flops, because the ``pclk`` flops form one of the top's four chains. Chain lengths are as built.
+RTL ties ``scan_out`` low and the flow stitches the chains. The tile's four chains hold 581 or
+582 flops each at ``BOX_II`` = 3. The plan keeps the ``pclk`` flops on one of the top's four
+chains, so that no chain mixes clocks. The present stitching orders the top's flops by
+location alone, so its chains still mix ``clk`` and ``pclk`` flops without a lockup latch, and
+the shift constraints time both clocks in phase. That is an open item.
 
 Every clock gate takes ``scan_en`` on its test-enable pin, so all gated clocks run during
 shift. ``test_mode`` makes each reset synchronizer pass its reset input straight through, so
@@ -809,7 +820,8 @@ writes are gated by it. The asynchronous synchronizer output only gates the port
 ``rst_int_n``. They therefore fall without waiting for a clock edge and reopen only after the
 internal reset has ended. The APB domain has the same structure for ``pready``. The path from
 a reset input to these ports has no launching clock, so the constraints give it a maximum delay
-(as built) with a written reason.
+of one period of its domain's clock (889 ps, or 5 ns for ``presetn``), counted to the port's
+own output budget, with a written reason.
 
 Minimum lengths
 ---------------

@@ -1,0 +1,79 @@
+Runs
+====
+
+One row a run that decided something. Slack is at SS in ``func`` with 5% derates and 27 ps of
+setup uncertainty, on ideal clocks (no tree has been built yet), so hold, overflow and DRC
+are not measured at these stages. Areas are standard-cell areas without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - ``BOX_II``
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - tile-ii2-place
+     - ``obc_tile``
+     - 2
+     - detailed placement
+     - -16.8
+     - -93.2
+     - not run
+     - not run
+     - not run
+     - 36,060 synthesized
+     - 5,091 (63%)
+     - `Tile placement`_
+   * - top-ii2-place
+     - ``obc_top``
+     - 2
+     - detailed placement
+     - -11.9, then +2.1
+     - -11.9, then 0
+     - not run
+     - not run
+     - not run
+     - 24,655
+     - not kept
+     - `Top placement`_
+   * - tile-ii3-place
+     - ``obc_tile``
+     - 3
+     - detailed placement
+     - -11.7
+     - -99.4
+     - not run
+     - not run
+     - not run
+     - 25,068 placed
+     - 3,527 (58%)
+     - `Tile placement`_
+   * - top-ii3-place
+     - ``obc_top``
+     - 3
+     - detailed placement
+     - +13.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 24,547 placed
+     - 67,616 with macros (61%)
+     - `Top placement`_
+
+The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
+placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4
+threads). Their databases were not kept, so the figures above are the ones the runs printed.
+The choice of interval is recorded in `box_ii_choice.rst`_.
+
+.. _box_ii_choice.rst: box_ii_choice.rst
+.. _Tile placement: tile_placement.rst
+.. _Top placement: top_placement.rst
