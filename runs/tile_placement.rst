@@ -33,3 +33,10 @@ What is not met: the SLVT share is 29.8% against the specification's 28%, since 
 SLVT cells for the slab and rotation trees. The next run should cap SLVT during repair or
 recover it by swapping cells with slack back to RVT. Hold, the clock tree and routing were not
 run at this interval.
+
+The check was also run once on a copy of the tile's settings with a utilization target of 70%
+on the first floorplan, and it failed as it should::
+
+    FAIL  utilization setting 0.700, target 0.58
+    FAIL  starting utilization 58.0% (4706 of 8113 um2), setting 70% +- 2
+    check_floorplan: 2 failed
