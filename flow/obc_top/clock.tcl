@@ -79,8 +79,14 @@ proc clock_port_buffer {port} {
   set x [expr {[$core xMin] / double($dbu) + 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
-  insert_buffer -buffer_cell $::clock_root_buffer -net $port -load_pins $loads -location [list $x $y] \
+  set cell $::clock_root_buffer
+  if {[info exists ::clock_port_cell]} {
+    set cell $::clock_port_cell
+  }
+  insert_buffer -buffer_cell $cell -net $port -load_pins $loads -location [list $x $y] \
     -buffer_name ${port}_root_buffer -net_name ${port}_root_net
+  # insert_buffer numbers the net's name: the new net is the one on the loads now
+  return [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
 }
 
 # The nets of the ungated tree below a root net, through its buffers, as {net driver-pin}.
@@ -286,4 +292,218 @@ proc clock_report_arrivals {file} {
     }
   }
   close $handle
+}
+
+# ---------------------------------------------------------------------------------------------
+# The top's own trunk. The builder, given the whole clock net, ran it from the west port through
+# its own balance buffers and reached the tile pins at 296 to 337 ps at the slow corner, which
+# with the tile's own 249 to 316 ps put the tiles' registers past the insertion limit. The trunk
+# runs from the port's buffer along the spine's centre line to the middle of the columns, then
+# splits evenly into one node for each column of tiles, so that every tile pin sees the same
+# path. Each column node drives a tap buffer at each of its two tile pins and a column root,
+# from which the builder makes the tree of that column's registers and clock gates.
+
+proc clock_new_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    utl::error FLW 66 "no master $master"
+  }
+  set inst [odb::dbInst_create $block $cell $name]
+  # the cell's centre on the point, on a row
+  set ox [expr {round($x * $dbu - [$cell getWidth] / 2.0)}]
+  set oy [expr {round($y * $dbu - [$cell getHeight] / 2.0)}]
+  $inst setLocation $ox $oy
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# a point moved east or west out of any macro, with a margin, for a buffer
+proc clock_free_point {x y {margin 2.0}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![$inst isBlock]} continue
+      set box [$inst getBBox]
+      set x0 [expr {double([$box xMin]) / $dbu - $margin}]
+      set x1 [expr {double([$box xMax]) / $dbu + $margin}]
+      set y0 [expr {double([$box yMin]) / $dbu - $margin}]
+      set y1 [expr {double([$box yMax]) / $dbu + $margin}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set x [expr {($x - $x0 < $x1 - $x) ? $x0 : $x1}]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      return [list $x $y]
+    }
+  }
+  utl::error FLW 67 "no free point for a clock buffer near $x $y"
+}
+
+# Builds the trunk from the net that the port's buffer drives. Tiles' clock pins go on their tap
+# buffers; every other sink on the root net moves to its column's root. Returns the column
+# roots' nets.
+proc clock_build_trunk {root tiles} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master $::clock_trunk_buffer
+  set step $::clock_trunk_step
+
+  # columns from the tile pins
+  set columns {}
+  set ys {}
+  foreach inst $tiles {
+    lassign [clock_term_center [$inst findITerm clk]] x y
+    dict lappend columns $x $inst
+    lappend ys [expr {double($y) / $dbu}]
+  }
+  set xs [lsort -integer [dict keys $columns]]
+  set spine_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+  # the start: the root net's driver
+  lassign [clock_term_center [$root getFirstOutput]] sx sy
+  set sx [expr {double($sx) / $dbu}]
+
+  # a binary tree over the columns; its top node is where the trunk from the port ends
+  set level {}
+  foreach x $xs {
+    lappend level [list [expr {double($x) / $dbu}] [list column $x]]
+  }
+  set tree $level
+  while {[llength $level] > 1} {
+    set next {}
+    foreach {a b} $level {
+      if {$b eq ""} {
+        lappend next $a
+        continue
+      }
+      lappend next [list [expr {([lindex $a 0] + [lindex $b 0]) / 2.0}] [list branch $a $b]]
+    }
+    set level $next
+  }
+  set top [lindex $level 0]
+  set centre_x [lindex $top 0]
+  set levels [expr {int(ceil(log([llength $xs]) / log(2)))}]
+
+  # the chain from the port's buffer to the centre, in even steps of at most one step. With
+  # inverters, every sink must lie behind an even number of them: the chain's count - 1
+  # stages, the branch levels, the column node and the tap or column root.
+  set length [expr {$centre_x - $sx}]
+  set count [expr {int(ceil($length / $step))}]
+  if {[string match INV* $master] && ($count - 1 + $levels + 2) % 2} {
+    incr count
+  }
+  set net $root
+  for {set k 1} {$k < $count} {incr k} {
+    lassign [clock_free_point [expr {$sx + $length * $k / $count}] $spine_y] x y
+    set net [clock_new_buffer clock_trunk_$k $master $x $y $net]
+  }
+  set ::clock_column_roots {}
+  clock_build_node $top $net $spine_y $columns
+  utl::info FLW 68 [format "Clock trunk: %d buffers from x %.1f to the centre at %.1f um, %d columns." \
+    [expr {$count - 1}] $sx $centre_x [llength $xs]]
+
+  # every other sink on the root net goes to the nearest column's root
+  set moved 0
+  foreach term [$root getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    if {[string match clock_trunk_* [$inst getName]]} continue
+    lassign [clock_term_center $term] x y
+    set best ""
+    foreach {column_x net} $::clock_column_roots {
+      set distance [expr {abs($column_x - $x)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $term disconnect
+    $term connect $best
+    incr moved
+  }
+  utl::info FLW 69 "Moved $moved clock sinks to the column roots."
+  return [dict values $::clock_column_roots]
+}
+
+proc clock_build_node {node input y columns} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $node x body
+  set kind [lindex $body 0]
+  set tag [format "%d" [expr {round($x)}]]
+  if {$kind eq "branch"} {
+    lassign [clock_free_point $x $y] bx by
+    set net [clock_new_buffer clock_trunk_branch_$tag $::clock_trunk_buffer $bx $by $input]
+    clock_build_node [lindex $body 1] $net $y $columns
+    clock_build_node [lindex $body 2] $net $y $columns
+    return
+  }
+  # a column node beside the tile pins, then a tap at each pin and the column's root
+  set column_x [lindex $body 1]
+  lassign [clock_free_point [expr {$x + 3.0}] $y] nx ny
+  set net [clock_new_buffer clock_trunk_column_$tag $::clock_trunk_buffer $nx $ny $input]
+  foreach inst [dict get $columns $column_x] {
+    set term [$inst findITerm clk]
+    lassign [clock_term_center $term] px py
+    set px [expr {double($px) / $dbu}]
+    set py [expr {double($py) / $dbu}]
+    # just inside the spine, off the tile's edge
+    set ty [expr {$py > $y ? $py - 3.0 : $py + 3.0}]
+    if {$::clock_trunk_tap eq ""} {
+      $term connect $net
+    } else {
+      set tap [clock_new_buffer clock_tile_tap_[$inst getName] $::clock_trunk_tap $px $ty $net]
+      $term connect $tap
+    }
+  }
+  lassign [clock_free_point [expr {$x + 6.0}] $y] rx ry
+  set root [clock_new_buffer clock_column_root_$tag $::clock_trunk_buffer $rx $ry $net]
+  lappend ::clock_column_roots $column_x $root
+}
+
+# Each column root gets a shared chain of buffers in front of it, so that the median of the
+# column's registers comes within one step of the target; the units are balanced after it.
+proc clock_column_delay {clock target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == 1"] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[[$db_pin getInst] isBlock]} continue
+    lassign [clock_term_center $db_pin] x y
+    set best ""
+    foreach {column_x net} $::clock_column_roots {
+      set distance [expr {abs($column_x - $x)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    dict lappend arrivals [$best getName] [get_property $pin arrival_max_rise]
+  }
+  set added 0
+  foreach {column_x net} $::clock_column_roots {
+    set times [lsort -real [dict get $arrivals [$net getName]]]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    set buffers [expr {int(floor(($target - $median) / 25.0))}]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set input [get_pins [$driver getName]/A]
+    for {set k 0} {$k < $buffers} {incr k} {
+      insert_buffer -buffer_cell $::clock_delay_buffer -net [get_full_name [get_nets -of_objects $input]] \
+        -load_pins $input -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_column_delay -net_name clock_column_delay_net
+      incr added
+    }
+    utl::info FLW 73 [format "Column at %.1f um: median %.1f ps, %d shared delay buffers." \
+      [expr {double($column_x) / $dbu}] $median $buffers]
+  }
+  return $added
 }
