@@ -70,6 +70,82 @@ them, the tile pins arrive at 296 to 337 ps:
 
 Global routing left no overflow (12.2% of the resources used, M6 the fullest at 24%).
 
+Clock trunk
+-----------
+
+The tile pins at 296 to 337 ps left no room for the tile's own 249 to 316 ps, and the
+builder's path to them ran from the west port through its own balance buffers. The top's
+script now builds the trunk itself (``clock_build_trunk`` in ``flow/obc_top/clock.tcl``): SLVT
+``BUFx16f`` cells from the port's buffer along the spine's centre line, a binary split to one
+node beside each column's tile pins, each node driving its two tile pins and a column root.
+The builder makes only the trees below the column roots and the clock gates.
+
+Trunk variants were judged on the placed top with placement parasitics on M5 wires, arrival at
+the tile pins at SS (scratch runs, not kept):
+
+=====================================================  ==================
+Trunk                                                  tile pins (ps)
+=====================================================  ==================
+LVT ``BUFx16f``, 80 um steps, ``BUFx8`` tap at each pin  396 to 408
+SLVT ``BUFx16f``, 80 um steps, SLVT ``BUFx8`` taps      344 to 349
+SLVT ``INVx13`` inverters, SLVT ``INVx8`` taps           348 to 350
+SLVT ``BUFx16f``, 80 um steps, no taps                  326 to 328
+the same on M7 wires                                   289 to 291
+=====================================================  ==================
+
+Steps of 60 and 120 um and ``BUFx24`` were no faster. The run that followed (``make top-route
+TILE_FINAL=1 TOP_THREADS=12``) gave, at SS with placement parasitics after the tree:
+
+.. code-block:: text
+
+     u_tile0/clk                     325.7
+     u_tile7/clk                     326.6
+     clk  registers  6206: min  325.7, 1%  583.1, median  597.4, 99%  657.4, max  659.9
+
+The eight tile pins lie within 5 ps of each other. The target of the top's sinks is their mean
+plus the tile's mean insertion delay, 610.5 ps. The tile's registers then reach about 575 to
+646 ps, an estimate from the tile view, and the top's own registers 583 to 657 ps (1% to 99%).
+The insertion delay therefore still misses the 595 ps limit, by about 50 to 65 ps. The cause is
+the length of the path: 544 um from the port to the farthest tile pin, and the tile's own tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (SS, ``func``)
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - cells
+   * - clock tree, builder's trunk
+     - -18.1
+     - -47.9
+     - +8.1
+     - 31,824
+   * - clock tree, scripted trunk
+     - -2.8
+     - -2.8
+     - +8.8
+     - 31,099
+   * - global route, before repair
+     - -122.0
+     - -14,019
+     - -62.4
+     -
+   * - global route, after repair
+     - -65.1
+     - -4,637
+     - -16.2
+     -
+
+The worst paths after repair at global route run from ``req_data`` into
+``u_queue.request_lane``: hold repair at FF put three ``HB4xp67`` delay cells on the input
+(about 400 ps at SS), against an input budget of 360 ps.
+
+The first routing run with the scripted trunk stopped in setup repair at global route. Its worst
+slack swung between -82 and -965 ps while the repair removed buffers, and after 70 moves the
+incremental router stopped with ``GRT-0228`` (edge usage 65535, an underflow). Buffer removal is
+now off in that repair (``-skip_buffer_removal``), and the second run passed.
+
 Routing
 -------
 

@@ -27,6 +27,10 @@ write_sdc -no_timestamp $build_dir/6_final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+# ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
 set file $build_dir/reports/6_final.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 1 > $file

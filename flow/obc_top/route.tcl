@@ -19,16 +19,19 @@ global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verb
 estimate_parasitics -global_routing
 report_slack "global route"
 
-# repair on global-route parasitics, with the repaired cells routed again incrementally
+# repair on global-route parasitics, with the repaired cells routed again incrementally.
+# Buffer removal stays off: in the first run with the scripted trunk, setup repair removed
+# buffers while its worst slack swung between -82 and -965 ps, and 70 moves in the incremental
+# router stopped on an edge usage of 65535 (GRT-0228), an underflow.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
 set_dont_use $hold_cells
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
