@@ -83,15 +83,15 @@ The builder makes only the trees below the column roots and the clock gates.
 Trunk variants were judged on the placed top with placement parasitics on M5 wires, arrival at
 the tile pins at SS (scratch runs, not kept):
 
-=====================================================  ==================
-Trunk                                                  tile pins (ps)
-=====================================================  ==================
+=======================================================  ==============
+Trunk                                                    tile pins (ps)
+=======================================================  ==============
 LVT ``BUFx16f``, 80 um steps, ``BUFx8`` tap at each pin  396 to 408
-SLVT ``BUFx16f``, 80 um steps, SLVT ``BUFx8`` taps      344 to 349
-SLVT ``INVx13`` inverters, SLVT ``INVx8`` taps           348 to 350
-SLVT ``BUFx16f``, 80 um steps, no taps                  326 to 328
-the same on M7 wires                                   289 to 291
-=====================================================  ==================
+SLVT ``BUFx16f``, 80 um steps, SLVT ``BUFx8`` taps       344 to 349
+SLVT ``INVx13``, 80 um steps, SLVT ``INVx8`` taps        348 to 350
+SLVT ``BUFx16f``, 80 um steps, no taps                   326 to 328
+the same on M7 wires                                     289 to 291
+=======================================================  ==============
 
 Steps of 60 and 120 um and ``BUFx24`` were no faster. The run that followed (``make top-route
 TILE_FINAL=1 TOP_THREADS=12``) gave, at SS with placement parasitics after the tree:
