@@ -3,7 +3,12 @@ source [file dirname [file normalize [info script]]]/../lib/setup.tcl
 source $flow_lib/scan.tcl
 source $level_dir/scan.tcl
 source $level_dir/checks.tcl
-load_stage 5_route
+# the routed database, or the timing ECO's with FINAL_FROM=5_3_eco
+set final_from 5_route
+if {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne ""} {
+  set final_from $::env(FINAL_FROM)
+}
+load_stage $final_from
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints

@@ -2,6 +2,7 @@
 #
 #   make top-tile-views     the tile's abstract and timing views, from its database
 #   make top-synth top-floorplan top-global-place top-place top-cts top-route top-final
+#   make top-eco            timing ECO on the routed top; TOP_ECO=1 makes the final stage use it
 #   make top-ci             synthesis through global placement and the stage checks
 #   make top-image          picture of the routed top in runs/obc_top/routed.png
 #   make top-image-placed   picture of the placed top in runs/obc_top/placed.png
@@ -24,7 +25,7 @@ TOP_VIEWS := $(TOP)/tile/obc_tile.lef $(TOP)/tile/obc_tile_SS.lib $(TOP)/tile/ob
 TOP_HANDOFF := $(addprefix $(TOP)/views/obc_top,.lef _SS.lib _TT.lib _FF.lib .v .spef .sdc)
 
 .PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-route \
-  top-final top-views top-ci top-image top-image-placed top-early top-clean
+  top-eco top-final top-views top-ci top-image top-image-placed top-early top-clean
 
 top-tile-views: $(TOP_VIEWS)
 top-synth: $(TOP)/1_synth.v
@@ -33,6 +34,7 @@ top-global-place: $(TOP)/3_1_place_gp.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.gds
 top-views: $(TOP_HANDOFF)
 top-ci: top-global-place
@@ -103,14 +105,25 @@ $(TOP)/route.md5: $(TOP)/4_cts.odb flow/obc_top/route.tcl flow/obc_top/checks.tc
 $(TOP)/5_route.odb: $(TOP)/route.md5
 	$(TOP_OPENROAD) $(TOP)/logs/5_route.log flow/obc_top/route.tcl
 
-$(TOP)/final.md5: $(TOP)/5_route.odb flow/obc_top/final.tcl flow/obc_top/scan.tcl flow/obc_top/checks.tcl \
+# Timing ECO on the routed top (flow/obc_top/eco.tcl), used by the final stage with TOP_ECO = 1.
+$(TOP)/eco.md5: $(TOP)/5_route.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl \
+  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/5_3_eco.odb: $(TOP)/eco.md5
+	$(TOP_OPENROAD) $(TOP)/logs/5_3_eco.log flow/obc_top/eco.tcl
+
+TOP_ECO ?= 0
+TOP_FINAL_FROM := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
+
+$(TOP)/final.md5: $(TOP)/$(TOP_FINAL_FROM).odb flow/obc_top/final.tcl flow/obc_top/scan.tcl flow/obc_top/checks.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
 TOP_FINAL := $(addprefix $(TOP)/6_final,.odb .v .def .sdc .spef)
 
 $(TOP_FINAL) &: $(TOP)/final.md5
-	$(TOP_OPENROAD) $(TOP)/logs/6_final.log flow/obc_top/final.tcl
+	FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_OPENROAD) $(TOP)/logs/6_final.log flow/obc_top/final.tcl
 
 # GDS: the kit's cells, then the tile's own layout. The SRAMs are the platform's abstracts and
 # have no layout anywhere, so they stay empty cells. A trial before the tile is routed passes
