@@ -12,6 +12,9 @@ source $flow_lib/platform.tcl
 source $flow_lib/defaults.tcl
 source [file dirname $flow_lib]/$level/setup.tcl
 set_thread_count $thread_count
+# The top's settings loop over the corners in a variable of the same name, which left every
+# session of the top on FF: the corner is read again after them.
+set corner $::env(CORNER)
 
 # one corner only: with several loaded, every view gets the slow clock to output
 read_db $build_dir/6_final.odb
