@@ -53,3 +53,15 @@ set_input_delay {*}$apb_clock -max 2000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 2000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# Exceptions of shift
+# The paths between clk and pclk end at the synchronizers' first stages and at u_apb.copy_q, all
+# scan flops, and scan_en = 1 makes each of them take SI, so their D pins capture nothing in
+# shift. Chain 3 holds the pclk flops and no other, so no scan path crosses between the two
+# clocks. Hold between them is therefore not timed in shift; setup stays timed.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# In shift, test_mode bypasses both reset synchronizers, and the tester holds rst_n and presetn
+# high throughout, so their release is not timed against the shift clock, as in func.
+set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -118,6 +118,30 @@ standard-cell areas without taps.
      - 31,824 after the tree
      - not kept
      - `Top clock tree and routing`_
+   * - top-trunk-route-1
+     - ``obc_top``
+     - 3
+     - global route repair, stopped (GRT-0228)
+     - -122.0 at global route
+     - -14,019
+     - -62.4
+     - 0
+     - not run
+     - 31,099 after the tree
+     - not kept
+     - `Top clock tree and routing`_
+   * - top-trunk-route-2
+     - ``obc_top``
+     - 3
+     - final, GDS and views; whole sign-off run
+     - -78.8 (sign-off -82.8)
+     - -5,475
+     - -26.5
+     - 0
+     - 0 after the seventh pass; sign-off DRC clean
+     - 32,198 routed
+     - 4,982
+     - `Top clock tree and routing`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
 placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4

@@ -2,8 +2,9 @@ Top clock tree and routing
 ==========================
 
 The top was taken from placement through its clock tree and routing with ``make top-final
-top-views TILE_FINAL=1 TOP_THREADS=8``, on the routed tile's hand-off views. Two runs on the
-placed tile's views came first. None of them has reached a signed-off routed top.
+top-views TILE_FINAL=1``, on the routed tile's hand-off views. Two runs on the placed tile's
+views came first. The run with the project's clock trunk reached a routed top with no
+violation and a whole sign-off run; it is not signed off.
 
 Clock tree
 ----------
@@ -159,5 +160,77 @@ first pass (about 30 minutes), 1,952 after the second (about 45) and 1,354 after
 slowly, and the pass times follow the top's 566 by 200 um of mostly macro area rather than its
 cell count.
 
-What was not run: the final stage, GDS and views of the top, its sign-off run, flat timing
-across the hierarchy, idle power and the channel widths on a routed top.
+The run with the scripted trunk (``top-trunk-route-2``, 12 threads) converged: 12,571
+violations after the first pass (28 minutes), 2,067 after the second, 1,606, 249, 22, 20 and
+none after the seventh, about 92 minutes of detailed routing in all, with no antenna
+violation. Memory stayed near 21 GB.
+
+Routed top
+----------
+
+``make top-final top-views`` then wrote the database, GDS and hand-off views of that run. The
+first views run wrote one ``obc_top_ff.lib`` and no LEF: the top's settings loop over the
+corners in a variable named ``corner``, which left every session on FF. ``views.tcl`` now reads
+the corner again after a level's settings, and the views were written again.
+
+Flow timing on extracted parasitics (``6_final.rpt``): setup WNS -78.8 ps, TNS -5,475 ps at SS,
+hold -26.5 ps at FF, 32,198 cells, SLVT 1.6%. The layout is in ``runs/obc_top/routed.png``.
+
+The first whole ``signoff run signoff/obc_top.toml`` on it (-j 8, 47 minutes) passed placement,
+macros, grid, routing, DRC, LVS as traced, IR
+drop, power, corners, parasitics, the SDC checks, crossings, equivalence, RTL, gate-level
+simulation, bench, coverage, mutants and goals. DRC ran the deck on 240 of the die's 1,197
+windows, as the tool draws them, and did not judge 105,620 markers in 18 rules that its notes
+say stock blocks break too; the SRAMs have no layout and count as their LEF pins. LVS traced
+the metal to the cells' pins, since ASAP7 has no LVS deck. Every other failure was a row of
+``signoff/pending`` written before the top was routed, under which nothing failed any more.
+What it found:
+
+.. code-block:: text
+
+   slack setup/func/SS -0.08277 ns, req_data[116] to u_queue.request_lane[148]_reg/D; 251 of 16201 endpoints
+   slack hold/func/FF -0.026504 ns, u_feeder2/recv_entry[1]_reg/QN to u_sort.key1_q[4]_reg/D; 41 of 16194
+   slack hold/shift/SS -0.47442 ns, snap_req_apb_reg/QN to u_cdc.u_sync_req.meta_q_reg/D; 3 of 16199
+   slack removal/shift/SS -0.060403 ns, rst_n to u_reset_sync.stage_q[1]_reg/RESETN; 4 of 4
+   clocks port_skew/func/SS/clk 0.069691 ns (at most 0.04445), u_feeder3/tile_ray[104]_reg/CLK
+   clocks slew/func/TT 140.94 ps (at most 60), u_sort.tag1_q[1]_reg/CLK; 128 of 6374 pins over
+   electrical slew/func/SS 139 pins over; worst scan_en_column_buffer10854/A 1.332 ns (at most 0.32)
+   electrical capacitance/func/SS worst _28719_/Y 24.7 fF (at most 23.04)
+   structure unread_input: 30 unread inputs not listed: pwdata[10], pwdata[11] ... and 25 more
+
+Diagnosis of each:
+
+* Setup at SS: hold repair at FF put three ``HB4xp67`` delay cells on ``req_data`` inputs
+  (about 400 ps at SS) against an input budget of 360 ps. Hold at FF: paths from the feeders'
+  receive registers to the sort's first keys.
+* Shift hold between ``clk`` and ``pclk``: the two clocks are one tester clock in shift, and
+  the crossings' D pins are timed although ``scan_en`` = 1 makes every scan flop take SI. The
+  shift SDC now leaves hold between the two clocks untimed, with its reason, and likewise the
+  release of ``rst_n`` and ``presetn``, whose synchronizers ``test_mode`` bypasses in shift.
+* Port skew and clock slew: the top's own sinks spread over 539 to 693 ps at SS after routing,
+  against 583 to 657 ps estimated after the tree; the balance step inserts its delay buffers
+  after the last repair of the clock nets, and some drive whole leaf nets.
+* Slew on ``scan_en``: the project's ``scan_en`` tree at the top drives its column buffers from
+  an unbuffered trunk. Repair leaves it alone because the net is constant in each mode.
+* Unread inputs: ``pwdata[31:2]``. The registers have no bits above bit 1, and the interface's
+  APB registers section says that bits not listed ignore writes. ``signoff/obc_top.toml`` now
+  lists them under ``[[allow]]``.
+
+The project's own checks on the routed top and tile (``make -k checks`` with the final SPEFs,
+``runs/obc_top/checks.txt``):
+
+* Flat timing, ``func``: setup -85.2 ps at SS, hold -1.1 ps at SS and -25.0 ps at FF.
+  ``shift`` (before the SDC change): setup passes, hold -474.3 ps at SS and -361.9 ps at FF.
+* Clock tree: insertion delay 696.4 ps at SS (``u_queue.pending_q[161]``), 561.3 ps at TT and
+  487.9 ps at FF; skew 204.0, 166.6 and 147.0 ps. At SS the SRAM clocks arrive at 508 to
+  599 ps, the top's registers at 539 to 693 ps (1% to 99%) and the tiles' registers at 575 to
+  659 ps, the four west tiles about 25 ps after the four east ones.
+* Idle power 6.3 mW, 4.2% of 148.5 mW at full load, at TT.
+* SLVT: tile 22.8%, top 1.6%, block 20.1%. Slots: 707 of 707 at 0.000 um. Tile starting
+  utilization 59.1%. Channels 9.29 to 9.72 um.
+
+A timing ECO stage (``make top-eco``, ``flow/obc_top/eco.tcl``) was started on the routed top.
+Its repair on extracted parasitics reached setup WNS +0.2 ps and hold +10.0 ps on its own
+estimate before routing again,
+touching 256 cells and 537 nets, but it was stopped during its detailed route to free memory
+for the sign-off run, so it has not produced a database and the final stage does not use it.

@@ -42,8 +42,9 @@ step design_files python3 scripts/design_files.py --check
 step tile_flow make tile-ci
 step tile_early signoff run signoff/obc_tile.toml --early build/obc_tile/3_1_place_gp.odb --out build/ci/tile_early
 
-# top constraints on its synthesized netlist
-step top_synth make top-synth
+# top constraints on its synthesized netlist, with timing views of the placed tile
+# (TILE_FINAL=0), since CI does not route the tile
+step top_synth make top-synth TILE_FINAL=0
 step top_early signoff run signoff/obc_top.toml --early build/obc_top/1_synth.v --out build/ci/top_early
 
 echo

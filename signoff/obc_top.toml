@@ -35,6 +35,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
+# The registers use pwdata bits 0 and 1 only: the interface's APB registers section says that
+# bits not listed read 0 and ignore writes.
+[[allow]]
+what = "unread_input"
+names = ["pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]",
+  "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]",
+  "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]",
+  "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]",
+  "pwdata[30]", "pwdata[31]"]
+reason = "the APB registers have no bits above bit 1, and bits not listed ignore writes"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -46,7 +46,7 @@ $(TOP)/views.md5: $(TILE_VIEW_DB) flow/obc_top/abstract.tcl constraints/obc_tile
 # With TILE_FINAL = 1 the top takes the routed tile's hand-off views, timed on its extracted
 # parasitics. Before that, one timing view a session from TILE_VIEW_DB, so that no corner's
 # clock-to-output leaks into another's.
-TILE_FINAL ?= 0
+TILE_FINAL ?= 1
 ifeq ($(TILE_FINAL),1)
 $(TOP_VIEWS) &: $(TILE_VIEWS)
 	@mkdir -p $(TOP)/tile
