@@ -72,7 +72,8 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
      - sign-off gate-level simulation from random starts, the project's four-state simulation
        after reset, bench resets at the minimum length
      - bench resets passed; tile gatesim from random starts and all ones passed at sign-off;
-       ``make xcheck`` passed; top gatesim not yet run
+       ``make xcheck`` passed; top gatesim from random starts and all ones passed on the
+       routed top's sign-off run
    * - R7
      - When ``rst_n`` falls 0.3 ns before an edge, a registered ``req_ready`` is still high at
        that edge, so a request is accepted and then dropped. ``fill_ready``, ``res_valid`` and
@@ -91,7 +92,8 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
      - the project's skew and insertion-delay script over every ``clk`` sink of the flattened
        design
      - tile: ``gate_en_q`` at 346 ps, 35 ps after the port registers' mean at SS (tile
-       sign-off); flat skew over the whole block not met, see ``runs/top_route.rst``
+       sign-off); on the routed top, skew over every ``clk`` sink 204.0 ps at SS, not met,
+       see ``runs/top_route.rst``
    * - R9
      - A core reset that clears the snapshot register while the APB side copies it leaves some
        bits old and some cleared.
@@ -125,7 +127,7 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
      - An internal reset asserts and releases on the clock. The asynchronous output only gates
        the ports, and bank writes are gated by the internal reset.
      - top bench run ``reset_core``, the crossings check
-     - reset_core passed; crossings passed on the placed top
+     - reset_core passed; crossings passed on the routed top's sign-off run
    * - S4
      - A fill accepted in cycle 0 is still in the fill register when a core reset arrives in
        cycle 1. The L1 counts it stored but the block drops it, and without reset nothing says

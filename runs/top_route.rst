@@ -220,7 +220,11 @@ The project's own checks on the routed top and tile (``make -k checks`` with the
 ``runs/obc_top/checks.txt``):
 
 * Flat timing, ``func``: setup -85.2 ps at SS, hold -1.1 ps at SS and -25.0 ps at FF.
-  ``shift`` (before the SDC change): setup passes, hold -474.3 ps at SS and -361.9 ps at FF.
+  ``shift``: setup passes; hold -474.3 ps at SS and -361.9 ps at FF before the shift SDC's
+  exceptions, and -1.1 ps at SS and -25.0 ps at FF after them, on the same paths as in
+  ``func`` (``u_feeder3`` receive registers to ``fill_record``).
+* Scan shift on the final netlists (``make scan-shift-top``): all 36 chains, 25,442 flops,
+  shift end to end.
 * Clock tree: insertion delay 696.4 ps at SS (``u_queue.pending_q[161]``), 561.3 ps at TT and
   487.9 ps at FF; skew 204.0, 166.6 and 147.0 ps. At SS the SRAM clocks arrive at 508 to
   599 ps, the top's registers at 539 to 693 ps (1% to 99%) and the tiles' registers at 575 to

@@ -101,16 +101,16 @@ $(addprefix check-clock-tree-,$(CLOCK_CORNERS)): check-clock-tree-%: check-paras
 	$(call check_step,clock_tree_$*,$(CLOCK_ENV) CORNER=$* $(CHECK_STA) $(CHECK_SCRIPTS)/clock_tree.tcl)
 
 POWER_SIM_DIR ?= $(CHECK_DIR)/power/sim
-CELL_MODELS = $(dir $(POWER_SIM_DIR))cells.v
+POWER_CELL_MODELS = $(dir $(POWER_SIM_DIR))cells.v
 
-$(CELL_MODELS): $(CHECK_SCRIPTS)/cell_models.tcl flow/lib/platform.tcl
+$(POWER_CELL_MODELS): $(CHECK_SCRIPTS)/cell_models.tcl flow/lib/platform.tcl
 	@mkdir -p $(@D)
 	CELL_MODELS=$@ $(YOSYS) -q -l $(@D)/cells.log -c $<
 
-check-idle-power: check-parasitics $(CELL_MODELS)
+check-idle-power: check-parasitics $(POWER_CELL_MODELS)
 	$(call check_step,idle_power,$(PYTHON) $(CHECK_SCRIPTS)/power.py --top-netlist $(TOP_FINAL_NETLIST) \
 	  --tile-netlist $(TILE_FINAL_NETLIST) --top-spef $(TOP_SPEF) --tile-spef $(TILE_SPEF) \
-	  --sdc $(TOP_FUNC_SDC) --cell-models $(CELL_MODELS) --idle "$(IDLE_RUN)" --load "$(LOAD_RUN)" \
+	  --sdc $(TOP_FUNC_SDC) --cell-models $(POWER_CELL_MODELS) --idle "$(IDLE_RUN)" --load "$(LOAD_RUN)" \
 	  --limit $(IDLE_POWER_LIMIT_PCT) --out $(CHECK_DIR)/power --sim-dir $(POWER_SIM_DIR) \
 	  --threads $(CHECK_THREADS))
 

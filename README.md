@@ -40,7 +40,8 @@ sign-off run.
 |---|---|---|---|
 | core clock at SS, tile routed, every mode and corner | slack at least 0 | setup +13.7 ps (SS), hold +7.6 ps (FF), sign-off | met |
 | core clock at SS, top routed | slack at least 0 | sign-off: setup -82.8 ps (SS), hold -26.5 ps (FF), removal in `shift` -60.4 ps | not met |
-| flat timing across the hierarchy | slack at least 0 | `func`: setup -85.2 ps (SS), hold -1.1 ps (SS) and -25.0 ps (FF) | not met |
+| flat timing across the hierarchy | slack at least 0 | `func`: setup -85.2 ps (SS), hold -1.1 ps (SS) and -25.0 ps (FF); `shift`: hold -1.1 and -25.0 ps | not met |
+| scan chains shift end to end | every chain | 36 of 36 chains, 25,442 flops, final netlists | met |
 | box tests per 1,000 cycles | at least 2,640 | 2,667 (bench `workload`) | met |
 | latency without contention | at most 32 cycles | 28 (bench `latency`) | met |
 | tile cells, planned | 27,000 | 25,768 synthesized, 27,262 routed without fill | met |
