@@ -144,7 +144,8 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
      - high
      - The top's drop analysis applies each tile's full-load power at the tile's supply pins.
      - sign-off drop check at the top with the tile's power, still to run
-     - planned (the tile is routed, with 9.9 mW on its workload; no routed top yet)
+     - passed: the routed top's sign-off drop is 1.61% on VSS and 1.54% on VDD (limit 2%),
+       worst inside ``u_tile4``, with each tile counted at the 9.9 mW of its own run
    * - L1
      - Found by the top bench's ``reset_both`` run. A snapshot requested during a core reset
        completed inside it with an old capture, because the reset cleared the acknowledge to

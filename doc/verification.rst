@@ -22,7 +22,8 @@ Scan shift simulation
 This check proves that every chain of a scan-inserted netlist shifts from its ``scan_in`` pin
 to its ``scan_out`` pin. ``make scan-shift-tile`` runs the tile netlist. ``make scan-shift-top``
 runs the top netlist with the tile netlist linked into its eight instances, so the 36 chains
-run end to end.
+run end to end. On the final netlists of run top-trunk-route-2 all 36 chains, 25,442 flops,
+shift end to end (``runs/obc_top/checks.txt``).
 
 The script first traces each chain through flops, buffers, inverters and tile instances, and
 counts its flops and inversions. It requires every scan flop to be on a chain, every scan

@@ -216,6 +216,14 @@ Diagnosis of each:
   APB registers section says that bits not listed ignore writes. ``signoff/obc_top.toml`` now
   lists them under ``[[allow]]``.
 
+With those two changes, and the shift SDC also treating ``rst_n`` and ``presetn`` as
+asynchronous inputs with a bound of one shift period (cutting only their hold had failed the
+``constrained`` check's port rule in a second run), the recorded run ``signoff run
+signoff/obc_top.toml --record -j 12`` gave SIGNOFF OPEN: 26 checks passed, and ``slack``,
+``clocks`` and ``electrical`` are open on the rows of ``signoff/pending``
+(``runs/obc_top/signoff.txt``). Hold in ``shift`` now misses only on the ``func`` paths, by
+26.5 ps at FF.
+
 The project's own checks on the routed top and tile (``make -k checks`` with the final SPEFs,
 ``runs/obc_top/checks.txt``):
 

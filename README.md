@@ -11,9 +11,11 @@ and the sort.
 
 The tile is signed off: `signoff run signoff/obc_tile.toml` gives SIGNOFF PASS on the routed
 tile. The top is **not signed off**. It is routed with no violation and has a GDS and hand-off
-views, and its whole sign-off run passes everything but timing, clocks and electrical limits:
-setup misses by 83 ps and hold by 27 ps, the clock tree misses its skew and insertion-delay
-limits, and the `scan_en` tree breaks the slew limit. `signoff/pending` lists each miss.
+views, and its whole sign-off run gives SIGNOFF OPEN: 26 checks pass, and slack, clocks and
+electrical are open on the rows of `signoff/pending` (`runs/obc_top/signoff.txt`):
+setup misses by 83 ps and hold by 27 ps, the clock misses sign-off's port-skew and clock-slew
+limits and the project's skew and insertion-delay limits, and the `scan_en` tree breaks the slew
+limit. `signoff/pending` lists each miss.
 
 ![routed top](runs/obc_top/routed.png)
 
@@ -53,7 +55,8 @@ sign-off run.
 | insertion delay, every `clk` sink | at most 595 ps | 696.4 ps at SS, 561.3 ps at TT, 487.9 ps at FF | not met at SS |
 | skew, every `clk` sink | at most 100 ps | 204.0 ps at SS, 166.6 at TT, 147.0 at FF | not met |
 | idle power share at TT | at most 15% | 4.2% (6.3 of 148.5 mW), final netlists and SPEF | met |
-| static IR drop | 1% tile, 2% top | tile 0.363% (sign-off); top passes sign-off | met |
+| static IR drop | 1% tile, 2% top | tile 0.363%, top 1.61% (sign-off) | met |
+| power on the workload at TT | none | top 145.1 mW with eight tiles at 9.9 mW each (sign-off) | recorded |
 | DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced | met |
 | coverage, lines and branches | at least 90% | 100% at both levels | met |
 
@@ -103,9 +106,9 @@ one top route should run at a time.
   to the end: it was stopped during its detailed route, so the final stage does not use it.
 - The top's `scan_en` trunk to its column buffers is unbuffered, with a 1.33 ns slew at SS
   against 0.32 ns. The net is constant in each mode, so repair leaves it alone.
-- The shift SDC leaves hold between `clk` and `pclk` and the release of the resets untimed,
-  written after the top's first whole sign-off run showed those checks; the run that recorded
-  the top was made with it.
+- The shift SDC leaves hold between `clk` and `pclk` untimed and treats the resets as
+  asynchronous, as `func` does. These exceptions were written after the top's first whole
+  sign-off run showed those paths, and the recorded run was made with them.
 - Mutants that survive the benches, with both levels passing the bars. Forcing the tile's root
   gate open, through its enable terms `clk_en | in_valid` or `!rst_n` or its test enable, only
   adds clock edges to an idle tile, which shows in idle power and never at the ports. Dropping
