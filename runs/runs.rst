@@ -178,6 +178,18 @@ standard-cell areas without taps.
      - 31,493 final
      - not kept
      - `Clock revision`_
+   * - top-clock-signoff-1
+     - ``obc_top``
+     - 3
+     - whole sign-off of top-clock-route-1
+     - -39.8 (sign-off)
+     - -411.8 (sign-off)
+     - -39.2 at FF, -17.8 at TT (sign-off)
+     - not run
+     - 2 (``M7.W.3`` at the ``clk`` pin)
+     - 22,143 synthesized
+     - not kept
+     - `Clock revision`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
 placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4

@@ -160,10 +160,35 @@ The final stage's extracted figures come from its log::
     FAIL  SS skew 195.7 ps (u_feeder3/tile_ray[82]_reg/CLK at 353.7 ps), limit 100 ps
 
 Insertion now passes at every corner. Skew still fails, because a few of the top's own
-registers, feeder ray copies at both ends, sit far from the rest. Those have not been read yet.
+registers, feeder ray copies at both ends, sit far from the rest.
 
-What is not done: the final database has had no sign-off run, so its clock slew, port skew and
-sign-off slack are not known. Hold at FF is worse than before and has not been read. The tile pins miss the plan's 240 ps by up to 19 ps, the top's 99th
-percentile register lies 56 ps after its target, and the balance cannot pull the slow gated
-units (256 and 262 registers) earlier. Setup after the tree is worse than before, which is the
-next thing to read.
+Sign-off of top-clock-route-1
+-----------------------------
+
+A whole ``signoff run signoff/obc_top.toml --record`` on these databases gave::
+
+    SIGNOFF FAIL obc_top (not signed off): 23 passed; failed: ir, drc, levels; open: slack, clocks, electrical
+
+- clocks: port skew now passes; clock slew is 116.6 ps at TT at ``u_feeder0/tile_ray[34]_reg/CLK``
+  (limit 60 ps, 45 of 6374 pins). The tree stage's estimate of that pin was under 40 ps.
+- slack: setup -39.8 ps at SS from ``fill_valid`` to the enable of clock gate ``_32510_``; hold
+  -39.2 ps at FF into ``u_feeder0/tile_ray[71]_reg/SI`` and -17.8 ps at TT into
+  ``u_feeder0/tile_ray[9]_reg/D``: the late ``u_feeder0`` clock.
+- electrical: data slew up to 0.486 ns at SS (limit 0.32 ns, 165 pins) on routed wires that the
+  stages' estimates had not shown.
+- ir: 2.04% on VDD (limit 2%), 14.3 mV at ``clock_leaf_split_buffer11441``. Every cell on the
+  VDD rail at y = 53.19 um, the first rail above the lower tiles' halo, reads 0.6857 to 0.6909 V;
+  no other rail drops more than 9 mV.
+- drc: ``M7.W.3`` twice at the ``clk`` pin (297.10, 0.00): the pin is 0.064 um wide on M7, an
+  even multiple of the minimum width.
+- levels: no tile sign-off run under ``build/signoff`` had judged the tile's GDS. The tile's run
+  was made again there with ``--out build/signoff/obc_tile``: SIGNOFF PASS, 27 checks, the same
+  figures.
+
+Reading the clock paths of this database on its extracted parasitics (OpenROAD, SS) gave the
+causes of the skew. The balance had been set on placement estimates, and after routing the
+units moved by -50 to +60 ps from them: the west branch, which the balance had given three
+delay cells (about 24 ps each), came late, and ``u_feeder0``'s ray-copy gate ``_503_`` stood
+behind two leaf-split buffers whose long wires took 51.5 and 47.7 ps, although the gate sits
+2 um from its column node. Its 134 registers came at 496 to 549 ps, against the tiles' 375 to
+443 ps.

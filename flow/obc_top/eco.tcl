@@ -1,11 +1,15 @@
-# obc_top timing ECO on the routed database: repair on extracted parasitics, then route again
-# only what the repair touched. Reads 5_route.odb and writes 5_3_eco.odb.
+# obc_top clock and timing ECO on the routed database: balance the clock and repair on extracted
+# parasitics, then route again only what changed. Reads 5_route.odb and writes 5_3_eco.odb.
 #
-# The round: extract, take the fill out, open an incremental global route, repair setup and
-# hold, legalize only the new and resized cells, destroy the wires of every net whose pins were
+# The round: extract, take the fill out, open an incremental global route, balance the clock
+# tree's units against the tiles' registers (clock_eco_balance), repair setup and hold,
+# legalize only the new and resized cells, destroy the wires of every net whose pins were
 # added, moved or resized, close the incremental route, route in detail, fill again.
 source [file dirname [file normalize [info script]]]/../lib/setup.tcl
 source $level_dir/checks.tcl
+source $level_dir/clock.tcl
+source $flow_lib/clock.tcl
+source $level_dir/clock_eco.tcl
 load_stage 5_route
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -26,6 +30,21 @@ foreach corner $corners {
 }
 report_slack "routed, extracted"
 
+# The clk pin of the floorplans before top-clock-eco-1 is 0.064 um wide on M7, which the rule
+# deck's M7.W.3 refuses (an even multiple of the minimum width); it becomes 0.032 um wide at the
+# same place, as pins.tcl now draws it, and its net is routed again.
+set block [ord::get_db_block]
+set clock_bterm [$block findBTerm clk]
+set clock_pin_box [lindex [[lindex [$clock_bterm getBPins] 0] getBoxes] 0]
+set clock_pin_width [expr {[$clock_pin_box xMax] - [$clock_pin_box xMin]}]
+set clock_pin_nets {}
+if {$clock_pin_width != round(0.032 * [$block getDbUnitsPerMicron])} {
+  set x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  place_pin -pin_name clk -layer M7 -location [list $x 0.0] -pin_size {0.032 0.32} -force_to_die_boundary
+  lappend clock_pin_nets clk
+  utl::info FLW 88 [format "clk pin at x = %.3f um narrowed from %d to 32 nm." $x $clock_pin_width]
+}
+
 # what every instance is before the repair
 set block [ord::get_db_block]
 set before [dict create]
@@ -33,8 +52,60 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The fill is put back where it was wherever the ECO leaves its place free, and only the new
+# gaps get new fill. The routed wires were drawn around the decap cells' metal: with the fill
+# placed anew, the first ECO route of top-clock-eco-1 met 499,781 violations in its first
+# 30%, and was stopped.
+set saved_fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend saved_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+  }
+}
 remove_fillers
 global_route -start_incremental
+
+# Clock balance. The target is the tiles' registers' mean: the tiles' mean pin arrival plus the
+# tile view's mean insertion delay; the SRAMs aim 22 ps ahead of it, as at the tree stage. A
+# delay cell of the tree stage's chain is about 24 ps at SS on these wires (clock_delay_1 to 3
+# on the west branch: 26.7, 23.9 and 24.3 ps). A unit moves to an earlier net only within 60 um, an SRAM's tap buffer within 120 um.
+set clock_eco_step 24.0
+set clock_eco_move_above 18.0
+set clock_delay_buffer BUFx8_ASAP7_75t_L
+set clock_macro_lead {default 22.0 obc_tile 0.0}
+set tiles {}
+foreach inst [clock_macros] {
+  if {[[$inst getMaster] getName] eq "obc_tile"} {
+    lappend tiles [$inst getName]
+  }
+}
+set pin_times [lmap name $tiles {clock_late_arrival $name/clk}]
+set clock_target [expr {[clock_mean $pin_times] + [clock_insertion obc_tile]}]
+utl::info FLW 96 [format "Tile pins at %.1f to %.1f ps, target %.1f ps." \
+  [tcl::mathfunc::min {*}$pin_times] [tcl::mathfunc::max {*}$pin_times] $clock_target]
+file delete $build_dir/reports/5_3_eco.clock.rpt
+clock_report_arrivals $build_dir/reports/5_3_eco.clock.rpt
+set clock_eco_feed_above 30.0
+set clock_eco_feed_cell BUFx12f_ASAP7_75t_SL
+set clock_eco_feed_delay 18.0
+
+# Clock slew first, so that the balance counts the split nets' buffers. Sign-off limits clock
+# slew to 60 ps at TT; its own extraction read 116.6 ps at TT on the feeders' ray-copy registers
+# of top-clock-route-1. The ECO has no typical corner, and stops at 45 ps at SS.
+clock_report_slews 10
+clock_eco_repair_slew 45.0 BUFx12f_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+clock_eco_balance clk $clock_target 60.0
+lassign [clock_register_spread] count first low median high last
+utl::info FLW 97 [format "%d top register clock pins after the balance, new wires unextracted: %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f ps" \
+  $count $first $low $median $high $last]
+clock_report_latest 10
+# ECO_CLOCK_ONLY=1 stops here, to judge a balance without routing it
+if {[info exists ::env(ECO_CLOCK_ONLY)] && $::env(ECO_CLOCK_ONLY) eq "1"} {
+  exit
+}
+# Data slew: sign-off read up to 0.486 ns at SS on routed wires of top-clock-route-1 (limit
+# 0.32 ns), which the stages' estimates had not shown.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
@@ -42,19 +113,54 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 set_dont_use $hold_cells
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 
+# The first VDD rail above the lower tiles' halo, shared by the rows at 0.81 and 1.08 um over
+# each tile's top edge, is fed weakly: sign-off's drop map of top-clock-route-1 read 0.6857 V
+# there (2.04%, limit 2%) and at most 9 mV anywhere else. The cells on those two rows move off
+# them, under a blockage that lasts for the legalization.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set rail_bands {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "obc_tile"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]} continue
+  lappend rail_bands [list [expr {[$box yMax] + round(0.81 * $dbu)}] [expr {[$box yMax] + round(1.35 * $dbu)}]]
+}
+set rail_bands [lsort -unique $rail_bands]
+set rail_blockages {}
+foreach band $rail_bands {
+  lappend rail_blockages [odb::dbBlockage_create $block [$core xMin] [lindex $band 0] [$core xMax] [lindex $band 1]]
+}
+proc on_rail_band {inst} {
+  set box [$inst getBBox]
+  foreach band $::rail_bands {
+    if {[$box yMin] < [lindex $band 1] && [$box yMax] > [lindex $band 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Only new and changed cells move in legalization: the rest are locked around it.
 set changed {}
+set off_rail 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     lappend changed $inst
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [on_rail_band $inst]} {
+    incr off_rail
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+utl::info FLW 89 "[llength $rail_bands] weak rail bands, $off_rail cells moved off them."
 detailed_placement
+foreach blockage $rail_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus PLACED
@@ -69,8 +175,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# every net on a changed cell is routed again
+# every net on a changed cell is routed again, and every net that the clock balance changed
 set nets [dict create]
+foreach name [lsort -unique [concat $clock_eco_nets $clock_pin_nets]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
+  }
+}
 foreach inst $changed {
   foreach term [$inst getITerms] {
     set net [$term getNet]
@@ -87,6 +199,35 @@ dict for {name net} $nets {
 }
 utl::info FLW 91 "ECO: [llength $changed] cells new, resized or moved; [dict size $nets] nets routed again."
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion_eco.rpt
+# the saved fill, where no cell stands now: occupancy by row and site
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+    dict set occupied "[$box yMin],[expr {$x / $site_width}]" 1
+  }
+}
+set restored 0
+foreach entry $saved_fill {
+  lassign $entry name master_name orient x y
+  set master [[ord::get_db] findMaster $master_name]
+  set free 1
+  for {set sx $x} {$sx < $x + [$master getWidth]} {incr sx $site_width} {
+    if {[dict exists $occupied "$y,[expr {$sx / $site_width}]"]} {
+      set free 0
+      break
+    }
+  }
+  if {!$free} continue
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+utl::info FLW 87 "$restored of [llength $saved_fill] fill cells back in their places."
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -99,3 +240,9 @@ file delete $spef
 # the result on fresh extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_slack "after the ECO, extracted"
+clock_report_arrivals $build_dir/reports/5_3_eco.clock.rpt
+clock_report_slews 10
+clock_report_latest 10
+lassign [clock_register_spread] count first low median high last
+utl::info FLW 98 [format "%d top register clock pins after the ECO, extracted: %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f ps" \
+  $count $first $low $median $high $last]

@@ -47,6 +47,8 @@ foreach track [$m7_grid getGridX] {
   }
 }
 set clock_x $best
-place_pin -pin_name clk -layer M7 -location [list $clock_x 0.0] -pin_size {0.064 0.32} -force_to_die_boundary
+# The pin is one M7 width wide: the rule deck's M7.W.3 refuses a horizontal extent of an even
+# multiple of the minimum width (0.064 um failed it on top-clock-route-1).
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0.0] -pin_size {0.032 0.32} -force_to_die_boundary
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks

@@ -105,8 +105,9 @@ $(TOP)/route.md5: $(TOP)/4_cts.odb flow/obc_top/route.tcl flow/obc_top/checks.tc
 $(TOP)/5_route.odb: $(TOP)/route.md5
 	$(TOP_OPENROAD) $(TOP)/logs/5_route.log flow/obc_top/route.tcl
 
-# Timing ECO on the routed top (flow/obc_top/eco.tcl), used by the final stage with TOP_ECO = 1.
-$(TOP)/eco.md5: $(TOP)/5_route.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl \
+# Clock and timing ECO on the routed top (flow/obc_top/eco.tcl), used by the final stage with TOP_ECO = 1.
+$(TOP)/eco.md5: $(TOP)/5_route.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
+  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 

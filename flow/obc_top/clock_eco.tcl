@@ -1,0 +1,340 @@
+# Clock balance of the routed top on extracted parasitics, for the ECO stage (eco.tcl). It needs
+# the procedures of clock.tcl and of flow/lib/clock.tcl.
+#
+# The tree stage balances on placement estimates, and on the first routed top (top-clock-route-1) those were off by -50 to
+# +60 ps from branch to branch: the top's gated units came at 382 to 515 ps at SS, their mean
+# against the tiles' registers at 408 ps. Here each unit of clock_unit_of, and each SRAM, is
+# measured again and moved towards the target: a late unit first loses delay cells of the tree
+# stage's chain in front of it, then moves its clock input to an earlier net of the ungated
+# tree within reach; an early unit gets delay cells in front. Every net whose pins change is
+# recorded in ::clock_eco_nets for the router.
+
+set ::clock_eco_nets {}
+
+proc clock_eco_touch {net} {
+  if {$net ne "NULL"} {
+    lappend ::clock_eco_nets [$net getName]
+  }
+}
+
+proc clock_eco_load_count {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# the tree stage's delay cells directly in front of an input, nearest first: each drives only
+# the next. The ECO's own cells are named clock_eco_delay_*, so that no new cell takes the name
+# of one that was taken out.
+proc clock_eco_chain_above {term} {
+  set chain {}
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set net [$term getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match clock_delay_* [$inst getName]] || [clock_eco_load_count $net] != 1} break
+    lappend chain $inst
+    set term [$inst findITerm A]
+  }
+  return $chain
+}
+
+# A buffer leaves the tree: its loads go to its input's net.
+proc clock_eco_remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $input
+    }
+  }
+  clock_eco_touch $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# the input that a unit is moved by: a clock gate's CLK, a root buffer's A, or for an SRAM the
+# input of the tap buffer that drives its clock pin alone
+proc clock_eco_unit_term {pin_name} {
+  set term [sta::sta_to_db_pin [get_pins $pin_name]]
+  set master [[[$term getInst] getMaster] getName]
+  if {[string match fakeram* $master]} {
+    set net [$term getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clock_tap_buffer* [[$driver getInst] getName]]
+        && [clock_eco_load_count $net] == 1} {
+      return [[$driver getInst] findITerm A]
+    }
+  }
+  return $term
+}
+
+# Nets of the ungated tree that a unit may move to: driven by a tree buffer, no net that drives a
+# tile or an SRAM, no delay chain's net. Trunk nets count: a clock gate's pin adds about 1 fF.
+# Each entry: net, driver centre x y in um, late arrival at the driver's output.
+proc clock_eco_candidates {root} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set found {}
+  foreach pair [clock_tree_nets $root] {
+    lassign $pair net driver
+    set name [[[$net getFirstOutput] getInst] getName]
+    if {[string match clock_delay_* $name] || [string match clock_eco_delay_* $name]
+        || [string match clock_tap_buffer* $name]} continue
+    set macro 0
+    foreach term [$net getITerms] {
+      set master [[[$term getInst] getMaster] getName]
+      if {$master eq "obc_tile" || [string match fakeram* $master]} {
+        set macro 1
+      }
+    }
+    if {$macro} continue
+    lassign [clock_term_center [$net getFirstOutput]] x y
+    lappend found [list $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [clock_late_arrival $driver]]
+  }
+  return $found
+}
+
+# a buffer at x y (um) on a net of the tree; returns its output net
+proc clock_eco_feed_buffer {net x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::clock_eco_feed_cell]
+  incr ::clock_eco_feed_count
+  set name clock_eco_feed_$::clock_eco_feed_count
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  return $output
+}
+set ::clock_eco_feed_count 0
+
+# Clock slew on extracted parasitics: drivers of slow register or gate clock pins are sized up,
+# and a leaf net still slow is split in two by position, as at the tree stage but without new
+# estimates, which would replace the extracted parasitics.
+proc clock_eco_repair_slew {limit buffer gate} {
+  set names [clock_slow_leaf_drivers $limit]
+  set resized 0
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master] && $master ne $buffer} {
+      $inst swapMaster [[ord::get_db] findMaster $buffer]
+      incr resized
+    } elseif {[string match ICG* $master] && $master ne $gate} {
+      $inst swapMaster [[ord::get_db] findMaster $gate]
+      incr resized
+    }
+  }
+  set split 0
+  foreach name [clock_slow_leaf_drivers $limit] {
+    set output [[[ord::get_db_block] findInst $name] getFirstOutput]
+    clock_eco_touch [$output getNet]
+    set loads {}
+    foreach term [[$output getNet] getITerms] {
+      if {![$term isInputSignal]} continue
+      set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+      lassign [clock_pin_xy $pin] x y
+      lappend loads [list $x $y [get_full_name $pin]]
+    }
+    if {[llength $loads] < 2} continue
+    set loads [lsort -real -index 0 $loads]
+    set half [expr {[llength $loads] / 2}]
+    foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+      set sx 0.0
+      set sy 0.0
+      foreach load $part {
+        set sx [expr {$sx + [lindex $load 0]}]
+        set sy [expr {$sy + [lindex $load 1]}]
+      }
+      set pins [get_pins [lmap load $part {lindex $load 2}]]
+      insert_buffer -buffer_cell $buffer -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+        -load_pins $pins -location [list [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]] \
+        -buffer_name clock_eco_split_buffer -net_name clock_eco_split_net
+    }
+    incr split
+  }
+  utl::info FLW 93 "[llength $names] clock leaf drivers over $limit ps of slew on extracted parasitics, $resized sized up, $split split."
+}
+
+# the worst clock pin slews of clk, to the log
+proc clock_report_slews {count} {
+  set slews {}
+  set pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_register_clock == 1"]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew]} {
+      lappend slews [list $slew [get_full_name $pin]]
+    }
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 [expr {$count - 1}]] {
+    utl::info FLW 92 [format "clock pin slew %.1f ps at %s" [lindex $entry 0] [lindex $entry 1]]
+  }
+}
+
+# mean late arrival of each unit's sinks, and its target
+proc clock_eco_units {clock target kinds} {
+  set units {}
+  set macro_names {}
+  foreach inst [clock_macros] {
+    dict set macro_names [$inst getName] 1
+  }
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == 1"] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[dict exists $macro_names [[$db_pin getInst] getName]]} continue
+    set unit [clock_unit_of $db_pin]
+    if {$unit eq "" || [lindex $unit 0] ni $kinds} continue
+    dict lappend units [lindex $unit 1] [get_property $pin arrival_max_rise]
+  }
+  set result {}
+  dict for {pin values} $units {
+    lappend result [list $pin [clock_mean $values] $target [llength $values]]
+  }
+  if {"macro" in $kinds} {
+    foreach inst [clock_macros] {
+      set master [[$inst getMaster] getName]
+      if {$master eq "obc_tile"} continue
+      lappend result [list [$inst getName]/clk [clock_late_arrival [$inst getName]/clk] \
+        [expr {$target - [clock_lead $master] - [clock_insertion $master]}] 1]
+    }
+  }
+  return $result
+}
+
+# Moves one unit by about -error ps; returns what was done.
+proc clock_eco_move {pin_name error candidates reach} {
+  set step $::clock_eco_step
+  set term [clock_eco_unit_term $pin_name]
+  set term_name [[$term getInst] getName]/[[$term getMTerm] getName]
+  set done {}
+  if {$error >= $step / 2.0} {
+    set chain [clock_eco_chain_above $term]
+    set cells [expr {min([llength $chain], int(floor($error / $step + 0.5)))}]
+    foreach inst [lrange $chain 0 [expr {$cells - 1}]] {
+      clock_eco_remove_buffer $inst
+    }
+    if {$cells > 0} {
+      lappend done "$cells delay cells out"
+    }
+    set error [expr {$error - $cells * $step}]
+  }
+  if {$error > $::clock_eco_move_above} {
+    # an earlier net within reach: 0.3 ps a micron of wire from its driver, and a square term
+    # for the wire's own resistance
+    set arrival [clock_late_arrival $term_name]
+    set wanted [expr {$arrival - $error}]
+    lassign [clock_pin_xy $term_name] x y
+    set below {}
+    if {[string match clock_root_* [[$term getInst] getName]]} {
+      foreach pair [clock_tree_nets [[[$term getInst] findITerm Y] getNet]] {
+        dict set below [[lindex $pair 0] getName] 1
+      }
+    }
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net cx cy driver_arrival
+      if {$net eq [$term getNet] || [dict exists $below [$net getName]]} continue
+      if {[dict exists $::clock_eco_added [$net getName]] && [dict get $::clock_eco_added [$net getName]] >= 2} continue
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance > $reach} continue
+      set estimate [expr {$driver_arrival + 0.3 * $distance + 0.002 * $distance * $distance + 3.0}]
+      if {$distance > $::clock_eco_feed_above} {
+        set estimate [expr {$estimate + $::clock_eco_feed_delay}]
+      }
+      if {$estimate > $wanted + 5.0} continue
+      set cost [expr {($wanted - $estimate) / $step + $distance / 40.0}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_estimate $estimate
+        set best_distance $distance
+        set best_xy [list $cx $cy]
+      }
+    }
+    if {$best ne ""} {
+      clock_eco_touch [$term getNet]
+      set old [$term getNet]
+      $term disconnect
+      dict incr ::clock_eco_added [$best getName]
+      set target_name [$best getName]
+      if {$best_distance > $::clock_eco_feed_above} {
+        # a long move gets a buffer of its own next to the new net's driver, which drives the
+        # long wire alone
+        set best [clock_eco_feed_buffer $best {*}$best_xy]
+        set target_name "[$best getName] from $target_name"
+      }
+      $term connect $best
+      clock_eco_touch $best
+      lappend done [format "moved from %s to %s (%.1f um, about %.1f ps at the input, was %.1f)" \
+        [$old getName] $target_name $best_distance $best_estimate $arrival]
+      set error [expr {$error - ($arrival - $best_estimate)}]
+      # a buffer left without loads leaves the tree too
+      while {[clock_eco_load_count $old] == 0} {
+        set driver [$old getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+        set upstream [[$inst findITerm A] getNet]
+        set name [$inst getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+        clock_eco_touch $upstream
+        lappend done "$name out"
+        set old $upstream
+      }
+    } else {
+      lappend done "no earlier net within $reach um"
+    }
+  }
+  if {$error <= -$step / 2.0} {
+    set cells [expr {int(floor(-$error / $step + 0.5))}]
+    clock_delay_in_front $term_name $cells $::clock_delay_buffer clock_eco_delay
+    clock_eco_touch [$term getNet]
+    lappend done "$cells delay cells in"
+  }
+  return $done
+}
+
+proc clock_eco_balance {clock target reach} {
+  set ::clock_eco_added {}
+  set root_net [[[ord::get_db_block] findBTerm $clock] getNet]
+  foreach kinds {{root} {gate macro}} {
+    set candidates [clock_eco_candidates $root_net]
+    set moved 0
+    foreach unit [clock_eco_units $clock $target $kinds] {
+      lassign $unit pin mean unit_target count
+      set error [expr {$mean - $unit_target}]
+      if {abs($error) < $::clock_eco_step / 2.0 && $error <= $::clock_eco_move_above} continue
+      set unit_reach $reach
+      if {[string match fakeram* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
+        set unit_reach [expr {2.0 * $reach}]
+      }
+      set done [clock_eco_move $pin $error $candidates $unit_reach]
+      if {[llength $done]} {
+        incr moved
+        utl::info FLW 94 [format "%s, %d sinks at %.1f ps for %.1f: %s" $pin $count $mean $unit_target [join $done "; "]]
+      }
+    }
+    utl::info FLW 95 "Clock balance on extracted parasitics, [join $kinds { and }]: $moved units moved."
+  }
+}
+
+# the latest register clock pins of clk, to the log
+proc clock_report_latest {count} {
+  set times {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_register_clock == 1"] {
+    lappend times [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $times] 0 [expr {$count - 1}]] {
+    utl::info FLW 99 [format "late clock pin %s at %.1f ps" [lindex $entry 1] [lindex $entry 0]]
+  }
+}
