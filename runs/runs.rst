@@ -190,6 +190,18 @@ standard-cell areas without taps.
      - 22,143 synthesized
      - not kept
      - `Clock revision`_
+   * - top-clock-eco-1
+     - ``obc_top``
+     - 3
+     - clock and timing ECO, new route of the whole top, final stage, whole sign-off
+     - -124.9 at global route, -87.6 extracted, -87.6 (sign-off)
+     - -2,402, -3,406
+     - -34.2 at global route, -50.5 extracted, -29.8 at FF (sign-off)
+     - 0
+     - 0 after detailed route
+     - 31,941 final
+     - not kept
+     - `Clock revision`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
 placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4

@@ -192,3 +192,100 @@ delay cells (about 24 ps each), came late, and ``u_feeder0``'s ray-copy gate ``_
 behind two leaf-split buffers whose long wires took 51.5 and 47.7 ps, although the gate sits
 2 um from its column node. Its 134 registers came at 496 to 549 ps, against the tiles' 375 to
 443 ps.
+
+Clock ECO on the routed top (top-clock-eco-1)
+---------------------------------------------
+
+``make top-eco`` (``flow/obc_top/eco.tcl``, ``flow/obc_top/clock_eco.tcl``) now works on the
+routed database with its extracted parasitics, in this order:
+
+1. The ``clk`` pin is narrowed to 0.032 um (``M7.W.3``).
+2. Leaf nets whose register or gate clock pins see more than 45 ps at SS are sized up or
+   split. OpenROAD's extraction read 118.1 ps at SS at ``u_feeder0/tile_ray[34]_reg/CLK``,
+   where sign-off read 116.6 ps at TT. Twelve drivers were split.
+3. Each unit (branch root, clock gate, SRAM tap) is measured against the target, the tiles'
+   mean pin arrival plus the tile view's mean insertion delay: 421.3 ps. A late unit loses
+   delay cells of the tree stage's chain in front of it (24 ps each). If it is still more than
+   18 ps late, its clock input moves to an earlier net of the ungated tree within 60 um (an
+   SRAM's tap within 120 um), estimated at 0.3 ps a micron plus 0.002 ps per square micron.
+   A move of more than 30 um gets a BUFx12f of its own next to the new net's driver. An early
+   unit gets delay cells.
+4. ``repair_design`` for data slew, then setup and hold repair.
+5. The cells on the weak VDD rail above the lower tiles move off it, under a blockage that
+   lasts for the legalization.
+6. The top is routed again, globally and in detail.
+
+From the stage's log::
+
+    [INFO FLW-0096] Tile pins at 221.1 to 238.6 ps, target 421.3 ps.
+    [INFO FLW-0094] u_feeder0/_503_/CLK, 134 sinks at 537.8 ps for 421.3: moved from clock_leaf_split_net11461 to clknet_2_1_0_clock_root_gates_column_93_net (10.4 um, about 315.2 ps at the input, was 429.1)
+    [INFO FLW-0094] _32520_/CLK, 262 sinks at 492.0 ps for 421.3: moved from clock_leaf_split_net11446 to clock_eco_feed_8_net from clock_trunk_west_1_net (46.0 um, about 241.9 ps at the input, was 367.6); 2 delay cells in
+    [INFO FLW-0095] Clock balance on extracted parasitics, gate and macro: 40 units moved.
+    [INFO FLW-0097] 6189 top register clock pins after the balance, new wires unextracted: 368.1, 1% 378.3, median 431.1, 99% 454.7, max 469.1 ps
+    [INFO FLW-0089] 1 weak rail bands, 61 cells moved off them.
+
+The first version routed only the changed nets, after an incremental global route. Its
+detailed route met 446,407 violations in the first 20% of its first pass and 499,781 in 30%,
+and was stopped. The same router on the unchanged database met 82 at 20%. Placing the fill
+again on the same gaps gives the same cells in the same places, and moving the ``clk`` pin
+changes only that pin. The cause was not found, so the ECO now routes the whole top again.
+Global route had no overflow, with setup at -124.9 ps and hold at -34.2 ps on global-route
+parasitics.
+
+The route of the whole top changed the clock's wires as much as the balance had moved them.
+The final stage's extraction (``FLW-0080``) and the project's checks on the new databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, final databases
+     - top-clock-route-1
+     - top-clock-eco-1
+   * - tile pins, late at SS (flow, extracted)
+     - 221.1 to 238.6 ps
+     - 254.6 to 278.7 ps (global-route parasitics, ``5_3_eco.clock.rpt``)
+   * - setup, hold (final stage, extracted)
+     - -39.2, -39.2 ps
+     - -87.6, -50.5 ps
+   * - insertion delay SS, TT, FF (``make check-clock-tree``)
+     - 549.4, 445.2, 392.8 ps
+     - 493.0, 408.4, 363.9 ps
+   * - skew SS, TT, FF
+     - 195.7, 165.1, 151.0 ps
+     - 148.5, 134.1, 127.3 ps
+   * - top registers, SRAMs and tiles at SS
+     - 353.7 to 549.4, 363.2 to 496.4, 375.2 to 443.4 ps
+     - 355.7 to 493.0, 344.6 to 427.0, 390.9 to 454.7 ps
+   * - flat timing, ``func`` (``make check-flat-timing``)
+     - not run
+     - setup -88.0 ps at SS, hold -18.6 ps at SS and -37.0 ps at FF
+   * - worst clock pin slew at SS (flow, global-route parasitics)
+     - 118.1 ps
+     - 88.7 ps at ``leaf_tag[12]_reg/CLK``
+
+::
+
+    pass  SS insertion delay 493.0 ps (u_queue.deliver_offset_q[1]_reg/CLK), limit 595 ps
+    FAIL  SS skew 148.5 ps (u_bank6.u_macro/clk at 344.6 ps), limit 100 ps
+    FAIL  func setup SS: WNS -88.0 ps, TNS -3453.7 ps, limit WNS >= 0
+    FAIL  func hold FF: WNS -37.0 ps, TNS -809.8 ps, limit WNS >= 0
+
+Skew fell by 47 ps and insertion by 56 ps, but the new route made the trunk itself about 35 ps
+slower at the tile pins and the top's registers about 65 ps later than the balance had
+estimated, so the balance no longer fits the wires it was made for: the SRAMs, moved ahead
+for their lead, now come first (``u_bank6`` at 344.6 ps), and the latest register is at
+493.0 ps. The stage's own "after the ECO, extracted" line still showed the global-route
+estimate, because ``extract_parasitics`` does not annotate by itself; the script now reads its
+SPEF back.
+
+What this shows: a balance on extracted parasitics only holds if the wires it measured stay,
+so the next round must route only the changed nets. The cause of the incremental route's
+446,407 violations is the first thing to find, on a saved database before the router, with
+its DRC report after the first pass. The tree stage's estimates, which the first routed top
+showed off by -50 to +60 ps, are the other lever: a balance after global route, on its
+parasitics, with the clock nets' routes kept for the detailed route.
+
+The routed picture (``runs/obc_top/routed.png``, ``make top-image``) draws the trunk's nets in
+red: the port's net, the legs and the nodes up to the branch roots. After the new route the
+legs near the second and third columns detour round and through the SRAM columns rather than
+run straight along the centre line, which fits the slower trunk.

@@ -1,10 +1,9 @@
 # obc_top clock and timing ECO on the routed database: balance the clock and repair on extracted
-# parasitics, then route again only what changed. Reads 5_route.odb and writes 5_3_eco.odb.
+# parasitics, then route the top again. Reads 5_route.odb and writes 5_3_eco.odb.
 #
-# The round: extract, take the fill out, open an incremental global route, balance the clock
-# tree's units against the tiles' registers (clock_eco_balance), repair setup and hold,
-# legalize only the new and resized cells, destroy the wires of every net whose pins were
-# added, moved or resized, close the incremental route, route in detail, fill again.
+# The round: extract, take the fill out, balance the clock tree's units against the tiles'
+# registers (clock_eco_balance), repair data slew, setup and hold, legalize only the new and
+# changed cells, take every signal wire out, route globally and in detail, fill again.
 source [file dirname [file normalize [info script]]]/../lib/setup.tcl
 source $level_dir/checks.tcl
 source $level_dir/clock.tcl
@@ -52,18 +51,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The fill is put back where it was wherever the ECO leaves its place free, and only the new
-# gaps get new fill. The routed wires were drawn around the decap cells' metal: with the fill
-# placed anew, the first ECO route of top-clock-eco-1 met 499,781 violations in its first
-# 30%, and was stopped.
-set saved_fill {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend saved_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
-  }
-}
+# The ECO's cells are routed with the rest in a new route of the whole top. An incremental
+# route of only the changed nets was tried first (top-clock-eco-1): its detailed route met
+# 446,407 violations in its first 20% and 499,781 in 30%, where the same router on the
+# unchanged database met 82, and was stopped; its cause was not found. Fill placed again on
+# the same gaps comes out the same, cell for cell.
 remove_fillers
-global_route -start_incremental
 
 # Clock balance. The target is the tiles' registers' mean: the tiles' mean pin arrival plus the
 # tile view's mean insertion delay; the SRAMs aim 22 ps ahead of it, as at the tree stage. A
@@ -175,59 +168,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# every net on a changed cell is routed again, and every net that the clock balance changed
-set nets [dict create]
-foreach name [lsort -unique [concat $clock_eco_nets $clock_pin_nets]] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set nets $name $net
-  }
-}
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
+# Every signal wire goes, and the top is routed again as in the route stage.
+set wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr wires
   }
 }
-utl::info FLW 91 "ECO: [llength $changed] cells new, resized or moved; [dict size $nets] nets routed again."
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion_eco.rpt
-# the saved fill, where no cell stands now: occupancy by row and site
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set occupied [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
-  set box [$inst getBBox]
-  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
-    dict set occupied "[$box yMin],[expr {$x / $site_width}]" 1
-  }
-}
-set restored 0
-foreach entry $saved_fill {
-  lassign $entry name master_name orient x y
-  set master [[ord::get_db] findMaster $master_name]
-  set free 1
-  for {set sx $x} {$sx < $x + [$master getWidth]} {incr sx $site_width} {
-    if {[dict exists $occupied "$y,[expr {$sx / $site_width}]"]} {
-      set free 0
-      break
-    }
-  }
-  if {!$free} continue
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
-utl::info FLW 87 "$restored of [llength $saved_fill] fill cells back in their places."
+utl::info FLW 91 "ECO: [llength $changed] cells new, resized or moved; $wires nets routed again."
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -congestion_report_file $build_dir/reports/5_3_congestion_eco.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "ECO, global route"
+global_connect
+check_placement -verbose
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -235,10 +192,15 @@ detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
 global_connect
 check_top_stage
 save_stage 5_3_eco
-file delete $spef
 
-# the result on fresh extraction
+# the result on fresh extraction, read back into timing (in top-clock-eco-1 this line still
+# showed the global-route estimate, since extract_parasitics alone does not annotate)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+file delete $spef
 report_slack "after the ECO, extracted"
 clock_report_arrivals $build_dir/reports/5_3_eco.clock.rpt
 clock_report_slews 10

@@ -1,6 +1,8 @@
 # Picture of the top from its DEF: cell and macro outlines, the M9 straps and the ports, and the
-# signal wires once it is routed
+# signal wires once it is routed, with the clock trunk (the port's net and the H-tree's nets up to
+# the branch roots) drawn over them in one strong colour
 import os
+import re
 import pya
 
 lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
@@ -11,6 +13,8 @@ lefdef.macro_resolution_mode = 1
 lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE"
 lefdef.produce_lef_pins = False
+lefdef.produce_net_names = True
+lefdef.net_property_name = "net"
 lefdef.lef_files = [lef_dir + name for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeram7_64x256.lef")] + [tile_lef]
@@ -22,7 +26,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 
 # outlines of every cell and macro, the M9 straps and the ports
-style = {"OUTLINE": (0x1f4e79, 1), "M9": (0xb8d08a, 9), "M4.PIN": (0xc0504d, 0), "M5.PIN": (0xc0504d, 0),
+style = {"OUTLINE": (0x6f9fd8, 1), "M9": (0xb8d08a, 9), "M4.PIN": (0xc0504d, 0), "M5.PIN": (0xc0504d, 0),
          "M6.PIN": (0xc0504d, 0), "M7.PIN": (0xc0504d, 0)}
 if "routed" in globals():
     style.update({"M2": (0xd9d9d9, 0), "M3": (0xc6dbef, 0), "M4": (0x9ecae1, 0), "M5": (0xfdd0a2, 0),
@@ -33,6 +37,33 @@ for layer in view.each_layer():
     if name in style:
         layer.frame_color, layer.dither_pattern = style[name]
         layer.fill_color = layer.frame_color
+
+# the trunk's wires, copied to a layer of their own
+trunk = re.compile(r"^(clk|clk_root_net.*|clock_trunk_.*|clock_branch_.*)$")
+layout = view.active_cellview().layout()
+top = view.active_cellview().cell
+trunk_layer = layout.layer(pya.LayerInfo(1000, 0, "TRUNK"))
+trunk_shapes = 0
+if "routed" in globals():
+    for info in layout.layer_infos():
+        if info.name not in ("M4", "M5", "M6", "M7"):
+            continue
+        for shape in top.shapes(layout.layer(info)).each():
+            if shape.prop_id == 0:
+                continue
+            net = layout.properties(shape.prop_id)
+            names = [str(value) for key, value in net if str(key) == "net"]
+            if names and trunk.match(names[0]):
+                top.shapes(trunk_layer).insert(shape.polygon)
+                trunk_shapes += 1
+    if trunk_shapes == 0:
+        raise RuntimeError("no clock trunk wires found in " + def_file)
+    node = pya.LayerPropertiesNode()
+    node.source = "TRUNK 1000/0@1"
+    node.frame_color = node.fill_color = 0xc00000
+    node.width = 3
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
 
 view.zoom_fit()
 box = view.active_cellview().cell.bbox()

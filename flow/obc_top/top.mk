@@ -2,7 +2,8 @@
 #
 #   make top-tile-views     the tile's abstract and timing views, from its database
 #   make top-synth top-floorplan top-global-place top-place top-cts top-route top-final
-#   make top-eco            timing ECO on the routed top; TOP_ECO=1 makes the final stage use it
+#   make top-eco            clock and timing ECO on the routed top, then its new route; the final
+#                           stage takes it unless TOP_ECO=0
 #   make top-ci             synthesis through global placement and the stage checks
 #   make top-image          picture of the routed top in runs/obc_top/routed.png
 #   make top-image-placed   picture of the placed top in runs/obc_top/placed.png
@@ -105,7 +106,9 @@ $(TOP)/route.md5: $(TOP)/4_cts.odb flow/obc_top/route.tcl flow/obc_top/checks.tc
 $(TOP)/5_route.odb: $(TOP)/route.md5
 	$(TOP_OPENROAD) $(TOP)/logs/5_route.log flow/obc_top/route.tcl
 
-# Clock and timing ECO on the routed top (flow/obc_top/eco.tcl), used by the final stage with TOP_ECO = 1.
+# Clock and timing ECO on the routed top (flow/obc_top/eco.tcl), which the final stage takes unless
+# TOP_ECO = 0: the tree stage's balance rests on placement estimates, which routing moved by -50
+# to +60 ps from branch to branch (top-clock-route-1).
 $(TOP)/eco.md5: $(TOP)/5_route.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
   flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
@@ -114,7 +117,7 @@ $(TOP)/eco.md5: $(TOP)/5_route.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.md5
 	$(TOP_OPENROAD) $(TOP)/logs/5_3_eco.log flow/obc_top/eco.tcl
 
-TOP_ECO ?= 0
+TOP_ECO ?= 1
 TOP_FINAL_FROM := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
 
 $(TOP)/final.md5: $(TOP)/$(TOP_FINAL_FROM).odb flow/obc_top/final.tcl flow/obc_top/scan.tcl flow/obc_top/checks.tcl \

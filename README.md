@@ -10,14 +10,15 @@ and the sort.
 ![routed tile](runs/obc_tile/routed.png)
 
 The tile is signed off: `signoff run signoff/obc_tile.toml --record` gives SIGNOFF PASS on the
-routed tile with its rebuilt clock tree (run tile-clock-1, `runs/top_clock.rst`). The top is
-**not signed off**. Its clock has been rebuilt as an H-tree from a south-edge `clk` port, and
-the top with it is routed with no violation (run top-clock-route-1), but that database has had
-no sign-off run yet. The flow's extracted figures on it are setup -39.2 ps (TNS -377.5 ps) at
-SS and hold -39.2 ps at FF. The last whole sign-off run of the top was made before the clock
-revision (run top-trunk-route-2) and gave SIGNOFF OPEN with 26 checks passing. Its misses in
-slack, clocks and electrical stand in `signoff/pending` (`runs/obc_top/signoff.txt`). The
-routed top's picture below is from that run.
+routed tile with its rebuilt clock tree (run tile-clock-1, `runs/top_clock.rst`; run again
+under `build/signoff/obc_tile` for the top's levels check, with the same figures). The top is
+**not signed off**. Its last whole sign-off run (top-clock-eco-1, `runs/obc_top/signoff.txt`)
+gave SIGNOFF FAIL with 23 checks passing: slack, clocks and electrical are open with the
+misses in `signoff/pending`, and ir, drc and levels failed only because that run still carried
+pending rows for misses that it no longer had (IR drop 1.56%, no DRC violation, the tile's
+run found). The rows are gone now. The routed top of that run has the clock ECO and a new
+route of the whole top. Its picture below shows the clock trunk in red, from the south-edge
+`clk` pin to the column nodes and the branch roots, over the placed cells of the spine.
 
 ![routed top](runs/obc_top/routed.png)
 
@@ -34,17 +35,20 @@ die outlines, for the limits:
 
 ## Targets and results
 
-Tile timing comes from the recorded sign-off run tile-clock-1 (`runs/top_clock.rst`), the other tile figures from the sign-off run of commit 33ca0fe (`runs/tile_route.rst`). Top figures
-come from run top-trunk-route-2, before the clock revision (`runs/top_route.rst`, `runs/runs.rst`): its flow reports, its
-whole `signoff run signoff/obc_top.toml`, recorded in `runs/signoff.csv`, and `make -k checks`
-on the routed top and tile (`runs/obc_top/checks.txt`). Bench figures come from the same
-sign-off run.
+Tile timing comes from the recorded sign-off run tile-clock-1 (`runs/top_clock.rst`), the other
+tile figures from the sign-off run of commit 33ca0fe (`runs/tile_route.rst`). Top figures come
+from run top-clock-eco-1 (`runs/top_clock.rst`, `runs/runs.rst`): its flow reports, its whole
+`signoff run signoff/obc_top.toml --record` (`runs/signoff.csv`, `runs/obc_top/signoff.txt`)
+and `make -k checks` on the routed top and tile (`runs/obc_top/checks.txt`), at the commit
+after 0828997 that records them. Scan shift and the four-state simulation were not run again
+on that run's netlists; their figures are from run top-trunk-route-2. Bench figures come from
+the same sign-off run.
 
 | target | specification | measured | status |
 |---|---|---|---|
 | core clock at SS, tile routed, every mode and corner | slack at least 0 | setup +11.9 ps (SS), hold +6.1 ps (FF), sign-off of run tile-clock-1 | met |
-| core clock at SS, top routed | slack at least 0 | sign-off: setup -82.8 ps (SS), hold -26.5 ps (FF) in `func` and `shift` | not met |
-| flat timing across the hierarchy | slack at least 0 | `func`: setup -85.2 ps (SS), hold -1.1 ps (SS) and -25.0 ps (FF); `shift`: hold -1.1 and -25.0 ps | not met |
+| core clock at SS, top routed | slack at least 0 | sign-off: setup -87.6 ps (SS), hold -29.8 ps (FF) in `func` and `shift` (run top-clock-eco-1) | not met |
+| flat timing across the hierarchy | slack at least 0 | `func`: setup -88.0 ps (SS), hold -18.6 ps (SS) and -37.0 ps (FF); `shift`: hold -18.6 and -37.0 ps (run top-clock-eco-1) | not met |
 | scan chains shift end to end | every chain | 36 of 36 chains, 25,442 flops, final netlists | met |
 | box tests per 1,000 cycles | at least 2,640 | 2,667 (bench `workload`) | met |
 | latency without contention | at most 32 cycles | 28 (bench `latency`) | met |
@@ -52,13 +56,13 @@ sign-off run.
 | top's own cells, planned | 17,000 | 22,143 synthesized (sign-off), 32,198 routed | over plan |
 | tile starting utilization | 58% | 58.2% (`make tile-check`), 59.1% (`make check-floorplan`) | met |
 | channels between tiles in a row | at most 10 um | 9.29 to 9.72 um on the routed top | met |
-| SLVT share of cells | at most 28% | tile 22.8%, top 1.6%, block 20.1% on the routed databases | met |
+| SLVT share of cells | at most 28% | tile 24.6%, top 5.7%, block 22.1% on the routed databases (run top-clock-eco-1) | met |
 | slotted registers within 1 um of their slots | after routing | 707 of 707 at 0.000 um | met |
-| insertion delay, every `clk` sink | at most 595 ps | 549.4 ps at SS, 445.2 at TT, 392.8 at FF (run top-clock-route-1, `make check-clock-tree`) | met |
-| skew, every `clk` sink | at most 100 ps | 195.7 ps at SS, 165.1 at TT, 151.0 at FF (run top-clock-route-1) | not met |
-| idle power share at TT | at most 15% | 4.2% (6.3 of 148.5 mW), final netlists and SPEF | met |
-| static IR drop | 1% tile, 2% top | tile 0.363%, top 1.61% with each tile at its own 9.9 mW (sign-off) | met |
-| DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced | met |
+| insertion delay, every `clk` sink | at most 595 ps | 493.0 ps at SS, 408.4 at TT, 363.9 at FF (run top-clock-eco-1, `make check-clock-tree`) | met |
+| skew, every `clk` sink | at most 100 ps | 148.5 ps at SS, 134.1 at TT, 127.3 at FF (run top-clock-eco-1) | not met |
+| idle power share at TT | at most 15% | 3.5% (5.247 of 150.381 mW), final netlists and SPEF (run top-clock-eco-1) | met |
+| static IR drop | 1% tile, 2% top | tile 0.363%, top 1.56% VDD and 1.63% VSS (sign-off of run top-clock-eco-1; 2.04% on top-clock-route-1) | met |
+| DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced (run top-clock-eco-1; top-clock-route-1 had two `M7.W.3` at the `clk` pin) | met |
 | coverage, lines and branches | at least 90% | 100% at both levels | met |
 
 ## What runs where
@@ -74,8 +78,10 @@ sign-off run.
 - `make tile-gds tile-views` builds the tile to GDS and writes its hand-off views (LEF, Liberty
   for SS, TT and FF, netlist, SPEF, SDC) in `build/obc_tile/views/`. `make top-final top-views`
   does the same for the top on the routed tile's views (`TILE_FINAL=1`, the default; with
-  `TILE_FINAL=0` the top takes views of the placed tile and rebuilds from synthesis). `make
-  top-image` draws the routed top into `runs/obc_top/routed.png`. Each stage saves a database
+  `TILE_FINAL=0` the top takes views of the placed tile and rebuilds from synthesis). `make top-eco`
+  balances the clock on the routed top's extracted parasitics and routes the top again (about
+  two hours on 8 threads); `make top-final` takes its database unless `TOP_ECO=0`. `make
+  top-image` draws the routed top, with the clock trunk in red, into `runs/obc_top/routed.png`. Each stage saves a database
   under `build/` and reruns only when the content of its inputs changes.
 - `make handoff` copies each level's final views into `build/handoff/obc_tile/` and
   `build/handoff/obc_top/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and an SDC for
@@ -104,19 +110,19 @@ one top route should run at a time.
 
 ## Known weaknesses
 
-- The top's clock tree misses both limits on the last whole run (top-trunk-route-2). The clock
-  revision (`runs/top_clock.rst`) moved `clk` to the south edge and rebuilt both trees. After
-  the tree the tile pins arrive at 250.8 to 259.0 ps at SS, against 240 ps planned, and the
-  top's registers at 428.0 to 503.3 ps (1% to 99%) against a target of 447.0 ps, since two
-  gated units of 256 and 262 registers are slower than the rest and the balance can only add
-  delay. The SRAM clocks spread over 426.8 to 516.6 ps rather than 22 ps ahead. The routed
-  database of that revision has not yet had the project's clock check or a sign-off run.
-- Setup at SS misses on input paths such as `req_data` to `u_queue.request_lane`, where hold
-  repair at FF put three `HB4xp67` delay cells (about 400 ps at SS) against a 360 ps budget.
-  The timing ECO stage (`make top-eco`) repairs both on extracted parasitics, but it has not run
-  to the end: it was stopped during its detailed route, so the final stage does not use it.
-- The top's `scan_en` trunk to its column buffers is unbuffered, with a 1.33 ns slew at SS
-  against 0.32 ns. The net is constant in each mode, so repair leaves it alone.
+- The top's clock misses skew (148.5 ps at SS against 100), clock slew at TT (81.1 ps against
+  60) and port skew (53.5 ps against 44.45) on the last whole run (top-clock-eco-1). The tree
+  stage balances on placement estimates, which routing moved by -50 to +60 ps from branch to
+  branch. The ECO stage (`make top-eco`, taken by the final stage unless `TOP_ECO=0`) balances
+  again on extracted parasitics, but it then routes the whole top again, and the new route made
+  the trunk about 35 ps slower and the top's registers about 65 ps later than the balance had
+  estimated. The routed picture shows the trunk's legs detouring round the SRAMs. Routing only
+  the changed nets met 446,407 router violations in its first pass for a cause not yet found
+  (`runs/top_clock.rst`).
+- Setup at SS misses by 87.6 ps and hold at FF by 29.8 ps, on paths between the top's own
+  registers whose clocks the new route moved. Data slew misses at the output port buffers
+  (0.655 ns at SS against 0.32 ns) behind long routed wires.
+- The scan shift simulation and the four-state simulation were not run on the ECO's netlists.
 - The shift SDC leaves hold between `clk` and `pclk` untimed and treats the resets as
   asynchronous, as `func` does. These exceptions were written after the top's first whole
   sign-off run showed those paths, and the recorded run was made with them.
