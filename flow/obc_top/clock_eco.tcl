@@ -106,6 +106,11 @@ proc clock_eco_feed_buffer {net x y} {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::clock_eco_feed_cell]
   incr ::clock_eco_feed_count
+  # a second round finds the first round's names taken
+  while {[$block findInst clock_eco_feed_$::clock_eco_feed_count] ne "NULL"
+         || [$block findNet clock_eco_feed_${::clock_eco_feed_count}_net] ne "NULL"} {
+    incr ::clock_eco_feed_count
+  }
   set name clock_eco_feed_$::clock_eco_feed_count
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
@@ -318,6 +323,11 @@ proc clock_eco_balance {clock target reach} {
       if {[string match fakeram* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
         set unit_reach [expr {2.0 * $reach}]
       }
+      # a unit a delay cell and a half late or more may reach twice as far, behind a feed buffer
+      # (top-clock-eco-2: _32522_ at 495.2 ps for 434.8 found no earlier net within 60 um)
+      if {$error >= 1.5 * $::clock_eco_step} {
+        set unit_reach [expr {2.0 * $reach}]
+      }
       set done [clock_eco_move $pin $error $candidates $unit_reach]
       if {[llength $done]} {
         incr moved
@@ -337,4 +347,137 @@ proc clock_report_latest {count} {
   foreach entry [lrange [lsort -real -decreasing -index 0 $times] 0 [expr {$count - 1}]] {
     utl::info FLW 99 [format "late clock pin %s at %.1f ps" [lindex $entry 1] [lindex $entry 0]]
   }
+}
+
+# The port registers of a clock: every register of the clock that a timed path from a data input
+# port ends on, or that a timed path to an output port starts from, at the slow corner. The port
+# budgets count from their clock arrivals, and sign-off limits their spread about their mean.
+proc clock_eco_port_registers {clock corner} {
+  set registers [dict create]
+  set clock_pins [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == 1"] {
+    if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
+    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+  }
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in {clk pclk}} continue
+    foreach path_end [find_timing_paths -from $port -path_delay max -corner $corner \
+        -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set cell [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+      if {[dict exists $clock_pins $cell]} {
+        dict set registers $cell [dict get $clock_pins $cell]
+      }
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    foreach path_end [find_timing_paths -to $port -path_delay max -corner $corner \
+        -group_path_count 5000 -endpoint_path_count 5000] {
+      set cell [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
+      if {[dict exists $clock_pins $cell]} {
+        dict set registers $cell [dict get $clock_pins $cell]
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# Port registers more than limit ps from their mean. A leaf net whose port registers lie early
+# on average gets delay cells in front of its driver, so that one cell serves all its sinks; then
+# a register still late moves its clock pin to an earlier net of its own unit (the same clock gate
+# or branch root) within reach, and one still early gets a delay cell of its own.
+proc clock_eco_port_arrivals {pins} {
+  set times {}
+  foreach pin $pins {
+    lappend times [clock_late_arrival $pin]
+  }
+  return $times
+}
+
+proc clock_eco_port_skew {clock corner limit reach} {
+  set pins [clock_eco_port_registers $clock $corner]
+  if {[llength $pins] == 0} {
+    utl::error FLW 82 "no port registers of $clock found"
+  }
+  set times [clock_eco_port_arrivals $pins]
+  set mean [clock_mean $times]
+  utl::info FLW 81 [format "%d port registers of %s, clock at %.1f to %.1f ps, mean %.1f ps" \
+    [llength $pins] $clock [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+  # leaf nets first
+  set by_net [dict create]
+  foreach pin $pins time $times {
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    dict lappend by_net [$net getName] [expr {$time - $mean}]
+  }
+  set delayed 0
+  dict for {name errors} $by_net {
+    set error [clock_mean $errors]
+    if {$error >= -$limit} continue
+    set net [[ord::get_db_block] findNet $name]
+    set driver [$net getFirstOutput]
+    set cells [expr {max(1, int(floor(-$error / $::clock_eco_step + 0.5)))}]
+    set input [[$driver getInst] getName]/[expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]
+    clock_delay_in_front $input $cells $::clock_delay_buffer clock_eco_delay
+    clock_eco_touch [[sta::sta_to_db_pin [get_pins $input]] getNet]
+    incr delayed
+    utl::info FLW 79 [format "port registers on %s, %d of them, %.1f ps early on average: %d delay cells in front of %s" \
+      $name [llength $errors] [expr {-$error}] $cells $input]
+  }
+  # then single registers, measured again
+  set times [clock_eco_port_arrivals $pins]
+  set mean [clock_mean $times]
+  set moved 0
+  foreach pin $pins time $times {
+    set error [expr {$time - $mean}]
+    if {abs($error) <= $limit} continue
+    set term [sta::sta_to_db_pin [get_pins $pin]]
+    set done {}
+    if {$error > 0} {
+      # nets below the same unit's input, driven by a buffer, whose driver is early enough
+      set unit [clock_unit_of $term]
+      if {$unit eq ""} {
+        lappend done "no unit"
+      } else {
+        set unit_term [sta::sta_to_db_pin [get_pins [lindex $unit 1]]]
+        set unit_output [[[$unit_term getInst] getFirstOutput] getNet]
+        lassign [clock_pin_xy $pin] x y
+        set wanted [expr {$time - $error}]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set best ""
+        foreach pair [clock_tree_nets $unit_output] {
+          lassign $pair net driver
+          if {$net eq [$term getNet]} continue
+          set driver_inst [[$net getFirstOutput] getInst]
+          if {![regexp {^(BUF|HB)} [[$driver_inst getMaster] getName]]} continue
+          lassign [clock_term_center [$net getFirstOutput]] cx cy
+          set distance [expr {abs($cx / double($dbu) - $x) + abs($cy / double($dbu) - $y)}]
+          if {$distance > $reach} continue
+          set estimate [expr {[clock_late_arrival $driver] + 0.3 * $distance + 0.002 * $distance * $distance + 3.0}]
+          if {$estimate > $wanted + 10.0} continue
+          if {$best eq "" || abs($estimate - $wanted) < abs($best_estimate - $wanted)} {
+            set best $net
+            set best_estimate $estimate
+            set best_distance $distance
+          }
+        }
+        if {$best ne ""} {
+          clock_eco_touch [$term getNet]
+          set old [$term getNet]
+          $term disconnect
+          $term connect $best
+          clock_eco_touch $best
+          lappend done [format "moved from %s to %s (%.1f um, about %.1f ps)" [$old getName] [$best getName] $best_distance $best_estimate]
+        } else {
+          lappend done "no earlier net of [lindex $unit 1] within $reach um"
+        }
+      }
+    } else {
+      set cells [expr {max(1, int(floor(-$error / $::clock_eco_step + 0.5)))}]
+      clock_delay_in_front $pin $cells $::clock_delay_buffer clock_eco_delay
+      clock_eco_touch [$term getNet]
+      lappend done "$cells delay cells in"
+    }
+    incr moved
+    utl::info FLW 79 [format "port register %s at %.1f ps, mean %.1f: %s" $pin $time $mean [join $done "; "]]
+  }
+  utl::info FLW 78 "Port registers of $clock: $delayed leaf nets delayed, then $moved single registers beyond $limit ps of their mean."
 }

@@ -1,15 +1,25 @@
 # obc_top clock and timing ECO on the routed database: balance the clock and repair on extracted
-# parasitics, then route the top again. Reads 5_route.odb and writes 5_3_eco.odb.
+# parasitics, then route again. A round reads ECO_FROM (5_route) and writes ECO_TO (5_3_eco);
+# the second round reads 5_3_eco and writes 5_4_eco.
 #
 # The round: extract, take the fill out, balance the clock tree's units against the tiles'
-# registers (clock_eco_balance), repair data slew, setup and hold, legalize only the new and
-# changed cells, take every signal wire out, route globally and in detail, fill again.
+# registers (clock_eco_balance), bring outlying port registers to their mean, repair data slew,
+# setup and hold, legalize only the new and changed cells, then route. ECO_ROUTE = full takes
+# every signal wire out and routes the top anew (the first round); ECO_ROUTE = incremental keeps
+# every wire and guide of the nets that the round leaves alone, so that the clock wires that
+# the balance measured stay as they were (the second round).
 source [file dirname [file normalize [info script]]]/../lib/setup.tcl
 source $level_dir/checks.tcl
 source $level_dir/clock.tcl
 source $flow_lib/clock.tcl
 source $level_dir/clock_eco.tcl
-load_stage 5_route
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route ni {full incremental}} {
+  utl::error FLW 86 "ECO_ROUTE is $eco_route: full or incremental"
+}
+load_stage $eco_from
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
@@ -21,7 +31,7 @@ proc report_slack {label} {
 }
 
 # extracted parasitics, one SPEF for every corner (ASAP7 has one set of extraction rules)
-set spef $build_dir/5_3_eco.before.spef
+set spef $build_dir/$eco_to.before.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 foreach corner $corners {
@@ -57,6 +67,9 @@ foreach inst [$block getInsts] {
 # unchanged database met 82, and was stopped; its cause was not found. Fill placed again on
 # the same gaps comes out the same, cell for cell.
 remove_fillers
+if {$eco_route eq "incremental"} {
+  global_route -start_incremental
+}
 
 # Clock balance. The target is the tiles' registers' mean: the tiles' mean pin arrival plus the
 # tile view's mean insertion delay; the SRAMs aim 22 ps ahead of it, as at the tree stage. A
@@ -76,8 +89,29 @@ set pin_times [lmap name $tiles {clock_late_arrival $name/clk}]
 set clock_target [expr {[clock_mean $pin_times] + [clock_insertion obc_tile]}]
 utl::info FLW 96 [format "Tile pins at %.1f to %.1f ps, target %.1f ps." \
   [tcl::mathfunc::min {*}$pin_times] [tcl::mathfunc::max {*}$pin_times] $clock_target]
-file delete $build_dir/reports/5_3_eco.clock.rpt
-clock_report_arrivals $build_dir/reports/5_3_eco.clock.rpt
+# The tiles' registers set the target, and the tiles' pins get no delay cells unless the top's
+# own registers lie later as a whole: then every tile pin gets the same number of cells in
+# front, so that the many top units need not move (top-clock-eco-1 left the top's register
+# median about 30 ps after the tiles' registers, and a balance to the tiles moved 40 units,
+# with new wires of up to 117 um whose routed delay is only estimated).
+lassign [clock_register_spread] count first low median high last
+set tile_cells [expr {int(floor(($median - $clock_target) / $clock_eco_step + 0.5))}]
+utl::info FLW 76 [format "Top register median %.1f ps against the tiles' %.1f ps: %d delay cells in front of each tile pin." \
+  $median $clock_target [expr {max(0, $tile_cells)}]]
+if {$tile_cells > 0} {
+  foreach name $tiles {
+    set above [[sta::sta_to_db_pin [get_pins $name/clk]] getNet]
+    clock_delay_in_front $name/clk $tile_cells $clock_delay_buffer clock_eco_tile_delay
+    clock_eco_touch $above
+    clock_eco_touch [[sta::sta_to_db_pin [get_pins $name/clk]] getNet]
+  }
+  set pin_times [lmap name $tiles {clock_late_arrival $name/clk}]
+  set clock_target [expr {[clock_mean $pin_times] + [clock_insertion obc_tile]}]
+  utl::info FLW 75 [format "Tile pins at %.1f to %.1f ps after the delay cells, target %.1f ps." \
+    [tcl::mathfunc::min {*}$pin_times] [tcl::mathfunc::max {*}$pin_times] $clock_target]
+}
+file delete $build_dir/reports/$eco_to.clock.rpt
+clock_report_arrivals $build_dir/reports/$eco_to.clock.rpt
 set clock_eco_feed_above 30.0
 set clock_eco_feed_cell BUFx12f_ASAP7_75t_SL
 set clock_eco_feed_delay 18.0
@@ -87,7 +121,13 @@ set clock_eco_feed_delay 18.0
 # of top-clock-route-1. The ECO has no typical corner, and stops at 45 ps at SS.
 clock_report_slews 10
 clock_eco_repair_slew 45.0 BUFx12f_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
-clock_eco_balance clk $clock_target 60.0
+if {[catch {clock_eco_balance clk $clock_target 60.0} message]} {
+  puts $::errorInfo
+  utl::error FLW 77 "clock balance: $message"
+}
+# Port skew: sign-off read queue_ready_reg 53.5 ps after the port registers' mean at SS on
+# top-clock-eco-1 (limit 44.45 ps); the outliers move, and stop at 30 ps.
+clock_eco_port_skew clk ss 30.0 40.0
 lassign [clock_register_spread] count first low median high last
 utl::info FLW 97 [format "%d top register clock pins after the balance, new wires unextracted: %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f ps" \
   $count $first $low $median $high $last]
@@ -168,30 +208,73 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every signal wire goes, and the top is routed again as in the route stage.
-set wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr wires
+if {$eco_route eq "full"} {
+  # Every signal wire goes, and the top is routed again as in the route stage.
+  set wires 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+  utl::info FLW 91 "ECO: [llength $changed] cells new, resized or moved; $wires nets routed again."
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  global_route -congestion_report_file $build_dir/reports/${eco_to}_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_slack "ECO, global route"
+} else {
+  # Only the nets that the round changed lose their wires: every net of a new, resized or moved
+  # cell, every clock net whose pins the balance changed, and the clk pin's net. The router's
+  # incremental mode, started before the first edit, gives them new guides; every other net
+  # keeps its wires and guides.
+  set nets [dict create]
+  foreach name [lsort -unique [concat $clock_eco_nets $clock_pin_nets]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set wires 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+  utl::info FLW 91 "ECO: [llength $changed] cells new, resized or moved; [dict size $nets] nets changed, $wires of them lose their wires."
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  global_route -end_incremental -congestion_report_file $build_dir/reports/${eco_to}_congestion.rpt
+  set unguided 0
+  dict for {name net} $nets {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    utl::error FLW 85 "$unguided changed nets have no guides after the incremental global route."
   }
 }
-utl::info FLW 91 "ECO: [llength $changed] cells new, resized or moved; $wires nets routed again."
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -congestion_report_file $build_dir/reports/5_3_congestion_eco.rpt -verbose
-estimate_parasitics -global_routing
-report_slack "ECO, global route"
 global_connect
 check_placement -verbose
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+save_stage ${eco_to}_unrouted
+detailed_route -output_drc $build_dir/reports/${eco_to}_drc.rpt -verbose 1
 global_connect
 check_top_stage
-save_stage 5_3_eco
+save_stage $eco_to
 
 # the result on fresh extraction, read back into timing (in top-clock-eco-1 this line still
 # showed the global-route estimate, since extract_parasitics alone does not annotate)
@@ -202,7 +285,7 @@ foreach corner $corners {
 }
 file delete $spef
 report_slack "after the ECO, extracted"
-clock_report_arrivals $build_dir/reports/5_3_eco.clock.rpt
+clock_report_arrivals $build_dir/reports/$eco_to.clock.rpt
 clock_report_slews 10
 clock_report_latest 10
 lassign [clock_register_spread] count first low median high last

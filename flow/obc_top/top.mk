@@ -2,8 +2,10 @@
 #
 #   make top-tile-views     the tile's abstract and timing views, from its database
 #   make top-synth top-floorplan top-global-place top-place top-cts top-route top-final
-#   make top-eco            clock and timing ECO on the routed top, then its new route; the final
-#                           stage takes it unless TOP_ECO=0
+#   make top-eco            clock and timing ECO on the routed top, then a new route of the whole top
+#   make top-eco2           a second ECO round on the first's result, routing only the changed nets;
+#                           the final stage takes the second round (TOP_ECO=2), the first
+#                           (TOP_ECO=1) or the route stage (TOP_ECO=0)
 #   make top-ci             synthesis through global placement and the stage checks
 #   make top-image          picture of the routed top in runs/obc_top/routed.png
 #   make top-image-placed   picture of the placed top in runs/obc_top/placed.png
@@ -26,7 +28,7 @@ TOP_VIEWS := $(TOP)/tile/obc_tile.lef $(TOP)/tile/obc_tile_SS.lib $(TOP)/tile/ob
 TOP_HANDOFF := $(addprefix $(TOP)/views/obc_top,.lef _SS.lib _TT.lib _FF.lib .v .spef .sdc)
 
 .PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-route \
-  top-eco top-final top-views top-ci top-image top-image-placed top-early top-clean
+  top-eco top-eco2 top-final top-views top-ci top-image top-image-placed top-early top-clean
 
 top-tile-views: $(TOP_VIEWS)
 top-synth: $(TOP)/1_synth.v
@@ -36,6 +38,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_3_eco.odb
+top-eco2: $(TOP)/5_4_eco.odb
 top-final: $(TOP)/6_final.gds
 top-views: $(TOP_HANDOFF)
 top-ci: top-global-place
@@ -115,10 +118,20 @@ $(TOP)/eco.md5: $(TOP)/5_route.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl 
 	$(stamp)
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.md5
-	$(TOP_OPENROAD) $(TOP)/logs/5_3_eco.log flow/obc_top/eco.tcl
+	ECO_FROM=5_route ECO_TO=5_3_eco ECO_ROUTE=full $(TOP_OPENROAD) $(TOP)/logs/5_3_eco.log flow/obc_top/eco.tcl
 
-TOP_ECO ?= 1
-TOP_FINAL_FROM := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
+# The second round measures the first round's own wires, and keeps every wire that it does not
+# change, so that what it balances is what the final stage times.
+$(TOP)/eco2.md5: $(TOP)/5_3_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
+  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
+  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/5_4_eco.odb: $(TOP)/eco2.md5
+	ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_ROUTE=incremental $(TOP_OPENROAD) $(TOP)/logs/5_4_eco.log flow/obc_top/eco.tcl
+
+TOP_ECO ?= 2
+TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco))
 
 $(TOP)/final.md5: $(TOP)/$(TOP_FINAL_FROM).odb flow/obc_top/final.tcl flow/obc_top/scan.tcl flow/obc_top/checks.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
