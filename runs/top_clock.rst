@@ -289,3 +289,41 @@ The routed picture (``runs/obc_top/routed.png``, ``make top-image``) draws the t
 red: the port's net, the legs and the nodes up to the branch roots. After the new route the
 legs near the second and third columns detour round and through the SRAM columns rather than
 run straight along the centre line, which fits the slower trunk.
+
+Second ECO round (top-clock-eco-2)
+----------------------------------
+
+``make top-eco2`` runs ``flow/obc_top/eco.tcl`` again on the first round's routed database
+(``ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_ROUTE=incremental``), and the final stage now takes its
+result (``TOP_ECO=2``). Three things differ from the first round:
+
+1. Routing. Only the changed nets lose their wires: every net of a new, resized or moved cell,
+   every clock net whose pins the balance changed. The router's incremental mode is started
+   before the first edit and gives those nets new guides; every other net keeps its wires and
+   guides, so the clock wires that the balance measured stay as they were. A test on the first
+   round's database (200 nets unrouted, fill taken out and placed again, incremental global
+   route, detailed route) ended its first pass with 510 violations, where the first round's
+   incremental attempt had met 446,407 at 20% of it. That attempt also moved the ``clk`` pin
+   and 61 cells off the weak rail in the same round; which of its edits set the router off was
+   not isolated.
+2. Tile pins. The first round left the top's register median at 464.5 ps at SS (flow,
+   extracted), a delay cell after the tiles' registers (434.8 ps). A balance to the tiles then
+   moved 40 units, with new wires of up to 117 um whose routed delay is only estimated. The
+   stage now puts one delay cell in front of each tile pin when the top's median lies at least
+   half a cell after the tiles, so that the target moves to the top's registers (457.2 ps).
+3. Port registers. The registers at the ends of timed paths from data input ports and to
+   output ports are measured about their mean. A leaf net whose port registers lie more than
+   30 ps early on average gets a delay cell in front of its driver; a single register still
+   more than 30 ps off moves to an earlier net of its own unit, or gets a delay cell.
+
+From the stage's log::
+
+    [INFO FLW-0090] routed, extracted: setup WNS -87.6 TNS -3406.2, hold WNS -50.5 TNS -1773.6 ps
+    [INFO FLW-0076] Top register median 464.5 ps against the tiles' 434.8 ps: 1 delay cells in front of each tile pin.
+    [INFO FLW-0075] Tile pins at 260.0 to 271.7 ps after the delay cells, target 457.2 ps.
+    [INFO FLW-0095] Clock balance on extracted parasitics, root: 4 units moved.
+    [INFO FLW-0095] Clock balance on extracted parasitics, gate and macro: 31 units moved.
+    [INFO FLW-0081] 497 port registers of clk, clock at 439.5 to 492.9 ps, mean 469.8 ps
+    [INFO FLW-0078] Port registers of clk: 1 leaf nets delayed, then 0 single registers beyond 30.0 ps of their mean.
+    [INFO FLW-0097] 6189 top register clock pins after the balance, new wires unextracted: 379.3, 1% 387.1, median 463.0, 99% 489.0, max 508.1 ps
+    [INFO FLW-0091] ECO: 496 cells new, resized or moved; 998 nets changed, 543 of them lose their wires.

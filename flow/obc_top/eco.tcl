@@ -5,9 +5,11 @@
 # The round: extract, take the fill out, balance the clock tree's units against the tiles'
 # registers (clock_eco_balance), bring outlying port registers to their mean, repair data slew,
 # setup and hold, legalize only the new and changed cells, then route. ECO_ROUTE = full takes
-# every signal wire out and routes the top anew (the first round); ECO_ROUTE = incremental keeps
-# every wire and guide of the nets that the round leaves alone, so that the clock wires that
-# the balance measured stay as they were (the second round).
+# every signal wire out and routes the top anew, globally and in detail (the first round).
+# ECO_ROUTE = guided gives only the changed nets new guides, takes every wire out and routes in
+# detail on the guides, so that the wires of the nets that the round leaves alone come back
+# where they were (the second round). ECO_ROUTE = incremental keeps those wires as well; its
+# detailed route met over a million violations on the second round (top-clock-eco-2).
 source [file dirname [file normalize [info script]]]/../lib/setup.tcl
 source $level_dir/checks.tcl
 source $level_dir/clock.tcl
@@ -16,8 +18,8 @@ source $level_dir/clock_eco.tcl
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
-if {$eco_route ni {full incremental}} {
-  utl::error FLW 86 "ECO_ROUTE is $eco_route: full or incremental"
+if {$eco_route ni {full incremental guided}} {
+  utl::error FLW 86 "ECO_ROUTE is $eco_route: full, incremental or guided"
 }
 load_stage $eco_from
 set_propagated_clock [all_clocks]
@@ -67,8 +69,21 @@ foreach inst [$block getInsts] {
 # unchanged database met 82, and was stopped; its cause was not found. Fill placed again on
 # the same gaps comes out the same, cell for cell.
 remove_fillers
-if {$eco_route eq "incremental"} {
-  global_route -start_incremental
+# Each net's guides as routed, for the incremental route: the router's own incremental mode
+# marked every net dirty once the legalization below locks and frees the other cells, and gave
+# them all new guides, under which their kept wires met 1,126,353 violations in 80% of the
+# first pass of top-clock-eco-2's first try (and 446,407 in 20% of top-clock-eco-1's).
+set saved_guides [dict create]
+if {$eco_route ne "full"} {
+  foreach net [$block getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+        [$box yMax] [$guide isCongested]]
+    }
+    dict set saved_guides [$net getName] $guides
+  }
 }
 
 # Clock balance. The target is the tiles' registers' mean: the tiles' mean pin arrival plus the
@@ -226,9 +241,9 @@ if {$eco_route eq "full"} {
   report_slack "ECO, global route"
 } else {
   # Only the nets that the round changed lose their wires: every net of a new, resized or moved
-  # cell, every clock net whose pins the balance changed, and the clk pin's net. The router's
-  # incremental mode, started before the first edit, gives them new guides; every other net
-  # keeps its wires and guides.
+  # cell, every clock net whose pins the balance changed, and the clk pin's net. A global route
+  # of the whole top gives them guides; every other net then gets its saved guides back and
+  # keeps its wires, so that the detailed route leaves it as it was.
   set nets [dict create]
   foreach name [lsort -unique [concat $clock_eco_nets $clock_pin_nets]] {
     set net [$block findNet $name]
@@ -244,6 +259,12 @@ if {$eco_route eq "full"} {
       }
     }
   }
+  # nets that the repair made, and nets that lost their wires in any other way, count as changed
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $saved_guides [$net getName]]} {
+      dict set nets [$net getName] $net
+    }
+  }
   set wires 0
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -254,7 +275,22 @@ if {$eco_route eq "full"} {
   }
   utl::info FLW 91 "ECO: [llength $changed] cells new, resized or moved; [dict size $nets] nets changed, $wires of them lose their wires."
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-  global_route -end_incremental -congestion_report_file $build_dir/reports/${eco_to}_congestion.rpt
+  global_route -congestion_report_file $build_dir/reports/${eco_to}_congestion.rpt
+  set restored 0
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]]} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+    $net clearGuides
+    foreach guide [dict get $saved_guides [$net getName]] {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+    incr restored
+  }
+  utl::info FLW 74 "$restored unchanged nets keep their wires and guides ($unrouted of them with two pins or more had no wires, and are routed on their saved guides); [dict size $nets] changed nets have new guides."
   set unguided 0
   dict for {name net} $nets {
     if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -262,7 +298,20 @@ if {$eco_route eq "full"} {
     }
   }
   if {$unguided} {
-    utl::error FLW 85 "$unguided changed nets have no guides after the incremental global route."
+    utl::error FLW 85 "$unguided changed nets have no guides after global route."
+  }
+  # ECO_ROUTE = guided: every wire goes, and the detailed route follows the kept guides.
+  if {$eco_route eq "guided"} {
+    set wires 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wires
+      }
+    }
+    utl::info FLW 72 "$wires more nets lose their wires and are routed again on their kept guides."
   }
 }
 global_connect

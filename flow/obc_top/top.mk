@@ -3,7 +3,7 @@
 #   make top-tile-views     the tile's abstract and timing views, from its database
 #   make top-synth top-floorplan top-global-place top-place top-cts top-route top-final
 #   make top-eco            clock and timing ECO on the routed top, then a new route of the whole top
-#   make top-eco2           a second ECO round on the first's result, routing only the changed nets;
+#   make top-eco2           a second ECO round on the first's result, new guides only for changed nets;
 #                           the final stage takes the second round (TOP_ECO=2), the first
 #                           (TOP_ECO=1) or the route stage (TOP_ECO=0)
 #   make top-ci             synthesis through global placement and the stage checks
@@ -120,15 +120,15 @@ $(TOP)/eco.md5: $(TOP)/5_route.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.md5
 	ECO_FROM=5_route ECO_TO=5_3_eco ECO_ROUTE=full $(TOP_OPENROAD) $(TOP)/logs/5_3_eco.log flow/obc_top/eco.tcl
 
-# The second round measures the first round's own wires, and keeps every wire that it does not
-# change, so that what it balances is what the final stage times.
+# The second round measures the first round's own wires, and keeps the guides of every net that
+# it does not change, so that what it balances is what the final stage times.
 $(TOP)/eco2.md5: $(TOP)/5_3_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
   flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco2.md5
-	ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_ROUTE=incremental $(TOP_OPENROAD) $(TOP)/logs/5_4_eco.log flow/obc_top/eco.tcl
+	ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_4_eco.log flow/obc_top/eco.tcl
 
 TOP_ECO ?= 2
 TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco))

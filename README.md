@@ -80,7 +80,9 @@ the same sign-off run.
   does the same for the top on the routed tile's views (`TILE_FINAL=1`, the default; with
   `TILE_FINAL=0` the top takes views of the placed tile and rebuilds from synthesis). `make top-eco`
   balances the clock on the routed top's extracted parasitics and routes the top again (about
-  two hours on 8 threads); `make top-final` takes its database unless `TOP_ECO=0`. `make
+  two hours on 8 threads); `make top-eco2` balances once more on that result and routes only
+  the nets it changes, keeping every other wire. `make top-final` takes the second round
+  (`TOP_ECO=2`, the default), the first (`TOP_ECO=1`) or the route stage (`TOP_ECO=0`). `make
   top-image` draws the routed top, with the clock trunk in red, into `runs/obc_top/routed.png`. Each stage saves a database
   under `build/` and reruns only when the content of its inputs changes.
 - `make handoff` copies each level's final views into `build/handoff/obc_tile/` and
