@@ -297,15 +297,18 @@ Second ECO round (top-clock-eco-2)
 (``ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_ROUTE=incremental``), and the final stage now takes its
 result (``TOP_ECO=2``). Three things differ from the first round:
 
-1. Routing. Only the changed nets lose their wires: every net of a new, resized or moved cell,
-   every clock net whose pins the balance changed. The router's incremental mode is started
-   before the first edit and gives those nets new guides; every other net keeps its wires and
-   guides, so the clock wires that the balance measured stay as they were. A test on the first
-   round's database (200 nets unrouted, fill taken out and placed again, incremental global
-   route, detailed route) ended its first pass with 510 violations, where the first round's
-   incremental attempt had met 446,407 at 20% of it. That attempt also moved the ``clk`` pin
-   and 61 cells off the weak rail in the same round; which of its edits set the router off was
-   not isolated.
+1. Routing. The first try kept every wire of the nets that the round leaves alone and routed
+   only the changed nets, after an incremental global route started before the first edit. A
+   test of that on the first round's database (200 nets unrouted, fill taken out and placed
+   again, no cell added or moved) ended its first pass with 510 violations. The real round,
+   with 496 cells new, resized or moved, met 2,732 at 20% of its first pass, then 515,213 at
+   30% and 1,126,353 at 80%, and was stopped, as the first round's attempt had been (446,407
+   at 20%). The kept nets' guides were the same as before the round (3,278 of 3,278 sampled
+   nets), so the router did not lose them; which edit sets it off was not found. The stage
+   now routes on kept guides (``ECO_ROUTE=guided``): a global route of the whole top gives the
+   changed nets their guides, every other net gets its own guides back, and every wire is
+   routed again in detail on them. The nets that the round leaves alone are thus routed again
+   on the guides they were routed on before.
 2. Tile pins. The first round left the top's register median at 464.5 ps at SS (flow,
    extracted), a delay cell after the tiles' registers (434.8 ps). A balance to the tiles then
    moved 40 units, with new wires of up to 117 um whose routed delay is only estimated. The

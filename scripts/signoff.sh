@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Full build of both levels to GDS, sign-off of each, then the project's own checks
+# Full build of both levels to GDS, sign-off of each, the project's own checks, the hand-off
+# views and the acceptance reports
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -47,6 +48,11 @@ step idle_power make check-idle-power
 step slvt make check-slvt
 step slots make check-slots
 step floorplan make check-floorplan
+
+# hand-off views of both levels, read back as their users would, and the acceptance reports
+step handoff make handoff
+step handoff_check make handoff-check
+step reports make reports
 
 echo
 echo "failed steps: ${failures[*]:-none}"
