@@ -330,3 +330,57 @@ From the stage's log::
     [INFO FLW-0078] Port registers of clk: 1 leaf nets delayed, then 0 single registers beyond 30.0 ps of their mean.
     [INFO FLW-0097] 6189 top register clock pins after the balance, new wires unextracted: 379.3, 1% 387.1, median 463.0, 99% 489.0, max 508.1 ps
     [INFO FLW-0091] ECO: 496 cells new, resized or moved; 998 nets changed, 543 of them lose their wires.
+
+The guided route took 2 hours 5 minutes on 8 threads: 8,741 violations after the first pass,
+then 1,529, 1,314 and none after the seventh (``DRT-0198``). It kept the balance, as the new
+route of the first round had not: the top's register median came out at 464.7 ps against
+463.0 ps estimated before the route, and no clock pin is over 45.0 ps of slew at SS (88.7 ps
+after the first round).
+
+::
+
+    [INFO FLW-0098] 6189 top register clock pins after the ECO, extracted: 408.8, 1% 412.2, median 464.7, 99% 490.7, max 512.8 ps
+    [INFO FLW-0092] clock pin slew 45.0 ps at u_sort.key1_q[78]_reg/CLK
+    [INFO FLW-0080] extracted: setup WNS -55.6 TNS -499.2, hold WNS -12.4 TNS -239.4 ps
+
+The project's checks on the final databases (``make -k -j3 checks CHECK_THREADS=2``
+with the final SPEFs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, final databases
+     - top-clock-eco-1
+     - top-clock-eco-2
+   * - setup, hold (final stage, extracted)
+     - -87.6, -50.5 ps
+     - -55.6, -12.4 ps
+   * - insertion delay SS, TT, FF (``make check-clock-tree``)
+     - 493.0, 408.4, 363.9 ps
+     - 488.4, 390.9, 349.7 ps
+   * - skew SS, TT, FF
+     - 148.5, 134.1, 127.3 ps
+     - 119.6, 95.9, 92.9 ps
+   * - top registers, SRAMs and tiles at SS
+     - 355.7 to 493.0, 344.6 to 427.0, 390.9 to 454.7 ps
+     - 368.8 to 488.4, 387.5 to 435.1, 414.2 to 479.2 ps
+   * - flat timing, ``func`` (``make check-flat-timing``)
+     - setup -88.0 ps at SS, hold -18.6 ps at SS and -37.0 ps at FF
+     - setup -70.4 ps at SS, hold +1.5 ps at SS and -15.6 ps at FF
+   * - worst clock pin slew at SS (flow, extracted)
+     - 88.7 ps
+     - 45.0 ps
+
+::
+
+    pass  SS insertion delay 488.4 ps (u_feeder0/tile_ray[4]_reg/CLK), limit 595 ps
+    FAIL  SS skew 119.6 ps (snap_data[56]_reg/CLK at 368.8 ps), limit 100 ps
+    pass  TT skew 95.9 ps (u_queue.head_q[199]_reg/CLK at 295.0 ps), limit 100 ps
+    pass  FF skew 92.9 ps (u_queue.head_q[199]_reg/CLK at 256.9 ps), limit 100 ps
+    FAIL  func setup SS: WNS -70.4 ps, TNS -1031.0 ps, limit WNS >= 0
+    FAIL  func hold FF: WNS -15.6 ps, TNS -690.3 ps, limit WNS >= 0
+
+Skew now passes at TT and FF and misses at SS by 19.6 ps. The tiles' registers moved up to
+414.2 to 479.2 ps with their new delay cells, and the top's latest register is 488.4 ps; the
+miss comes from the top's earliest registers (``snap_data``, 368.8 ps), which no step of the
+round moves, since the balance works on units' means and the port step on port registers.
