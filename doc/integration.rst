@@ -14,12 +14,11 @@ What each port does, cycle by cycle, is specified in *Dandong-OBC interface* and
 repeated here. The design behind it is in *Dandong-OBC specification*.
 
 The tile is signed off. The top is routed without violations and has a GDS and hand-off views,
-but it is not signed off (section `Not signed off`_). The clock is being rebuilt: ``clk`` moves
-from the west edge to the middle of the south edge, the top's trunk becomes an H-tree, and the
-trees of the tile and the top are rebuilt. This note describes that new arrangement. Its
-measured figures still come from the runs made before the change, the routed tile of run
-tile-route-3 and the routed top of run top-trunk-route-2, and every such figure stands in a
-table that names its run, so that it can be replaced after the new runs.
+but it is not signed off (section `Not signed off`_). ``clk`` enters at the middle of the south
+edge, the top's trunk is an H-tree, and the trees of the tile and the top were rebuilt for it.
+The tile's figures come from its routed runs (tile-route-3, tile-clock-1) and the top's from
+the last routed top, run top-clock-eco-2, except where a table names an earlier run: pin
+places and the SRAM power rows were not measured again on that run.
 
 ``make top-final top-views`` writes the top's GDS, LEF, Liberty for SS, TT and FF, netlist,
 SPEF and functional SDC, built on the routed tile's views. The SRAMs' views are the kit's
@@ -230,80 +229,70 @@ hold on every input (*Dandong-OBC specification*, section Clocking).
      - the clock-tree stage stops above 50 ps
      - 60 ps
 
-The measured figures below are those of the old arrangement, with ``clk`` on the west edge and a
-trunk along the spine. They miss the limits (section `Not signed off`_).
+The routed top's clock is finished by two ECO rounds on extracted parasitics, the second of
+which puts one delay cell in front of each tile's clock pin (*Dandong-OBC specification*,
+section Clocking). The figures below are those of the last whole run, top-clock-eco-2.
 
-.. list-table:: Clock figures at each corner, ``clk`` on the west edge
+.. list-table:: Clock figures at each corner, run top-clock-eco-2
    :header-rows: 1
 
    * - Figure (ps)
      - SS
      - TT
      - FF
-     - Run
-   * - insertion delay, latest ``clk`` sink, late arrival (``u_queue.pending_q[161]``)
-     - 696.4
-     - 561.3
-     - 487.9
-     - top-trunk-route-2, ``make -k checks``
-   * - earliest ``clk`` sink, early arrival (``u_bank4`` clock pin)
-     - 492.3
-     - 394.7
-     - 340.9
-     - top-trunk-route-2, ``make -k checks``
-   * - skew over every ``clk`` sink
-     - 204.0
-     - 166.6
-     - 147.0
-     - top-trunk-route-2, ``make -k checks``
-   * - mean ``clk`` arrival at the top's registers, the port budgets' reference
-     - 599.3
-     - 481.2
-     - 417.0
-     - top-trunk-route-2, sign-off
-   * - ``clk`` port registers, largest distance from their mean
-     - 69.7
-     - 58.6
-     - 53.1
-     - top-trunk-route-2, sign-off
-   * - mean ``pclk`` arrival at the top's registers
-     - 120.0
-     - 89.7
-     - 73.3
-     - top-trunk-route-2, sign-off
+     - Source
+   * - insertion delay, latest ``clk`` sink, late arrival
+     - 488.4
+     - 390.9
+     - 349.7
+     - ``make -k checks``
+   * - skew over every ``clk`` sink (limit 100)
+     - 119.6
+     - 95.9
+     - 92.9
+     - ``make -k checks``
+   * - mean ``clk`` arrival at the port registers, the port budgets' reference
+     - 428.0
+     - 341.4
+     - 297.0
+     - sign-off
+   * - ``clk`` port registers, largest distance from their mean (limit 44.45)
+     - 30.0
+     - 38.7
+     - 45.8
+     - sign-off
+   * - mean ``pclk`` arrival at the port registers
+     - 104.6
+     - 80.2
+     - 67.5
+     - sign-off
    * - ``pclk`` port registers, largest distance from their mean (limit 250)
-     - 15.0
-     - 10.2
-     - 7.3
-     - top-trunk-route-2, sign-off
+     - 9.4
+     - 7.0
+     - 5.6
+     - sign-off
 
-.. list-table:: Clock figures at SS, ``clk`` on the west edge
+.. list-table:: Clock figures at SS, run top-clock-eco-2
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
-   * - tile clock pins, after the tree, placement parasitics
-     - 325.7 to 326.6 ps
-     - top-trunk-route-2, clock-tree report
-   * - tile tree, clock pin to the tile's registers (tile view)
-     - 249 to 316 ps
-     - tile-route-3
-   * - tile port registers, mean arrival and ``gate_en_q``
-     - 310.5 ps and 345.6 ps from the tile's clock pin
-     - tile-route-3, sign-off
+     - Source
+   * - tile clock pins, with the second ECO round's delay cells (flow, before its route)
+     - 260.0 to 271.7 ps
+     - ECO stage log
    * - tiles' registers after routing, late arrival
-     - 575 to 659 ps, the four west tiles about 25 ps after the four east ones
-     - top-trunk-route-2, ``make -k checks``
-   * - top's registers after routing, late arrival, 1% to 99%
-     - 539 to 693 ps
-     - top-trunk-route-2, ``make -k checks``
+     - 414.2 to 479.2 ps
+     - ``make -k checks``
+   * - top's registers after routing, late arrival
+     - 368.8 to 488.4 ps
+     - ``make -k checks``
    * - SRAM clock pins after routing, late arrival
-     - 508 to 599 ps
-     - top-trunk-route-2, ``make -k checks``
-   * - worst clock slew at TT
-     - 140.9 ps, 128 of 6,374 pins over 60 ps
-     - top-trunk-route-2, sign-off
+     - 387.5 to 435.1 ps
+     - ``make -k checks``
+   * - worst clock slew at TT (limit 60)
+     - 41.8 ps at ``u_feeder1/tile_ray[69]_reg/CLK``
+     - sign-off
 
 Clock arrival at the ports
 --------------------------
@@ -312,7 +301,7 @@ Every port budget counts from the mean clock arrival at the top's own registers 
 corner, ``clk`` for the core ports and ``pclk`` for the APB ports. The core should therefore
 clock its registers on the far side of these ports at the same time as the block's registers,
 which means that its tree must reach the block's ``clk`` pin earlier by that mean arrival. In
-the plan that is about 460 ps at SS. The measured means are in the table above, and the
+the plan that is about 460 ps at SS, and 428.0 ps in run top-clock-eco-2. The measured means are in the table above, and the
 Liberty views of the top give the minimum and maximum clock-tree paths of both clocks for the
 core's tree.
 
@@ -445,9 +434,9 @@ is left out, because the activity comes from simulations without cell delays.
      - 113.3
      - tile-route-3, sign-off
    * - the top's own cells (``test=workload``)
-     - 9.73
-     - 13.9
-     - top-trunk-route-2, sign-off
+     - 10.17
+     - 14.5
+     - top-clock-eco-2, sign-off
    * - nine SRAMs, typical Liberty
      - 29.08
      - 41.5
@@ -457,20 +446,21 @@ is left out, because the activity comes from simulations without cell delays.
      - 38.6
      - top-trunk-route-2, sign-off
    * - top without the tiles
-     - 65.81
-     - 94.0
-     - top-trunk-route-2, sign-off
+     - 67.20
+     - 96.0
+     - top-clock-eco-2, sign-off, less the eight tiles above
    * - block
-     - 145.10
-     - 207.3
-     - top-trunk-route-2, sign-off
+     - 146.50
+     - 209.3
+     - top-clock-eco-2, sign-off
    * - standard cells with the request port idle
-     - 6.3, 4.2% of the check's full load of 148.5
-     - 9.0
-     - top-trunk-route-2, ``make -k checks``
+     - 5.52, 3.7% of the check's full load of 150.67
+     - 7.9
+     - top-clock-eco-2, ``make -k checks``
 
 For example, one tile draws 9.912 mW / 0.7 V = 14.2 mA. The top's own cells are the block's
-145.10 mW less the 135.37 mW that sign-off reports for all macros (eight tiles and nine SRAMs).
+146.50 mW less the 136.34 mW that sign-off reports for all macros (eight tiles and nine SRAMs)
+in run top-clock-eco-2.
 
 IR drop
 -------
@@ -493,15 +483,15 @@ grid up to the block's M9 pins is not part of the 3%.
      - 0.363% (2.54 mV)
      - 0.323% (2.26 mV)
      - tile-route-3, sign-off
-   * - top, inside ``u_tile4``
+   * - top
      - 2.0%
-     - 1.545% (10.8 mV)
-     - 1.614% (11.3 mV)
-     - top-trunk-route-2, sign-off
+     - 2.475% (17.3 mV) at an ECO delay cell, which misses the share
+     - 1.634% (11.4 mV) inside ``u_tile4``
+     - top-clock-eco-2, sign-off
    * - sum
      - 3.0%
-     - 1.91%
-     - 1.94%
+     - 2.84%
+     - 1.96%
      -
 
 Resets
@@ -672,12 +662,12 @@ requests to the same slot are independent, and their results leave in request or
 Not signed off
 ==============
 
-The tile passes sign-off (``signoff run signoff/obc_tile.toml``, run tile-route-3) and will be
-signed off again with its rebuilt tree. The top's sign-off gives SIGNOFF OPEN: 26 checks pass,
+The tile passes sign-off (``signoff run signoff/obc_tile.toml``, run tile-clock-1). The top's
+last whole sign-off run (top-clock-eco-2) gives SIGNOFF FAIL with 25 checks passing: ir fails,
 and the rows of ``signoff/pending`` below stay open. Rows named with a colon are items of
 ``signoff`` itself, and the others are the project's own checks.
 
-.. list-table:: Open items, run top-trunk-route-2
+.. list-table:: Open items, run top-clock-eco-2
    :header-rows: 1
 
    * - Row
@@ -685,37 +675,32 @@ and the rows of ``signoff/pending`` below stay open. Rows named with a colon are
      - Limit
      - Cause
    * - ``obc_top:slack``
-     - setup -82.8 ps at SS in ``func`` (251 endpoints), worst ``req_data[116]`` to
-       ``u_queue.request_lane[148]``. Hold -26.5 ps at FF and -6.4 ps at TT in ``func`` and
-       ``shift`` (41 endpoints), ``u_feeder2`` receive registers to ``u_sort.key1_q``
+     - setup -57.5 ps at SS in ``func`` (36 endpoints), ``fill_valid`` to the enable of clock
+       gate ``_32510_``. Hold -13.3 ps at SS and -6.7 ps at TT, ``fill_data[24]`` to
+       ``fill_record[24]``, and -8.8 ps at FF (59 endpoints) into the queue SRAM's data inputs,
+       in ``func`` and ``shift``
      - 0 ps
-     - hold repair at FF put three ``HB4xp67`` delay cells (about 400 ps at SS) on the request
-       inputs, against the skew of the old tree
+     - the clock balance of the routed top; the SRAM views ask 50 ps of hold
    * - ``obc_top:clocks``
-     - ``clk`` port registers up to 69.7 ps from their mean at SS, 58.6 at TT, 53.1 at FF.
-       Clock slew 140.9 ps at TT
-     - 44.45 ps, 60 ps
-     - the balance step's delay buffers were placed after the last clock-net repair
+     - ``clk`` port registers up to 45.8 ps from their mean at FF (30 of 496); SS and TT pass
+     - 44.45 ps
+     - the spread of the top's registers inside balanced units
    * - ``obc_top:electrical``
-     - slew 1.33 ns at SS at the inputs of the ``scan_en`` column buffers (139 pins).
-       Capacitance 24.7 fF on one cell output
-     - 0.32 ns, 23.04 fF
-     - the ``scan_en`` trunk to the column buffers has no buffers
-   * - ``top_clock_insertion``
-     - 696.4 ps at SS (TT and FF pass)
-     - 595 ps
-     - the long path from the west port and the tile's own tree
+     - data slew 0.450 ns at SS on 43 pins, output buffers and reset logic
+     - 0.32 ns
+     - long routed wires that the repair before the route did not see
+   * - ``obc_top:ir``
+     - 2.47% on VDD, at the delay cell in front of ``u_tile7``'s clock pin
+     - 2%
+     - the cell sits on the weakly fed first rail below the upper tiles' halo
    * - ``top_clock_skew``
-     - 204.0 ps at SS, 166.6 at TT, 147.0 at FF
+     - 119.6 ps at SS; TT and FF pass
      - 100 ps
-     - early SRAM clocks and the spread of the top's registers
+     - the top's earliest registers, inside units whose means are on target
    * - ``top_flat_timing``
-     - ``func`` setup -85.2 ps at SS, hold -1.1 ps at SS and -25.0 ps at FF. ``shift`` hold
-       -1.1 ps at SS and -25.0 ps at FF
+     - ``func`` setup -70.4 ps at SS, hold -15.6 ps at FF; ``shift`` hold -15.6 ps at FF
      - 0 ps
-     - the same causes, timed across the hierarchy: the request inputs for setup, the feeders'
-       receive registers for hold
+     - the same causes, timed across the hierarchy
 
-The new clock arrangement is aimed at the clock rows and, through the smaller skew, at the hold
-repair that broke setup on the request inputs. Until the slack row closes, the request inputs
-leave the core about 277 ps of the 360 ps budget at SS (360 less 82.8 ps).
+Until the slack row closes, ``fill_valid`` leaves the core about 57.5 ps less than its budget
+at SS.

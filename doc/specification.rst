@@ -770,6 +770,17 @@ insertion and 80 ps of skew at SS, with the port registers within 40 ps of their
 corner. Port budgets count from the mean clock arrival at the registers, about 460 ps at SS in
 this plan, which matches the traversal unit's clock.
 
+*As built.* Routing moved the tree stage's branches by -50 to +60 ps from its placement
+estimates, so the routed top's clock is finished by a scripted ECO in two rounds, each a
+balance on extracted parasitics: late units lose delay cells or move to earlier nets of the
+ungated tree, early units gain delay cells, slow leaf nets are split and outlying port
+registers are moved. The second round also puts one delay cell in front of each tile's clock
+pin, because the top's registers lay a cell's delay after the tiles' registers, and it routes
+on the first round's guides so that the wires it measured stay. On the last routed top (run
+top-clock-eco-2) the insertion delay is 488.4 ps at SS, 107 ps inside the limit, the port
+budgets' reference is 428.0 ps at SS, and the skew is 119.6 ps at SS and under 100 ps at TT and
+FF; the SS skew misses the limit (*Dandong-OBC integration*, section Not signed off).
+
 *Root clock gate.* One gate (wrapper ``obc_clock_gate``, cell ``ICGx1_ASAP7_75t_L``, test
 enable on ``scan_en``) drives every tile register except its enable register ``gate_en_q``.
 That register loads ``clk_en | in_valid | (any in-flight valid) | !rst_n`` on the ungated

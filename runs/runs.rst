@@ -202,6 +202,30 @@ standard-cell areas without taps.
      - 31,941 final
      - not kept
      - `Clock revision`_
+   * - top-clock-eco-2, first try
+     - ``obc_top``
+     - 3
+     - second ECO round, detailed route of the changed nets only, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not printed
+     - 1,126,353 at 80% of the first pass
+     - not reached
+     - not kept
+     - `Clock revision`_
+   * - top-clock-eco-2
+     - ``obc_top``
+     - 3
+     - second ECO round routed on kept guides, final stage, whole sign-off
+     - -43.6 after the ECO, -55.6 extracted, -57.5 (sign-off)
+     - -274.4, -499.2, -555.7 (sign-off)
+     - -19.0 after the ECO, -12.4 extracted, -13.3 at SS and -8.8 at FF (sign-off)
+     - not printed
+     - 0 after detailed route; sign-off DRC clean
+     - 32,388 final
+     - not kept
+     - `Clock revision`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
 placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4

@@ -384,3 +384,44 @@ Skew now passes at TT and FF and misses at SS by 19.6 ps. The tiles' registers m
 414.2 to 479.2 ps with their new delay cells, and the top's latest register is 488.4 ps; the
 miss comes from the top's earliest registers (``snap_data``, 368.8 ps), which no step of the
 round moves, since the balance works on units' means and the port step on port registers.
+
+Sign-off of top-clock-eco-2
+---------------------------
+
+A whole ``signoff run signoff/obc_top.toml --record -j 8`` on these databases
+(``runs/obc_top/signoff.txt``) gave::
+
+    SIGNOFF FAIL obc_top (not signed off): 25 passed; failed: ir; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    fail setup/func/SS: -0.057542 ns (at least 0), fill_valid to _32510_/ENA; 36 of 16202 endpoints miss, by 0.5557 ns in all
+    fail hold/func/SS: -0.013301 ns (at least 0), fill_data[24] to fill_record[24]_reg/D; 1 of 16195 endpoints miss, by 0.0133 ns in all
+    fail hold/func/FF: -0.008757 ns (at least 0), u_queue.tail_q[140]_reg/QN to u_queue.u_ram.u_macro/wd_in[140]; 59 of 16195 endpoints miss, by 0.2402 ns in all
+    fail port_skew/func/FF/clk: 0.045789 ns (at most 0.04445), u_queue.request_lane[213]_reg/CLK at 0.3428, mean 0.297; 30 of 496 port registers over
+    fail slew/func/SS: 43 pins over; worst _17796_/A1 0.4495 ns (at most 0.32), _17795_/A 0.4495 ns (at most 0.32)
+    fail drop/VDD: 2.4746 % (at most 2), 17.3 mV at clock_eco_tile_delay_7 (500.796, 147.15)
+
+Against top-clock-eco-1: clock slew at TT and the capacitance limit now pass, port skew misses
+only at FF and by 1.3 ps (was 53.5 to 58.1 ps at every corner), setup is -57.5 ps (was -87.6),
+hold -13.3 ps (was -29.8), and data slew 0.450 ns (was 0.655). DRC is clean and the levels
+check passes.
+
+The IR miss is new. The delay cell that the round put in front of ``u_tile7``'s clock pin was
+legalized onto the first VDD rail below the upper tiles' halo, at y = 147.15 um, and that rail
+is fed as weakly as the one above the lower tiles that the first round cleared: the cell
+reads 0.6827 V, and every filler on the same rail 0.6827 V too. The ECO keeps its cells off
+the band above the lower tiles only. The fix is the same band, mirrored under the upper
+tiles, for the next round's legalization; it was not run in this session.
+
+What is left, by class, with the attempts behind it:
+
+- Skew at SS, 119.6 ps against 100: the tree stage's balance on placement estimates (195.7 ps,
+  top-clock-route-1), a balance on extracted parasitics with a new route (148.5 ps,
+  top-clock-eco-1), and a second balance with the tiles delayed and the route on kept guides
+  (119.6 ps, top-clock-eco-2; TT and FF pass). The rest is the top's own earliest registers,
+  inside units whose means are on target.
+- Setup, -57.5 ps from the input port ``fill_valid`` to clock gate ``_32510_``'s enable (36
+  endpoints), and -70.4 ps in flat timing. The paths of this run were not read in detail
+  before the session ended; the first round had missed by 1.9 ps on the same path at TT.
+- Hold, -13.3 ps on one input path at SS and -8.8 ps at FF into the queue SRAM's data inputs,
+  whose Liberty view asks 50 ps of hold; the SRAM clocks lead the registers by about 22 ps.
+- Data slew, 0.450 ns at SS on 43 pins, output buffers and reset logic behind long routed
+  wires, after ``repair_design`` on extracted parasitics before the route.

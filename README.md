@@ -12,13 +12,13 @@ and the sort.
 The tile is signed off: `signoff run signoff/obc_tile.toml --record` gives SIGNOFF PASS on the
 routed tile with its rebuilt clock tree (run tile-clock-1, `runs/top_clock.rst`; run again
 under `build/signoff/obc_tile` for the top's levels check, with the same figures). The top is
-**not signed off**. Its last whole sign-off run (top-clock-eco-1, `runs/obc_top/signoff.txt`)
-gave SIGNOFF FAIL with 23 checks passing: slack, clocks and electrical are open with the
-misses in `signoff/pending`, and ir, drc and levels failed only because that run still carried
-pending rows for misses that it no longer had (IR drop 1.56%, no DRC violation, the tile's
-run found). The rows are gone now. The routed top of that run has the clock ECO and a new
-route of the whole top. Its picture below shows the clock trunk in red, from the south-edge
-`clk` pin to the column nodes and the branch roots, over the placed cells of the spine.
+**not signed off**. Its last whole sign-off run (top-clock-eco-2, `runs/obc_top/signoff.txt`)
+gave SIGNOFF FAIL with 25 checks passing: ir failed (2.47% on VDD at one ECO delay cell), and
+slack, clocks and electrical are open with the misses in `signoff/pending`. The routed top of
+that run has two clock ECO rounds on extracted parasitics; the second routed on the guides of
+the first, so the balance it measured held. Its picture below shows the clock trunk in red,
+from the south-edge `clk` pin to the column nodes and the branch roots, over the placed cells
+of the spine.
 
 ![routed top](runs/obc_top/routed.png)
 
@@ -37,32 +37,36 @@ die outlines, for the limits:
 
 Tile timing comes from the recorded sign-off run tile-clock-1 (`runs/top_clock.rst`), the other
 tile figures from the sign-off run of commit 33ca0fe (`runs/tile_route.rst`). Top figures come
-from run top-clock-eco-1 (`runs/top_clock.rst`, `runs/runs.rst`): its flow reports, its whole
-`signoff run signoff/obc_top.toml --record` (`runs/signoff.csv`, `runs/obc_top/signoff.txt`)
-and `make -k checks` on the routed top and tile (`runs/obc_top/checks.txt`), at the commit
-after 0828997 that records them. Scan shift and the four-state simulation were not run again
-on that run's netlists; their figures are from run top-trunk-route-2. Bench figures come from
-the same sign-off run.
+from run top-clock-eco-2 (`runs/top_clock.rst`, `runs/runs.rst`), recorded at commit defc8c9:
+its flow reports, its whole `signoff run signoff/obc_top.toml --record` (`runs/signoff.csv`,
+`runs/obc_top/signoff.txt`), `make -k checks` on the routed top and tile
+(`runs/obc_top/checks.txt`), the acceptance tables (`runs/obc_top/reports.txt`) and `make
+scan-shift-top` on copies of that run's final netlists. Bench figures come from the same
+sign-off run. No release run has been made (`runs/release.rst`).
 
 | target | specification | measured | status |
 |---|---|---|---|
 | core clock at SS, tile routed, every mode and corner | slack at least 0 | setup +11.9 ps (SS), hold +6.1 ps (FF), sign-off of run tile-clock-1 | met |
-| core clock at SS, top routed | slack at least 0 | sign-off: setup -87.6 ps (SS), hold -29.8 ps (FF) in `func` and `shift` (run top-clock-eco-1) | not met |
-| flat timing across the hierarchy | slack at least 0 | `func`: setup -88.0 ps (SS), hold -18.6 ps (SS) and -37.0 ps (FF); `shift`: hold -18.6 and -37.0 ps (run top-clock-eco-1) | not met |
-| scan chains shift end to end | every chain | 36 of 36 chains, 25,442 flops, final netlists | met |
+| core clock at SS, top routed | slack at least 0 | sign-off: setup -57.5 ps (SS), hold -13.3 ps (SS) and -8.8 ps (FF) in `func` and `shift` (run top-clock-eco-2) | not met |
+| flat timing across the hierarchy | slack at least 0 | `func`: setup -70.4 ps (SS), hold +1.5 ps (SS) and -15.6 ps (FF); `shift`: hold -15.6 ps (FF) (run top-clock-eco-2) | not met |
+| scan chains shift end to end | every chain | 36 of 36 chains, 25,442 flops, final netlists of run top-clock-eco-2 | met |
 | box tests per 1,000 cycles | at least 2,640 | 2,667 (bench `workload`) | met |
 | latency without contention | at most 32 cycles | 28 (bench `latency`) | met |
 | tile cells, planned | 27,000 | 25,768 synthesized, 27,262 routed without fill | met |
-| top's own cells, planned | 17,000 | 22,143 synthesized (sign-off), 32,198 routed | over plan |
+| top's own cells, planned | 17,000 | 22,143 synthesized (sign-off), 32,388 routed | over plan |
 | tile starting utilization | 58% | 58.2% (`make tile-check`), 59.1% (`make check-floorplan`) | met |
 | channels between tiles in a row | at most 10 um | 9.29 to 9.72 um on the routed top | met |
-| SLVT share of cells | at most 28% | tile 24.6%, top 5.7%, block 22.1% on the routed databases (run top-clock-eco-1) | met |
+| SLVT share of cells | at most 28% | tile 24.6%, top 5.8%, block 22.1% on the routed databases (run top-clock-eco-2) | met |
 | slotted registers within 1 um of their slots | after routing | 707 of 707 at 0.000 um | met |
-| insertion delay, every `clk` sink | at most 595 ps | 493.0 ps at SS, 408.4 at TT, 363.9 at FF (run top-clock-eco-1, `make check-clock-tree`) | met |
-| skew, every `clk` sink | at most 100 ps | 148.5 ps at SS, 134.1 at TT, 127.3 at FF (run top-clock-eco-1) | not met |
-| idle power share at TT | at most 15% | 3.5% (5.247 of 150.381 mW), final netlists and SPEF (run top-clock-eco-1) | met |
-| static IR drop | 1% tile, 2% top | tile 0.363%, top 1.56% VDD and 1.63% VSS (sign-off of run top-clock-eco-1; 2.04% on top-clock-route-1) | met |
-| DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced (run top-clock-eco-1; top-clock-route-1 had two `M7.W.3` at the `clk` pin) | met |
+| insertion delay, every `clk` sink | at most 595 ps | 488.4 ps at SS, 390.9 at TT, 349.7 at FF (run top-clock-eco-2, `make check-clock-tree`) | met |
+| skew, every `clk` sink | at most 100 ps | 119.6 ps at SS, 95.9 at TT, 92.9 at FF (run top-clock-eco-2) | not met at SS |
+| port registers about their mean | at most 44.45 ps | 45.8 ps at FF, passing at SS and TT (sign-off of run top-clock-eco-2) | not met at FF |
+| clock slew at TT | at most 60 ps | passes (sign-off of run top-clock-eco-2; 81.1 ps on top-clock-eco-1) | met |
+| data slew | at most 0.32 ns | 0.450 ns at SS on 43 pins (sign-off of run top-clock-eco-2) | not met |
+| idle power share at TT | at most 15% | 3.7% (5.520 of 150.671 mW), final netlists and SPEF (run top-clock-eco-2) | met |
+| static IR drop | 1% tile, 2% top | tile 0.363%; top 2.47% VDD and 1.63% VSS (sign-off of run top-clock-eco-2; 1.56% on top-clock-eco-1) | not met on the top's VDD |
+| DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced (run top-clock-eco-2) | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC a mode | built from run top-clock-eco-2 and read back by `make handoff-check`, all passed | met |
 | coverage, lines and branches | at least 90% | 100% at both levels | met |
 
 ## What runs where
@@ -112,19 +116,22 @@ one top route should run at a time.
 
 ## Known weaknesses
 
-- The top's clock misses skew (148.5 ps at SS against 100), clock slew at TT (81.1 ps against
-  60) and port skew (53.5 ps against 44.45) on the last whole run (top-clock-eco-1). The tree
-  stage balances on placement estimates, which routing moved by -50 to +60 ps from branch to
-  branch. The ECO stage (`make top-eco`, taken by the final stage unless `TOP_ECO=0`) balances
-  again on extracted parasitics, but it then routes the whole top again, and the new route made
-  the trunk about 35 ps slower and the top's registers about 65 ps later than the balance had
-  estimated. The routed picture shows the trunk's legs detouring round the SRAMs. Routing only
-  the changed nets met 446,407 router violations in its first pass for a cause not yet found
-  (`runs/top_clock.rst`).
-- Setup at SS misses by 87.6 ps and hold at FF by 29.8 ps, on paths between the top's own
-  registers whose clocks the new route moved. Data slew misses at the output port buffers
-  (0.655 ns at SS against 0.32 ns) behind long routed wires.
-- The scan shift simulation and the four-state simulation were not run on the ECO's netlists.
+- The top's clock misses skew at SS (119.6 ps against 100) and port skew at FF (45.8 ps against
+  44.45) on the last whole run (top-clock-eco-2). The tree stage balances on placement
+  estimates, which routing moved by -50 to +60 ps from branch to branch; two ECO rounds
+  balance again on extracted parasitics (`make top-eco`, `make top-eco2`). The first routed the
+  whole top anew and moved the clock again; the second routed on the first's guides and held
+  its balance. The rest of the skew is the top's own earliest registers (`snap_data`, 368.8 ps
+  at SS), which lie inside units whose means are on target. Routing only the changed nets,
+  keeping every other wire, met over a million router violations in both rounds, for a cause
+  not found (`runs/top_clock.rst`).
+- Setup at SS misses by 57.5 ps (an input path into a clock gate's enable) and hold by 13.3 ps
+  at SS and 8.8 ps at FF. Data slew misses at 43 pins (0.450 ns at SS against 0.32 ns).
+- The second ECO round put a delay cell in front of each tile's clock pin, and the one at
+  `u_tile7` landed on the first VDD rail below the upper tiles' halo, which is fed weakly: 2.47%
+  of drop against 2%. The ECO keeps its cells off the matching band above the lower tiles only.
+- The four-state simulation (`make xcheck`) runs on the RTL, so it does not depend on a run's
+  netlists; it passes at this commit.
 - The shift SDC leaves hold between `clk` and `pclk` untimed and treats the resets as
   asynchronous, as `func` does. These exceptions were written after the top's first whole
   sign-off run showed those paths, and the recorded run was made with them.
@@ -145,6 +152,13 @@ one top route should run at a time.
   shift simulation covers, and the reset-to-port delay itself is left to static timing.
 - The SRAM views are typical only and the fakeram macros have no layout, so the top's DRC and
   LVS cannot see inside them, and figures that rest on them are estimates.
+
+## Release 1.0
+
+Release 1.0 has not been made, and the block is not signed off. `make signoff` from a clean
+clone takes about 12 hours of runs on this machine, more than one working session, and has
+not run to the end (`runs/release.rst`). The figures above are those of the closure run
+top-clock-eco-2, not of a release run.
 
 ## Documents
 
