@@ -17,7 +17,7 @@ power, SLVT share, slots and floorplan), then ``make handoff``, ``make handoff-c
 Why it has not run
 ------------------
 
-A session of work on this machine ends after eight hours and every stop ends all runs. From
+Runs on this machine are stopped after at most eight hours, and a stop ends every run. From
 the stage databases' times of the runs in `runs.rst`_, on 8 threads:
 
 .. list-table::
@@ -45,9 +45,9 @@ the stage databases' times of the runs in `runs.rst`_, on 8 threads:
      - about 1 hour
      - top-clock-eco-2
 
-That is about 12 hours, more than a session. Each stage saves a database and reruns only when
+That is about 12 hours, more than one such stretch. Each stage saves a database and reruns only when
 the content of its inputs changes, so a ``make signoff`` in a clone whose ``build/`` folder
-outlives the session would continue from its last finished stage in the next one; that has not
+outlives a stop would continue from its last finished stage when started again; that has not
 been tried.
 
 .. _runs.rst: runs.rst

@@ -409,7 +409,7 @@ legalized onto the first VDD rail below the upper tiles' halo, at y = 147.15 um,
 is fed as weakly as the one above the lower tiles that the first round cleared: the cell
 reads 0.6827 V, and every filler on the same rail 0.6827 V too. The ECO keeps its cells off
 the band above the lower tiles only. The fix is the same band, mirrored under the upper
-tiles, for the next round's legalization; it was not run in this session.
+tiles, for the next round's legalization; it has not been written or run.
 
 What is left, by class, with the attempts behind it:
 
@@ -419,8 +419,8 @@ What is left, by class, with the attempts behind it:
   (119.6 ps, top-clock-eco-2; TT and FF pass). The rest is the top's own earliest registers,
   inside units whose means are on target.
 - Setup, -57.5 ps from the input port ``fill_valid`` to clock gate ``_32510_``'s enable (36
-  endpoints), and -70.4 ps in flat timing. The paths of this run were not read in detail
-  before the session ended; the first round had missed by 1.9 ps on the same path at TT.
+  endpoints), and -70.4 ps in flat timing. The paths of this run were not read in detail; the
+  first round had missed by 1.9 ps on the same path at TT.
 - Hold, -13.3 ps on one input path at SS and -8.8 ps at FF into the queue SRAM's data inputs,
   whose Liberty view asks 50 ps of hold; the SRAM clocks lead the registers by about 22 ps.
 - Data slew, 0.450 ns at SS on 43 pins, output buffers and reset logic behind long routed

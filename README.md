@@ -156,8 +156,8 @@ one top route should run at a time.
 ## Release 1.0
 
 Release 1.0 has not been made, and the block is not signed off. `make signoff` from a clean
-clone takes about 12 hours of runs on this machine, more than one working session, and has
-not run to the end (`runs/release.rst`). The figures above are those of the closure run
+clone takes about 12 hours of runs on this machine, longer than the machine lets a run go on
+(eight hours), and has not run to the end (`runs/release.rst`). The figures above are those of the closure run
 top-clock-eco-2, not of a release run.
 
 ## Documents
