@@ -419,8 +419,12 @@ What is left, by class, with the attempts behind it:
   (119.6 ps, top-clock-eco-2; TT and FF pass). The rest is the top's own earliest registers,
   inside units whose means are on target.
 - Setup, -57.5 ps from the input port ``fill_valid`` to clock gate ``_32510_``'s enable (36
-  endpoints), and -70.4 ps in flat timing. The paths of this run were not read in detail; the
-  first round had missed by 1.9 ps on the same path at TT.
+  endpoints), and -70.4 ps in flat timing. Sign-off's worst path: the input delay counts from
+  the clock of ``u_resbuf.entry_q[1][26]`` at 462.2 ps, while the gate, which the enable must
+  reach before its own clock edge, is clocked at 331.6 ps, 130.6 ps earlier, and the enable
+  arrives with 0.183 ns of slew behind ``_32182_`` (AND2x6, 23.8 fF). A clock gate fed from an
+  input port takes the port's budget less its lead over the registers; the balance moves the
+  gate's registers, not that lead. The first round had missed by 1.9 ps on the same path at TT.
 - Hold, -13.3 ps on one input path at SS and -8.8 ps at FF into the queue SRAM's data inputs,
   whose Liberty view asks 50 ps of hold; the SRAM clocks lead the registers by about 22 ps.
 - Data slew, 0.450 ns at SS on 43 pins, output buffers and reset logic behind long routed

@@ -125,7 +125,8 @@ one top route should run at a time.
   at SS), which lie inside units whose means are on target. Routing only the changed nets,
   keeping every other wire, met over a million router violations in both rounds, for a cause
   not found (`runs/top_clock.rst`).
-- Setup at SS misses by 57.5 ps (an input path into a clock gate's enable) and hold by 13.3 ps
+- Setup at SS misses by 57.5 ps on the input `fill_valid` into clock gate `_32510_`'s enable:
+  the gate is clocked 130.6 ps before the registers that the port budget counts from and hold by 13.3 ps
   at SS and 8.8 ps at FF. Data slew misses at 43 pins (0.450 ns at SS against 0.32 ns).
 - The second ECO round put a delay cell in front of each tile's clock pin, and the one at
   `u_tile7` landed on the first VDD rail below the upper tiles' halo, which is fed weakly: 2.47%
