@@ -338,6 +338,72 @@ proc clock_eco_balance {clock target reach} {
   }
 }
 
+# Moves a late register's clock pin to an earlier net of its own unit (the same clock gate or
+# branch root), driven by a buffer within reach, whose estimated arrival at the pin is nearest
+# to wanted and at most accept; returns what was done.
+proc clock_eco_register_earlier {pin time wanted accept reach} {
+  set term [sta::sta_to_db_pin [get_pins $pin]]
+  set done {}
+  set unit [clock_unit_of $term]
+  if {$unit eq ""} {
+    return [list "no unit"]
+  }
+  set unit_term [sta::sta_to_db_pin [get_pins [lindex $unit 1]]]
+  set unit_output [[[$unit_term getInst] getFirstOutput] getNet]
+  lassign [clock_pin_xy $pin] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach pair [clock_tree_nets $unit_output] {
+    lassign $pair net driver
+    if {$net eq [$term getNet]} continue
+    set driver_inst [[$net getFirstOutput] getInst]
+    if {![regexp {^(BUF|HB)} [[$driver_inst getMaster] getName]]} continue
+    lassign [clock_term_center [$net getFirstOutput]] cx cy
+    set distance [expr {abs($cx / double($dbu) - $x) + abs($cy / double($dbu) - $y)}]
+    if {$distance > $reach} continue
+    set estimate [expr {[clock_late_arrival $driver] + 0.3 * $distance + 0.002 * $distance * $distance + 3.0}]
+    if {$estimate > $accept} continue
+    if {$best eq "" || abs($estimate - $wanted) < abs($best_estimate - $wanted)} {
+      set best $net
+      set best_estimate $estimate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    return [list "no earlier net of [lindex $unit 1] within $reach um"]
+  }
+  clock_eco_touch [$term getNet]
+  set old [$term getNet]
+  $term disconnect
+  $term connect $best
+  clock_eco_touch $best
+  return [list [format "moved from %s to %s (%.1f um, about %.1f ps)" [$old getName] [$best getName] $best_distance $best_estimate]]
+}
+
+# The latest top registers. The unit balance moves a unit's mean, but single leaves of a unit
+# can lie well after it: on top-clock-eco-2 the project's skew check read u_feeder0/tile_ray[4]
+# 24 ps after the latest tile register at SS. Each top register later than ceiling moves its
+# clock pin to an earlier net of its own unit within reach, aiming at wanted, and taking any net
+# whose estimate is at least 5 ps under the ceiling.
+proc clock_eco_late_registers {clock ceiling wanted reach} {
+  set moved 0
+  set late 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == 1"] {
+    set cell [get_cells -of_objects $pin]
+    set ref [get_property $cell ref_name]
+    if {$ref eq "obc_tile" || [string match fakeram* $ref]} continue
+    set time [clock_late_arrival [get_full_name $pin]]
+    if {$time <= $ceiling} continue
+    incr late
+    set done [clock_eco_register_earlier [get_full_name $pin] $time $wanted [expr {$ceiling - 5.0}] $reach]
+    if {[string match moved* [lindex $done 0]]} {
+      incr moved
+    }
+    utl::info FLW 101 [format "late register %s at %.1f ps, ceiling %.1f: %s" [get_full_name $pin] $time $ceiling [join $done "; "]]
+  }
+  utl::info FLW 100 "Late registers of $clock: $late over $ceiling ps, $moved moved."
+}
+
 # the latest register clock pins of clk, to the log
 proc clock_report_latest {count} {
   set times {}
@@ -432,44 +498,7 @@ proc clock_eco_port_skew {clock corner limit reach} {
     set term [sta::sta_to_db_pin [get_pins $pin]]
     set done {}
     if {$error > 0} {
-      # nets below the same unit's input, driven by a buffer, whose driver is early enough
-      set unit [clock_unit_of $term]
-      if {$unit eq ""} {
-        lappend done "no unit"
-      } else {
-        set unit_term [sta::sta_to_db_pin [get_pins [lindex $unit 1]]]
-        set unit_output [[[$unit_term getInst] getFirstOutput] getNet]
-        lassign [clock_pin_xy $pin] x y
-        set wanted [expr {$time - $error}]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        set best ""
-        foreach pair [clock_tree_nets $unit_output] {
-          lassign $pair net driver
-          if {$net eq [$term getNet]} continue
-          set driver_inst [[$net getFirstOutput] getInst]
-          if {![regexp {^(BUF|HB)} [[$driver_inst getMaster] getName]]} continue
-          lassign [clock_term_center [$net getFirstOutput]] cx cy
-          set distance [expr {abs($cx / double($dbu) - $x) + abs($cy / double($dbu) - $y)}]
-          if {$distance > $reach} continue
-          set estimate [expr {[clock_late_arrival $driver] + 0.3 * $distance + 0.002 * $distance * $distance + 3.0}]
-          if {$estimate > $wanted + 10.0} continue
-          if {$best eq "" || abs($estimate - $wanted) < abs($best_estimate - $wanted)} {
-            set best $net
-            set best_estimate $estimate
-            set best_distance $distance
-          }
-        }
-        if {$best ne ""} {
-          clock_eco_touch [$term getNet]
-          set old [$term getNet]
-          $term disconnect
-          $term connect $best
-          clock_eco_touch $best
-          lappend done [format "moved from %s to %s (%.1f um, about %.1f ps)" [$old getName] [$best getName] $best_distance $best_estimate]
-        } else {
-          lappend done "no earlier net of [lindex $unit 1] within $reach um"
-        }
-      }
+      set done [clock_eco_register_earlier $pin $time [expr {$time - $error}] [expr {$time - $error + 10.0}] $reach]
     } else {
       set cells [expr {max(1, int(floor(-$error / $::clock_eco_step + 0.5)))}]
       clock_delay_in_front $pin $cells $::clock_delay_buffer clock_eco_delay
@@ -480,4 +509,70 @@ proc clock_eco_port_skew {clock corner limit reach} {
     utl::info FLW 79 [format "port register %s at %.1f ps, mean %.1f: %s" $pin $time $mean [join $done "; "]]
   }
   utl::info FLW 78 "Port registers of $clock: $delayed leaf nets delayed, then $moved single registers beyond $limit ps of their mean."
+}
+
+# A register's clock arrival at one corner: the capture clock delay of the worst setup path into
+# its D pin there. The slow corner's arrivals (clock_late_arrival) do not tell the fast one's: the
+# west branch hangs from a 100 um trunk wire whose delay, about 100 ps, hardly changes between
+# the corners while every cell gets faster, so at FF its registers come late against the rest
+# (top-clock-eco-2: port skew 30.0 ps at SS, 45.8 ps at FF).
+proc clock_eco_corner_arrival {pin corner} {
+  set cell [get_full_name [get_cells -of_objects [get_pins $pin]]]
+  set data [get_pins -quiet $cell/D]
+  if {[llength $data] == 0} {
+    return ""
+  }
+  set ends [find_timing_paths -to $data -path_delay max -corner $corner -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] target_clk_delay]]
+}
+
+# Port registers more than limit ps from their mean at another corner than the slow one. A late
+# one moves its clock pin to an earlier net of its unit, and an early one gets a delay cell, each
+# only as far as the slow corner's spread allows (ss_limit about the slow mean).
+proc clock_eco_port_skew_corner {clock corner limit ss_limit reach} {
+  set pins [clock_eco_port_registers $clock ss]
+  set times {}
+  set kept {}
+  set unknown 0
+  foreach pin $pins {
+    set time [clock_eco_corner_arrival $pin $corner]
+    if {$time eq ""} {
+      incr unknown
+      continue
+    }
+    lappend kept $pin
+    lappend times $time
+  }
+  set mean [clock_mean $times]
+  set ss_times [clock_eco_port_arrivals $kept]
+  set ss_mean [clock_mean $ss_times]
+  set scale [expr {$ss_mean / $mean}]
+  utl::info FLW 105 [format "%d port registers of %s at %s (%d without a path to D), clock at %.1f to %.1f ps, mean %.1f ps; slow mean %.1f ps" \
+    [llength $kept] $clock $corner $unknown [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $ss_mean]
+  set moved 0
+  foreach pin $kept time $times ss_time $ss_times {
+    set error [expr {$time - $mean}]
+    if {abs($error) <= $limit} continue
+    if {$error > 0} {
+      set wanted [expr {max($ss_time - ($error - $limit + 3.0) * $scale, $ss_mean - $ss_limit)}]
+      if {$wanted > $ss_time - 3.0} {
+        set done [list "no room at the slow corner ([format %.1f $ss_time] ps, mean [format %.1f $ss_mean])"]
+      } else {
+        set done [clock_eco_register_earlier $pin $ss_time $wanted [expr {$wanted + 5.0}] $reach]
+      }
+    } elseif {$ss_time + $::clock_eco_step <= $ss_mean + $ss_limit} {
+      clock_delay_in_front $pin 1 $::clock_delay_buffer clock_eco_delay
+      clock_eco_touch [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      set done [list "1 delay cell in"]
+    } else {
+      set done [list "no room at the slow corner ([format %.1f $ss_time] ps, mean [format %.1f $ss_mean])"]
+    }
+    incr moved
+    utl::info FLW 106 [format "port register %s at %.1f ps at %s, mean %.1f (slow %.1f ps): %s" \
+      $pin $time $corner $mean $ss_time [join $done "; "]]
+  }
+  utl::info FLW 107 "Port registers of $clock at $corner: $moved beyond $limit ps of their mean."
 }

@@ -1,10 +1,11 @@
 # obc_top clock and timing ECO on the routed database: balance the clock and repair on extracted
 # parasitics, then route again. A round reads ECO_FROM (5_route) and writes ECO_TO (5_3_eco);
-# the second round reads 5_3_eco and writes 5_4_eco.
+# the second round reads 5_3_eco and writes 5_4_eco, the third 5_4_eco and writes 5_5_eco.
 #
 # The round: extract, take the fill out, balance the clock tree's units against the tiles'
 # registers (clock_eco_balance), bring outlying port registers to their mean, repair data slew,
-# setup and hold, legalize only the new and changed cells, then route. ECO_ROUTE = full takes
+# setup and hold, give the hold endpoints that repair leaves a delay cell each, legalize only the
+# new and changed cells, then route. ECO_ROUTE = full takes
 # every signal wire out and routes the top anew, globally and in detail (the first round).
 # ECO_ROUTE = guided gives only the changed nets new guides, takes every wire out and routes in
 # detail on the guides, so that the wires of the nets that the round leaves alone come back
@@ -142,7 +143,9 @@ if {[catch {clock_eco_balance clk $clock_target 60.0} message]} {
 }
 # Port skew: sign-off read queue_ready_reg 53.5 ps after the port registers' mean at SS on
 # top-clock-eco-1 (limit 44.45 ps); the outliers move, and stop at 30 ps.
+clock_eco_late_registers clk [expr {$clock_target + 40.0}] [expr {$clock_target + 20.0}] 60.0
 clock_eco_port_skew clk ss 30.0 40.0
+clock_eco_port_skew_corner clk ff 35.0 30.0 40.0
 lassign [clock_register_spread] count first low median high last
 utl::info FLW 97 [format "%d top register clock pins after the balance, new wires unextracted: %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f ps" \
   $count $first $low $median $high $last]
@@ -152,27 +155,88 @@ if {[info exists ::env(ECO_CLOCK_ONLY)] && $::env(ECO_CLOCK_ONLY) eq "1"} {
   exit
 }
 # Data slew: sign-off read up to 0.486 ns at SS on routed wires of top-clock-route-1 (limit
-# 0.32 ns), which the stages' estimates had not shown.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+# 0.32 ns), which the stages' estimates had not shown. On top-clock-eco-2 it read 0.450 ns on
+# test_mode's loads and 0.364 ns on a 98-load net below it: repair_design leaves nets that case
+# analysis holds constant alone, so the mode ports are free while it runs, and the margin is 20%
+# for the wires that the route changes.
+set mode_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $mode_ports
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 $mode_ports
+# Setup keeps a margin: top-clock-eco-2's repair left no setup miss before its route, and its
+# route then read -43.6 ps (fill_valid into clock gate _32510_'s enable, over a 0.18 ns wire).
+set setup_margin 15.0
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 set_dont_use $hold_cells
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+
+# Hold endpoints that repair leaves (RSZ-0064: top-clock-eco-2 left fill_record[24] at -16.7 ps
+# at SS, and its route left 59 of the queue SRAM's write data pins at -8.8 ps at FF) get a delay
+# cell of their own in front of the pin, where setup has room for it.
+proc eco_hold_cells {margin setup_room small_cell big_cell passes} {
+  set added 0
+  set skipped {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max [sta::time_ui_sta $margin] \
+      -group_path_count 5000 -endpoint_path_count 1]
+    # the names first: a timing query frees the path ends
+    set names {}
+    set slacks {}
+    foreach end $ends {
+      lappend names [get_full_name [$end pin]]
+      lappend slacks [sta::time_sta_ui [$end slack]]
+    }
+    set done 0
+    foreach name $names slack $slacks {
+      if {[dict exists $skipped $name]} continue
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < $setup_room} {
+        dict set skipped $name $setup
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      lassign [clock_pin_xy $name] x y
+      # the larger cell where one small cell would not do
+      set cell [expr {$slack < $margin - 12.0 ? $big_cell : $small_cell}]
+      insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pin -location [list $x $y] \
+        -buffer_name eco_hold -net_name eco_hold_net
+      incr done
+    }
+    incr added $done
+    utl::info FLW 102 "hold cells, pass $pass: [llength $names] endpoints under $margin ps, $done cells added."
+    if {$done == 0} break
+  }
+  dict for {name setup} $skipped {
+    utl::info FLW 103 [format "hold endpoint %s left: setup slack %s ps" $name $setup]
+  }
+  utl::info FLW 104 "$added hold cells added, [dict size $skipped] endpoints left for setup."
+}
+unset_dont_use $hold_cells
+eco_hold_cells $hold_margin 40.0 HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R 4
+set_dont_use $hold_cells
+report_slack "after repair, before the route"
 
 # The first VDD rail above the lower tiles' halo, shared by the rows at 0.81 and 1.08 um over
 # each tile's top edge, is fed weakly: sign-off's drop map of top-clock-route-1 read 0.6857 V
 # there (2.04%, limit 2%) and at most 9 mV anywhere else. The cells on those two rows move off
-# them, under a blockage that lasts for the legalization.
+# them, under a blockage that lasts for the legalization. The upper tiles' bottom edges have
+# the mirrored band, the rows at 0.81 and 1.08 um below them: top-clock-eco-2's map read 2.47%
+# (17.3 mV) at the delay cell in front of a tile's clock pin on the row at 1.08 um below.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set rail_bands {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "obc_tile"} continue
   set box [$inst getBBox]
-  if {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]} continue
-  lappend rail_bands [list [expr {[$box yMax] + round(0.81 * $dbu)}] [expr {[$box yMax] + round(1.35 * $dbu)}]]
+  if {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]} {
+    lappend rail_bands [list [expr {[$box yMin] - round(1.35 * $dbu)}] [expr {[$box yMin] - round(0.81 * $dbu)}]]
+  } else {
+    lappend rail_bands [list [expr {[$box yMax] + round(0.81 * $dbu)}] [expr {[$box yMax] + round(1.35 * $dbu)}]]
+  }
 }
 set rail_bands [lsort -unique $rail_bands]
 set rail_blockages {}

@@ -3,8 +3,9 @@
 #   make top-tile-views     the tile's abstract and timing views, from its database
 #   make top-synth top-floorplan top-global-place top-place top-cts top-route top-final
 #   make top-eco            clock and timing ECO on the routed top, then a new route of the whole top
-#   make top-eco2           a second ECO round on the first's result, new guides only for changed nets;
-#                           the final stage takes the second round (TOP_ECO=2), the first
+#   make top-eco2           a second ECO round on the first's result, new guides only for changed nets
+#   make top-eco3           a third round on the second's result, in the same way; the final stage
+#                           takes the third round (TOP_ECO=3), the second (TOP_ECO=2), the first
 #                           (TOP_ECO=1) or the route stage (TOP_ECO=0)
 #   make top-ci             synthesis through global placement and the stage checks
 #   make top-image          picture of the routed top in runs/obc_top/routed.png
@@ -28,7 +29,7 @@ TOP_VIEWS := $(TOP)/tile/obc_tile.lef $(TOP)/tile/obc_tile_SS.lib $(TOP)/tile/ob
 TOP_HANDOFF := $(addprefix $(TOP)/views/obc_top,.lef _SS.lib _TT.lib _FF.lib .v .spef .sdc)
 
 .PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-route \
-  top-eco top-eco2 top-final top-views top-ci top-image top-image-placed top-early top-clean
+  top-eco top-eco2 top-eco3 top-final top-views top-ci top-image top-image-placed top-early top-clean
 
 top-tile-views: $(TOP_VIEWS)
 top-synth: $(TOP)/1_synth.v
@@ -39,6 +40,7 @@ top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_3_eco.odb
 top-eco2: $(TOP)/5_4_eco.odb
+top-eco3: $(TOP)/5_5_eco.odb
 top-final: $(TOP)/6_final.gds
 top-views: $(TOP_HANDOFF)
 top-ci: top-global-place
@@ -130,8 +132,17 @@ $(TOP)/eco2.md5: $(TOP)/5_3_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl
 $(TOP)/5_4_eco.odb: $(TOP)/eco2.md5
 	ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_4_eco.log flow/obc_top/eco.tcl
 
-TOP_ECO ?= 2
-TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco))
+# The third round, in the same way on the second's result.
+$(TOP)/eco3.md5: $(TOP)/5_4_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
+  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
+  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/5_5_eco.odb: $(TOP)/eco3.md5
+	ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_5_eco.log flow/obc_top/eco.tcl
+
+TOP_ECO ?= 3
+TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco 5_5_eco))
 
 $(TOP)/final.md5: $(TOP)/$(TOP_FINAL_FROM).odb flow/obc_top/final.tcl flow/obc_top/scan.tcl flow/obc_top/checks.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
