@@ -59,6 +59,51 @@ proc clock_eco_remove_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
+# Buffers whose output drives nothing leave the design, again until none is left: a leaf net
+# whose registers all moved to other nets keeps only its driver, a pin that the router cannot
+# reach (top-clock-eco-3's first try stopped in detailed route with DRT-0222 on
+# clock_eco_split_buffer16698/Y).
+proc clock_eco_drop_idle_buffers {} {
+  set dropped 0
+  while {1} {
+    set idle {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL"} continue
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        lappend idle $inst
+        continue
+      }
+      set loads [llength [$net getBTerms]]
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        lappend idle $inst
+      }
+    }
+    if {[llength $idle] == 0} break
+    foreach inst $idle {
+      set output [[$inst findITerm Y] getNet]
+      set input [[$inst findITerm A] getNet]
+      utl::info FLW 108 "[$inst getName] drives nothing and is taken out."
+      if {$input ne "NULL"} {
+        clock_eco_touch $input
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr dropped
+    }
+  }
+  return $dropped
+}
+
 # the input that a unit is moved by: a clock gate's CLK, a root buffer's A, or for an SRAM the
 # input of the tap buffer that drives its clock pin alone
 proc clock_eco_unit_term {pin_name} {

@@ -22,7 +22,14 @@ set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"
 if {$eco_route ni {full incremental guided}} {
   utl::error FLW 86 "ECO_ROUTE is $eco_route: full, incremental or guided"
 }
-load_stage $eco_from
+# ECO_RESUME=1 starts again from the round's saved unrouted database (${eco_to}_unrouted), at the
+# detailed route, after a stop in it.
+set eco_resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"}]
+if {$eco_resume} {
+  load_stage ${eco_to}_unrouted
+} else {
+  load_stage $eco_from
+}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
@@ -33,8 +40,9 @@ proc report_slack {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
 
-# extracted parasitics, one SPEF for every corner (ASAP7 has one set of extraction rules)
 set spef $build_dir/$eco_to.before.spef
+if {!$eco_resume} {
+# extracted parasitics, one SPEF for every corner (ASAP7 has one set of extraction rules)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 foreach corner $corners {
@@ -146,6 +154,7 @@ if {[catch {clock_eco_balance clk $clock_target 60.0} message]} {
 clock_eco_late_registers clk [expr {$clock_target + 40.0}] [expr {$clock_target + 20.0}] 60.0
 clock_eco_port_skew clk ss 30.0 40.0
 clock_eco_port_skew_corner clk ff 35.0 30.0 40.0
+utl::info FLW 109 "[clock_eco_drop_idle_buffers] buffers that drive nothing taken out."
 lassign [clock_register_spread] count first low median high last
 utl::info FLW 97 [format "%d top register clock pins after the balance, new wires unextracted: %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f ps" \
   $count $first $low $median $high $last]
@@ -384,6 +393,11 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 save_stage ${eco_to}_unrouted
+} else {
+  set ::clock_eco_nets {}
+  utl::info FLW 109 "[clock_eco_drop_idle_buffers] buffers that drive nothing taken out."
+  global_connect
+}
 detailed_route -output_drc $build_dir/reports/${eco_to}_drc.rpt -verbose 1
 global_connect
 check_top_stage
