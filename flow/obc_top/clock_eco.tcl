@@ -72,10 +72,8 @@ proc clock_eco_drop_idle_buffers {} {
       set output [$inst findITerm Y]
       if {$output eq "NULL"} continue
       set net [$output getNet]
-      if {$net eq "NULL"} {
-        lappend idle $inst
-        continue
-      }
+      # the tree builder's dummy loads (clkload*) have no output net by design, and stay
+      if {$net eq "NULL"} continue
       set loads [llength [$net getBTerms]]
       foreach term [$net getITerms] {
         if {[$term isInputSignal]} {
