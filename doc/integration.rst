@@ -17,7 +17,7 @@ The tile is signed off. The top is routed without violations and has a GDS and h
 but it is not signed off (section `Not signed off`_). ``clk`` enters at the middle of the south
 edge, the top's trunk is an H-tree, and the trees of the tile and the top were rebuilt for it.
 The tile's figures come from its routed runs (tile-route-3, tile-clock-1) and the top's from
-the last routed top, run top-clock-eco-2, except where a table names an earlier run: pin
+the last routed top, run top-clock-eco-3, except where a table names an earlier run: pin
 places and the SRAM power rows were not measured again on that run.
 
 ``make top-final top-views`` writes the top's GDS, LEF, Liberty for SS, TT and FF, netlist,
@@ -229,11 +229,11 @@ hold on every input (*Dandong-OBC specification*, section Clocking).
      - the clock-tree stage stops above 50 ps
      - 60 ps
 
-The routed top's clock is finished by two ECO rounds on extracted parasitics, the second of
+The routed top's clock is finished by three ECO rounds on extracted parasitics, the second of
 which puts one delay cell in front of each tile's clock pin (*Dandong-OBC specification*,
-section Clocking). The figures below are those of the last whole run, top-clock-eco-2.
+section Clocking). The figures below are those of the last whole run, top-clock-eco-3.
 
-.. list-table:: Clock figures at each corner, run top-clock-eco-2
+.. list-table:: Clock figures at each corner, run top-clock-eco-3
    :header-rows: 1
 
    * - Figure (ps)
@@ -242,56 +242,56 @@ section Clocking). The figures below are those of the last whole run, top-clock-
      - FF
      - Source
    * - insertion delay, latest ``clk`` sink, late arrival
-     - 488.4
-     - 390.9
-     - 349.7
+     - 479.8
+     - 384.6
+     - 345.9
      - ``make -k checks``
    * - skew over every ``clk`` sink (limit 100)
-     - 119.6
-     - 95.9
-     - 92.9
+     - 87.2
+     - 71.7
+     - 78.2
      - ``make -k checks``
    * - mean ``clk`` arrival at the port registers, the port budgets' reference
-     - 428.0
-     - 341.4
-     - 297.0
+     - 432.0
+     - 344.6
+     - 299.7
      - sign-off
    * - ``clk`` port registers, largest distance from their mean (limit 44.45)
-     - 30.0
-     - 38.7
-     - 45.8
+     - 25.9
+     - 31.6
+     - 39.3
      - sign-off
    * - mean ``pclk`` arrival at the port registers
-     - 104.6
-     - 80.2
-     - 67.5
+     - 104.4
+     - 80.1
+     - 67.4
      - sign-off
    * - ``pclk`` port registers, largest distance from their mean (limit 250)
-     - 9.4
-     - 7.0
-     - 5.6
+     - 9.2
+     - 6.9
+     - 5.5
      - sign-off
 
-.. list-table:: Clock figures at SS, run top-clock-eco-2
+.. list-table:: Clock figures at SS, run top-clock-eco-3
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
-   * - tile clock pins, with the second ECO round's delay cells (flow, before its route)
-     - 260.0 to 271.7 ps
+   * - tile clock pins, with the second ECO round's delay cells (flow, extracted after the third round's route)
+     - 261.7 to 276.7 ps
      - ECO stage log
    * - tiles' registers after routing, late arrival
-     - 414.2 to 479.2 ps
+     - 414.2 to 478.7 ps
      - ``make -k checks``
    * - top's registers after routing, late arrival
-     - 368.8 to 488.4 ps
+     - 393.7 to 479.8 ps
      - ``make -k checks``
    * - SRAM clock pins after routing, late arrival
-     - 387.5 to 435.1 ps
+     - 392.6 to 428.9 ps
      - ``make -k checks``
    * - worst clock slew at TT (limit 60)
-     - 41.8 ps at ``u_feeder1/tile_ray[69]_reg/CLK``
+     - 41.9 ps at ``u_feeder1/tile_ray[18]_reg/CLK``
      - sign-off
 
 Clock arrival at the ports
@@ -301,7 +301,7 @@ Every port budget counts from the mean clock arrival at the top's own registers 
 corner, ``clk`` for the core ports and ``pclk`` for the APB ports. The core should therefore
 clock its registers on the far side of these ports at the same time as the block's registers,
 which means that its tree must reach the block's ``clk`` pin earlier by that mean arrival. In
-the plan that is about 460 ps at SS, and 428.0 ps in run top-clock-eco-2. The measured means are in the table above, and the
+the plan that is about 460 ps at SS, and 432.0 ps in run top-clock-eco-3. The measured means are in the table above, and the
 Liberty views of the top give the minimum and maximum clock-tree paths of both clocks for the
 core's tree.
 
@@ -434,9 +434,9 @@ is left out, because the activity comes from simulations without cell delays.
      - 113.3
      - tile-route-3, sign-off
    * - the top's own cells (``test=workload``)
-     - 10.17
-     - 14.5
-     - top-clock-eco-2, sign-off
+     - 10.26
+     - 14.7
+     - top-clock-eco-3, sign-off
    * - nine SRAMs, typical Liberty
      - 29.08
      - 41.5
@@ -446,21 +446,21 @@ is left out, because the activity comes from simulations without cell delays.
      - 38.6
      - top-trunk-route-2, sign-off
    * - top without the tiles
-     - 67.20
-     - 96.0
-     - top-clock-eco-2, sign-off, less the eight tiles above
+     - 67.29
+     - 96.1
+     - top-clock-eco-3, sign-off, less the eight tiles above
    * - block
-     - 146.50
-     - 209.3
-     - top-clock-eco-2, sign-off
+     - 146.59
+     - 209.4
+     - top-clock-eco-3, sign-off
    * - standard cells with the request port idle
-     - 5.52, 3.7% of the check's full load of 150.67
-     - 7.9
-     - top-clock-eco-2, ``make -k checks``
+     - 5.63, 3.7% of the check's full load of 150.75
+     - 8.0
+     - top-clock-eco-3, ``make -k checks``
 
 For example, one tile draws 9.912 mW / 0.7 V = 14.2 mA. The top's own cells are the block's
-146.50 mW less the 136.34 mW that sign-off reports for all macros (eight tiles and nine SRAMs)
-in run top-clock-eco-2.
+146.59 mW less the 136.33 mW that sign-off reports for all macros (eight tiles and nine SRAMs)
+in run top-clock-eco-3.
 
 IR drop
 -------
@@ -485,12 +485,12 @@ grid up to the block's M9 pins is not part of the 3%.
      - tile-route-3, sign-off
    * - top
      - 2.0%
-     - 2.475% (17.3 mV) at an ECO delay cell, which misses the share
+     - 1.564% (10.9 mV) inside ``u_tile4``
      - 1.634% (11.4 mV) inside ``u_tile4``
-     - top-clock-eco-2, sign-off
+     - top-clock-eco-3, sign-off
    * - sum
      - 3.0%
-     - 2.84%
+     - 1.93%
      - 1.96%
      -
 
@@ -663,11 +663,12 @@ Not signed off
 ==============
 
 The tile passes sign-off (``signoff run signoff/obc_tile.toml``, run tile-clock-1). The top's
-last whole sign-off run (top-clock-eco-2) gives SIGNOFF FAIL with 25 checks passing: ir fails,
-and the rows of ``signoff/pending`` below stay open. Rows named with a colon are items of
-``signoff`` itself, and the others are the project's own checks.
+last whole sign-off run (top-clock-eco-3) gives SIGNOFF FAIL with 25 checks passing: slack and
+electrical stay open with the rows of ``signoff/pending`` below, and clocks and ir failed only
+on pending rows that no longer had a miss under them, which are now removed. Rows named with
+a colon are items of ``signoff`` itself, and the others are the project's own checks.
 
-.. list-table:: Open items, run top-clock-eco-2
+.. list-table:: Open items, run top-clock-eco-3
    :header-rows: 1
 
    * - Row
@@ -675,30 +676,19 @@ and the rows of ``signoff/pending`` below stay open. Rows named with a colon are
      - Limit
      - Cause
    * - ``obc_top:slack``
-     - setup -57.5 ps at SS in ``func`` (36 endpoints), ``fill_valid`` to the enable of clock
-       gate ``_32510_``. Hold -13.3 ps at SS and -6.7 ps at TT, ``fill_data[24]`` to
-       ``fill_record[24]``, and -8.8 ps at FF (59 endpoints) into the queue SRAM's data inputs,
-       in ``func`` and ``shift``
+     - setup -57.5 ps at SS in ``func`` (1 endpoint), ``fill_valid`` to the enable of clock
+       gate ``_32510_``. Hold -9.5 ps at SS (23 endpoints) and -1.7 ps at TT (5), from the
+       top's counters into ``snap_data``, in ``func`` and ``shift``; FF passes
      - 0 ps
-     - the clock balance of the routed top; the SRAM views ask 50 ps of hold
-   * - ``obc_top:clocks``
-     - ``clk`` port registers up to 45.8 ps from their mean at FF (30 of 496); SS and TT pass
-     - 44.45 ps
-     - the spread of the top's registers inside balanced units
+     - the gate is clocked about 130 ps before the port budget's reference and its enable
+       comes over a long wire; ``snap_data``'s clock gate was delayed on estimated wires
    * - ``obc_top:electrical``
-     - data slew 0.450 ns at SS on 43 pins, output buffers and reset logic
+     - data slew 0.371 ns at SS on 1 pin, the input of the output buffer of ``res_data[36]``
      - 0.32 ns
-     - long routed wires that the repair before the route did not see
-   * - ``obc_top:ir``
-     - 2.47% on VDD, at the delay cell in front of ``u_tile7``'s clock pin
-     - 2%
-     - the cell sits on the weakly fed first rail below the upper tiles' halo
-   * - ``top_clock_skew``
-     - 119.6 ps at SS; TT and FF pass
-     - 100 ps
-     - the top's earliest registers, inside units whose means are on target
+     - a long routed wire
    * - ``top_flat_timing``
-     - ``func`` setup -70.4 ps at SS, hold -15.6 ps at FF; ``shift`` hold -15.6 ps at FF
+     - ``func`` setup -64.0 ps at SS, hold -9.5 ps at SS; ``shift`` hold -9.5 ps at SS; FF
+       passes
      - 0 ps
      - the same causes, timed across the hierarchy
 

@@ -771,15 +771,16 @@ corner. Port budgets count from the mean clock arrival at the registers, about 4
 this plan, which matches the traversal unit's clock.
 
 *As built.* Routing moved the tree stage's branches by -50 to +60 ps from its placement
-estimates, so the routed top's clock is finished by a scripted ECO in two rounds, each a
+estimates, so the routed top's clock is finished by a scripted ECO in three rounds, each a
 balance on extracted parasitics: late units lose delay cells or move to earlier nets of the
 ungated tree, early units gain delay cells, slow leaf nets are split and outlying port
 registers are moved. The second round also puts one delay cell in front of each tile's clock
-pin, because the top's registers lay a cell's delay after the tiles' registers, and it routes
-on the first round's guides so that the wires it measured stay. On the last routed top (run
-top-clock-eco-2) the insertion delay is 488.4 ps at SS, 107 ps inside the limit, the port
-budgets' reference is 428.0 ps at SS, and the skew is 119.6 ps at SS and under 100 ps at TT and
-FF; the SS skew misses the limit (*Dandong-OBC integration*, section Not signed off).
+pin, because the top's registers lay a cell's delay after the tiles' registers; the third
+moves single late registers to earlier nets of their own unit. The second and third rounds
+route on kept guides so that the wires they measured stay. On the last routed top (run
+top-clock-eco-3) the insertion delay is 479.8 ps at SS, 115 ps inside the limit, the port
+budgets' reference is 432.0 ps at SS, the skew is 87.2, 71.7 and 78.2 ps at SS, TT and FF, and
+the port registers lie within 39.3 ps of their mean at every corner.
 
 *Root clock gate.* One gate (wrapper ``obc_clock_gate``, cell ``ICGx1_ASAP7_75t_L``, test
 enable on ``scan_en``) drives every tile register except its enable register ``gate_en_q``.

@@ -226,6 +226,54 @@ standard-cell areas without taps.
      - 32,388 final
      - not kept
      - `Clock revision`_
+   * - top-clock-eco-3, first try
+     - ``obc_top``
+     - 3
+     - third ECO round, stopped in detailed route by ``DRT-0222`` (a buffer that drove nothing)
+     - +0.7 before the route
+     - 0 before the route
+     - +10.1 before the route
+     - not printed
+     - not reached
+     - not reached
+     - not kept
+     - `Clock revision`_
+   * - top-clock-eco-3, second try
+     - ``obc_top``
+     - 3
+     - third ECO round, stopped by hand in the first routing pass (113 dummy loads taken out)
+     - not reached
+     - not reached
+     - not reached
+     - not printed
+     - 2,754 at 30% of the first pass
+     - not reached
+     - not kept
+     - `Clock revision`_
+   * - top-clock-eco-3
+     - ``obc_top``
+     - 3
+     - third ECO round routed on kept guides, final stage, whole sign-off
+     - +0.7 before the route, -52.1 after the ECO, -56.3 extracted, -57.5 (sign-off)
+     - 0, -52.1, -56.3, -57.5 (sign-off, 1 endpoint)
+     - +10.1 before the route, -9.5 after the ECO, -9.5 at SS and +0.2 at FF (sign-off)
+     - not printed
+     - 0 after detailed route; sign-off DRC clean
+     - 32,490 final
+     - not kept
+     - `Clock revision`_
+   * - top-clock-eco-4, tried
+     - ``obc_top``
+     - 3
+     - fourth round without clock edits, incremental detailed route, stopped
+     - -6.7 before the route
+     - -6.7 before the route
+     - +10.0 before the route
+     - not printed
+     - 476,118 at 20% of the first pass
+     - not reached
+     - not kept
+     - `Clock revision`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
 placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4

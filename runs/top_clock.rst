@@ -429,3 +429,123 @@ What is left, by class, with the attempts behind it:
   whose Liberty view asks 50 ps of hold; the SRAM clocks lead the registers by about 22 ps.
 - Data slew, 0.450 ns at SS on 43 pins, output buffers and reset logic behind long routed
   wires, after ``repair_design`` on extracted parasitics before the route.
+
+Third ECO round (top-clock-eco-3)
+---------------------------------
+
+``make top-eco3`` runs ``flow/obc_top/eco.tcl`` on the second round's routed database
+(``ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_ROUTE=guided``). It puts in every fix that the second
+round's sign-off and checks gave a cause for:
+
+1. Late registers. The skew miss was the spread inside units, not their means: single
+   registers of ``u_feeder0`` and ``u_sort`` lay up to 512.8 ps at SS (flow, extracted, late)
+   while their units sat on target. Each top register more than 40 ps after the target moves
+   its clock pin to an earlier net of its own unit within 60 um (``clock_eco_late_registers``).
+   Nine of 19 moved; ten ``u_sort`` registers under gate ``_32507_`` found no earlier net.
+2. The early units. The balance measured ``snap_data``'s and ``u_queue.head_q``'s gates
+   (``_32522_``, ``_32519_``) at 414.5 ps against 459.9 and gave each two delay cells; the
+   first round's long moves had come out about 45 ps earlier than estimated.
+3. IR. The band of rows at 0.81 and 1.08 um below the upper tiles' bottom edges is kept free
+   in legalization, as the band above the lower tiles was: 18 cells moved off the two bands,
+   the four delay cells in front of the upper tiles' clock pins among them.
+4. Data slew. ``repair_design`` leaves a net that case analysis holds constant alone, and
+   ``test_mode`` (0.38 ns at its port, 0.45 ns at ``_17796_/A1``) and a 98-load net below it
+   were such nets; the round frees ``scan_en`` and ``test_mode`` while it runs, with a 20%
+   margin.
+5. Setup and hold. Setup repair keeps 15 ps; then each hold endpoint still under 10 ps gets a
+   delay cell (``HB1xp67``, or ``HB2xp67`` 12 ps or more short) in front of its pin where
+   setup has 40 ps to give.
+6. Port registers at FF, measured as each register's capture clock delay at FF
+   (``clock_eco_port_skew_corner``). That measure put every port register within 28.9 ps of
+   its mean at FF and moved none; sign-off had read 45.8 ps on the previous databases. The
+   measure and sign-off's differ, and the difference was not explained.
+
+The first try stopped in detailed route with ``DRT-0222`` (pin
+``clock_eco_split_buffer16698/Y`` not visited by any guide): all the registers of that split
+net had moved, and a buffer driving nothing has no guide. Buffers whose output net has no
+load are now taken out before the route (``clock_eco_drop_idle_buffers``). The second try
+also took out 113 of the tree builder's dummy loads (``clkload*``), which have no output net
+by design; it was stopped in its first routing pass, and the step now leaves cells with no
+output net alone. The third try ran through. From its log::
+
+    [INFO FLW-0090] routed, extracted: setup WNS -55.6 TNS -499.2, hold WNS -12.4 TNS -239.4 ps
+    [INFO FLW-0076] Top register median 464.7 ps against the tiles' 459.9 ps: 0 delay cells in front of each tile pin.
+    [INFO FLW-0095] Clock balance on extracted parasitics, gate and macro: 18 units moved.
+    [INFO FLW-0100] Late registers of clk: 19 over 499.88721125 ps, 9 moved.
+    [INFO FLW-0105] 496 port registers of clk at ff (1 without a path to D), clock at 262.0 to 318.3 ps, mean 289.4 ps; slow mean 474.0 ps
+    [INFO FLW-0109] 1 buffers that drive nothing taken out.
+    [INFO FLW-0097] 6189 top register clock pins after the balance, new wires unextracted: 430.9, 1% 439.8, median 465.1, 99% 489.8, max 506.3 ps
+    [INFO FLW-0104] 2 hold cells added, 0 endpoints left for setup.
+    [INFO FLW-0090] after repair, before the route: setup WNS 0.7 TNS 0.0, hold WNS 10.1 TNS 0.0 ps
+    [INFO FLW-0089] 2 weak rail bands, 18 cells moved off them.
+    [INFO FLW-0091] ECO: 206 cells new, resized or moved; 416 nets changed, 309 of them lose their wires.
+    [INFO FLW-0090] after the ECO, extracted: setup WNS -52.1 TNS -52.1, hold WNS -9.5 TNS -86.7 ps
+    [INFO FLW-0098] 6189 top register clock pins after the ECO, extracted: 434.0, 1% 440.3, median 465.9, 99% 490.0, max 503.7 ps
+
+The detailed route on kept guides took about 1 hour 55 minutes on 8 threads (12,632
+violations after the first pass, then 1,847, 1,353, 35, 4, 4 and 0). The final stage read
+setup -56.3 ps (one endpoint) and hold -9.5 ps.
+
+The project's checks on the final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, final databases
+     - top-clock-eco-2
+     - top-clock-eco-3
+   * - insertion delay SS, TT, FF (``make check-clock-tree``)
+     - 488.4, 390.9, 349.7 ps
+     - 479.8, 384.6, 345.9 ps
+   * - skew SS, TT, FF
+     - 119.6, 95.9, 92.9 ps
+     - 87.2, 71.7, 78.2 ps
+   * - flat timing, ``func``
+     - setup -70.4 ps at SS, hold +1.5 ps at SS and -15.6 ps at FF
+     - setup -64.0 ps at SS (2 endpoints), hold -9.5 ps at SS and +3.1 ps at FF
+   * - idle share at TT
+     - 3.7%
+     - 3.7% (5.628 of 150.751 mW)
+
+Sign-off (``signoff run signoff/obc_top.toml --record -j 8``)::
+
+    SIGNOFF FAIL obc_top (not signed off): 25 passed; failed: ir, clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    fail setup/func/SS: -0.05745 ns (at least 0), fill_valid to _32510_/ENA; 1 of 16202 endpoints miss, by 0.05745 ns in all
+    fail hold/func/SS: -0.009508 ns (at least 0), err_count[18]_reg/QN to snap_data[129]_reg/SI; 23 of 16195 endpoints miss, by 0.08667 ns in all
+    fail hold/func/TT: -0.001727 ns (at least 0), err_count[18]_reg/QN to snap_data[129]_reg/SI; 5 of 16195 endpoints miss, by 0.003873 ns in all
+    fail slew/func/SS: 1 pins over; worst output11261/A 0.3712 ns (at most 0.32)
+    fail pending/*: nothing fails under the pending row obc_top:clocks: remove the row
+    fail pending/*: nothing fails under the pending row obc_top:ir: remove the row
+
+Every clock item passes: port skew 25.9, 31.6 and 39.3 ps at SS, TT and FF (limit 44.45 ps),
+clock slew 41.9 ps at TT. The drop is 1.56% on VDD and 1.63% on VSS, both at ``u_tile4``.
+The two ``fail`` verdicts of clocks and ir are the stale pending rows alone. Data slew is down
+to one pin, the input of output buffer ``output11261`` (``res_data[36]``), 0.371 ns. Hold at
+FF now passes (+0.2 ps): the queue SRAM's inputs are met.
+
+What is left:
+
+- Setup, one endpoint: ``fill_valid`` into clock gate ``_32510_``'s enable, -57.5 ps. The
+  round's setup repair could not buffer the enable net (``RSZ-0075 makeBufferedNet failed``
+  for ``_32182_/Y``), and its estimate before the route was +0.7 ps. The enable reaches the
+  gate over a long wire (0.18 ns of slew, 59 ps), and the gate is clocked about 130 ps before
+  the registers that the port's budget counts from.
+- Hold, 23 endpoints at SS by up to 9.5 ps, all into ``snap_data`` from the counters. The two
+  delay cells that moved ``snap_data``'s gate later were timed on estimated wires before the
+  route, where the hold cells step saw 10 ps of slack.
+
+Fourth round, tried (top-clock-eco-4)
+-------------------------------------
+
+A round without clock edits (``ECO_CLOCK=0``) on the third round's database, for the hold
+misses into ``snap_data`` and the last slew pin, routed incrementally (``ECO_FROM=5_5_eco
+ECO_TO=5_6_eco ECO_ROUTE=incremental``), since a route on kept guides takes about two hours.
+Before its route it read setup -6.7 ps (the same enable path; ``RSZ-0075`` again) and hold
++10.0 ps, with 96 hold buffers and 117 cells new, resized or moved. Its detailed route kept
+every unchanged wire and met 0 violations at 10% of the first pass, then 476,118 at 20% and
+530,197 at 30%, as the first and second rounds' incremental routes had, and was stopped. It
+left no database that the final stage takes; its figures are from its log only.
+
+With 117 edits and no clock edit, the incremental route failed in the same way as with 496
+(second round), so the trigger is not the count or the clock edits. The jump from none to
+476,118 between 10% and 20% points at one region of the die; which one was not looked up.

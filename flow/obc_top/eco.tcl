@@ -103,6 +103,10 @@ set clock_eco_step 24.0
 set clock_eco_move_above 18.0
 set clock_delay_buffer BUFx8_ASAP7_75t_L
 set clock_macro_lead {default 22.0 obc_tile 0.0}
+# ECO_CLOCK=0 leaves the clock tree as it is, and the round only repairs slew, setup and hold
+# (the fourth round, after the third had met every clock limit at sign-off).
+set eco_clock [expr {![info exists ::env(ECO_CLOCK)] || $::env(ECO_CLOCK) ne "0"}]
+if {$eco_clock} {
 set tiles {}
 foreach inst [clock_macros] {
   if {[[$inst getMaster] getName] eq "obc_tile"} {
@@ -155,6 +159,9 @@ clock_eco_late_registers clk [expr {$clock_target + 40.0}] [expr {$clock_target 
 clock_eco_port_skew clk ss 30.0 40.0
 clock_eco_port_skew_corner clk ff 35.0 30.0 40.0
 utl::info FLW 109 "[clock_eco_drop_idle_buffers] buffers that drive nothing taken out."
+} else {
+  utl::info FLW 87 "ECO_CLOCK=0: the clock tree is left as it is."
+}
 lassign [clock_register_spread] count first low median high last
 utl::info FLW 97 [format "%d top register clock pins after the balance, new wires unextracted: %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f ps" \
   $count $first $low $median $high $last]

@@ -12,11 +12,13 @@ and the sort.
 The tile is signed off: `signoff run signoff/obc_tile.toml --record` gives SIGNOFF PASS on the
 routed tile with its rebuilt clock tree (run tile-clock-1, `runs/top_clock.rst`; run again
 under `build/signoff/obc_tile` for the top's levels check, with the same figures). The top is
-**not signed off**. Its last whole sign-off run (top-clock-eco-2, `runs/obc_top/signoff.txt`)
-gave SIGNOFF FAIL with 25 checks passing: ir failed (2.47% on VDD at one ECO delay cell), and
-slack, clocks and electrical are open with the misses in `signoff/pending`. The routed top of
-that run has two clock ECO rounds on extracted parasitics; the second routed on the guides of
-the first, so the balance it measured held. Its picture below shows the clock trunk in red,
+**not signed off**. Its last whole sign-off run (top-clock-eco-3, `runs/obc_top/signoff.txt`)
+gave SIGNOFF FAIL with 25 checks passing and two open: slack (setup -57.5 ps on one input path
+into a clock gate's enable, hold -9.5 ps at SS on 23 paths) and electrical (one pin at 0.371 ns
+of slew), both in `signoff/pending`. Every clock and IR item passes; the clocks and ir checks
+failed only on their pending rows, which were stale and are now removed. The routed top of
+that run has three clock ECO rounds on extracted parasitics; the second and third routed on
+kept guides, so the balance each measured held. Its picture below shows the clock trunk in red,
 from the south-edge `clk` pin to the column nodes and the branch roots, over the placed cells
 of the spine.
 
@@ -37,7 +39,8 @@ die outlines, for the limits:
 
 Tile timing comes from the recorded sign-off run tile-clock-1 (`runs/top_clock.rst`), the other
 tile figures from the sign-off run of commit 33ca0fe (`runs/tile_route.rst`). Top figures come
-from run top-clock-eco-2 (`runs/top_clock.rst`, `runs/runs.rst`), recorded at commit defc8c9:
+from run top-clock-eco-3 (`runs/top_clock.rst`, `runs/runs.rst`), made with the flow of commit
+8db97f7:
 its flow reports, its whole `signoff run signoff/obc_top.toml --record` (`runs/signoff.csv`,
 `runs/obc_top/signoff.txt`), `make -k checks` on the routed top and tile
 (`runs/obc_top/checks.txt`), the acceptance tables (`runs/obc_top/reports.txt`) and `make
@@ -47,26 +50,26 @@ sign-off run. No release run has been made (`runs/release.rst`).
 | target | specification | measured | status |
 |---|---|---|---|
 | core clock at SS, tile routed, every mode and corner | slack at least 0 | setup +11.9 ps (SS), hold +6.1 ps (FF), sign-off of run tile-clock-1 | met |
-| core clock at SS, top routed | slack at least 0 | sign-off: setup -57.5 ps (SS), hold -13.3 ps (SS) and -8.8 ps (FF) in `func` and `shift` (run top-clock-eco-2) | not met |
-| flat timing across the hierarchy | slack at least 0 | `func`: setup -70.4 ps (SS), hold +1.5 ps (SS) and -15.6 ps (FF); `shift`: hold -15.6 ps (FF) (run top-clock-eco-2) | not met |
-| scan chains shift end to end | every chain | 36 of 36 chains, 25,442 flops, final netlists of run top-clock-eco-2 | met |
+| core clock at SS, top routed | slack at least 0 | sign-off: setup -57.5 ps (SS, 1 endpoint), hold -9.5 ps (SS, 23 endpoints) and -1.7 ps (TT), FF passes, in `func` and `shift` (run top-clock-eco-3) | not met |
+| flat timing across the hierarchy | slack at least 0 | `func`: setup -64.0 ps (SS), hold -9.5 ps (SS) and +3.1 ps (FF); `shift`: hold -9.5 ps (SS), +3.1 ps (FF) (run top-clock-eco-3) | not met |
+| scan chains shift end to end | every chain | 36 of 36 chains, 25,442 flops, final netlists of run top-clock-eco-3 | met |
 | box tests per 1,000 cycles | at least 2,640 | 2,667 (bench `workload`) | met |
 | latency without contention | at most 32 cycles | 28 (bench `latency`) | met |
 | tile cells, planned | 27,000 | 25,768 synthesized, 27,262 routed without fill | met |
-| top's own cells, planned | 17,000 | 22,143 synthesized (sign-off), 32,388 routed | over plan |
+| top's own cells, planned | 17,000 | 22,143 synthesized (sign-off), 32,490 routed | over plan |
 | tile starting utilization | 58% | 58.2% (`make tile-check`), 59.1% (`make check-floorplan`) | met |
 | channels between tiles in a row | at most 10 um | 9.29 to 9.72 um on the routed top | met |
-| SLVT share of cells | at most 28% | tile 24.6%, top 5.8%, block 22.1% on the routed databases (run top-clock-eco-2) | met |
+| SLVT share of cells | at most 28% | tile 24.6%, top 6.0%, block 22.1% on the routed databases (run top-clock-eco-3) | met |
 | slotted registers within 1 um of their slots | after routing | 707 of 707 at 0.000 um | met |
-| insertion delay, every `clk` sink | at most 595 ps | 488.4 ps at SS, 390.9 at TT, 349.7 at FF (run top-clock-eco-2, `make check-clock-tree`) | met |
-| skew, every `clk` sink | at most 100 ps | 119.6 ps at SS, 95.9 at TT, 92.9 at FF (run top-clock-eco-2) | not met at SS |
-| port registers about their mean | at most 44.45 ps | 45.8 ps at FF, passing at SS and TT (sign-off of run top-clock-eco-2) | not met at FF |
-| clock slew at TT | at most 60 ps | passes (sign-off of run top-clock-eco-2; 81.1 ps on top-clock-eco-1) | met |
-| data slew | at most 0.32 ns | 0.450 ns at SS on 43 pins (sign-off of run top-clock-eco-2) | not met |
-| idle power share at TT | at most 15% | 3.7% (5.520 of 150.671 mW), final netlists and SPEF (run top-clock-eco-2) | met |
-| static IR drop | 1% tile, 2% top | tile 0.363%; top 2.47% VDD and 1.63% VSS (sign-off of run top-clock-eco-2; 1.56% on top-clock-eco-1) | not met on the top's VDD |
-| DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced (run top-clock-eco-2) | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC a mode | built from run top-clock-eco-2 and read back by `make handoff-check`, all passed | met |
+| insertion delay, every `clk` sink | at most 595 ps | 479.8 ps at SS, 384.6 at TT, 345.9 at FF (run top-clock-eco-3, `make check-clock-tree`) | met |
+| skew, every `clk` sink | at most 100 ps | 87.2 ps at SS, 71.7 at TT, 78.2 at FF (run top-clock-eco-3) | met |
+| port registers about their mean | at most 44.45 ps | 25.9 ps at SS, 31.6 at TT, 39.3 at FF (sign-off of run top-clock-eco-3) | met |
+| clock slew at TT | at most 60 ps | 41.9 ps (sign-off of run top-clock-eco-3) | met |
+| data slew | at most 0.32 ns | 0.371 ns at SS on 1 pin, `output11261/A` (sign-off of run top-clock-eco-3) | not met |
+| idle power share at TT | at most 15% | 3.7% (5.628 of 150.751 mW), final netlists and SPEF (run top-clock-eco-3) | met |
+| static IR drop | 1% tile, 2% top | tile 0.363%; top 1.56% VDD and 1.63% VSS (sign-off of run top-clock-eco-3) | met |
+| DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced (run top-clock-eco-3) | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC a mode | built from run top-clock-eco-3 and read back by `make handoff-check` | HANDOFF |
 | coverage, lines and branches | at least 90% | 100% at both levels | met |
 
 ## What runs where
@@ -118,21 +121,25 @@ one top route should run at a time.
 
 ## Known weaknesses
 
-- The top's clock misses skew at SS (119.6 ps against 100) and port skew at FF (45.8 ps against
-  44.45) on the last whole run (top-clock-eco-2). The tree stage balances on placement
-  estimates, which routing moved by -50 to +60 ps from branch to branch; two ECO rounds
-  balance again on extracted parasitics (`make top-eco`, `make top-eco2`). The first routed the
-  whole top anew and moved the clock again; the second routed on the first's guides and held
-  its balance. The rest of the skew is the top's own earliest registers (`snap_data`, 368.8 ps
-  at SS), which lie inside units whose means are on target. Routing only the changed nets,
-  keeping every other wire, met over a million router violations in both rounds, for a cause
-  not found (`runs/top_clock.rst`).
-- Setup at SS misses by 57.5 ps on the input `fill_valid` into clock gate `_32510_`'s enable:
-  the gate is clocked 130.6 ps before the registers that the port budget counts from and hold by 13.3 ps
-  at SS and 8.8 ps at FF. Data slew misses at 43 pins (0.450 ns at SS against 0.32 ns).
-- The second ECO round put a delay cell in front of each tile's clock pin, and the one at
-  `u_tile7` landed on the first VDD rail below the upper tiles' halo, which is fed weakly: 2.47%
-  of drop against 2%. The ECO keeps its cells off the matching band above the lower tiles only.
+- Setup at SS misses by 57.5 ps on one path, the input `fill_valid` into clock gate `_32510_`'s
+  enable (run top-clock-eco-3). The gate is clocked about 130 ps before the registers that the
+  port budget counts from, and the enable reaches it over a long wire (0.18 ns of slew). Three
+  ECO rounds did not close it: the first two balanced the gate's registers, the third kept a
+  15 ps setup margin, and the resizer could not buffer the enable net (`RSZ-0075`). Moving the
+  gate and its enable logic next to the port, or giving the enable a register, has not been
+  tried; the second changes the RTL.
+- Hold at SS misses by 9.5 ps on 23 paths from the top's counters into `snap_data` (1.7 ps on
+  5 at TT; FF passes). The third round delayed `snap_data`'s clock gate by two cells and timed
+  it on estimated wires, where these paths had 10 ps of slack.
+- Data slew misses on one pin, the input of the output buffer of `res_data[36]` (0.371 ns at SS
+  against 0.32 ns).
+- Routing only the changed nets after an ECO, keeping every other wire, met about half a million
+  router violations within 20% of the first pass in each of three tries (the second and fourth
+  rounds had 496 and 117 edits), for a cause not found; the rounds therefore route every net
+  again on kept guides, about two hours each (`runs/top_clock.rst`).
+- The ECO measures port registers at FF by each register's capture clock delay; that measure
+  did not reproduce sign-off's port skew at FF on top-clock-eco-2 (28.9 against 45.8 ps), and
+  the difference was not explained. Sign-off's own figure passes on top-clock-eco-3.
 - The four-state simulation (`make xcheck`) runs on the RTL, so it does not depend on a run's
   netlists; it passes at this commit.
 - The shift SDC leaves hold between `clk` and `pclk` untimed and treats the resets as
@@ -159,9 +166,9 @@ one top route should run at a time.
 ## Release 1.0
 
 Release 1.0 has not been made, and the block is not signed off. `make signoff` from a clean
-clone takes about 12 hours of runs on this machine, longer than the machine lets a run go on
+clone takes about 11 hours of runs on this machine, longer than the machine lets a run go on
 (eight hours), and has not run to the end (`runs/release.rst`). The figures above are those of the closure run
-top-clock-eco-2, not of a release run.
+top-clock-eco-3, not of a release run.
 
 ## Documents
 
