@@ -523,6 +523,11 @@ The two ``fail`` verdicts of clocks and ir are the stale pending rows alone. Dat
 to one pin, the input of output buffer ``output11261`` (``res_data[36]``), 0.371 ns. Hold at
 FF now passes (+0.2 ps): the queue SRAM's inputs are met.
 
+On copies of the same final databases, ``make scan-shift-top`` (with the final netlists)
+printed ``PASS every chain shifts end to end with its netlist length and inversion`` (36
+chains, 25,442 flops), ``make handoff`` built the 18 views of both levels and ``make
+handoff-check`` passed every item at both levels and in both modes.
+
 What is left:
 
 - Setup, one endpoint: ``fill_valid`` into clock gate ``_32510_``'s enable, -57.5 ps. The

@@ -69,7 +69,7 @@ sign-off run. No release run has been made (`runs/release.rst`).
 | idle power share at TT | at most 15% | 3.7% (5.628 of 150.751 mW), final netlists and SPEF (run top-clock-eco-3) | met |
 | static IR drop | 1% tile, 2% top | tile 0.363%; top 1.56% VDD and 1.63% VSS (sign-off of run top-clock-eco-3) | met |
 | DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced (run top-clock-eco-3) | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC a mode | built from run top-clock-eco-3 and read back by `make handoff-check` | HANDOFF |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC a mode | built from run top-clock-eco-3 and read back by `make handoff-check`, all passed | met |
 | coverage, lines and branches | at least 90% | 100% at both levels | met |
 
 ## What runs where
