@@ -274,6 +274,18 @@ standard-cell areas without taps.
      - not reached
      - not kept
      - `Clock revision`_
+   * - top-clock-eco-4, guided
+     - ``obc_top``
+     - 3
+     - fourth round without clock edits, routed on kept guides; no final stage or sign-off yet
+     - -6.7 before the route, -53.9 after the ECO
+     - -6.7, -53.9 (1 endpoint)
+     - +10.0 before the route, +9.0 after the ECO
+     - not printed
+     - 0 after detailed route
+     - not reached
+     - not kept
+     - `Clock revision`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
 placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4

@@ -554,3 +554,17 @@ left no database that the final stage takes; its figures are from its log only.
 With 117 edits and no clock edit, the incremental route failed in the same way as with 496
 (second round), so the trigger is not the count or the clock edits. The jump from none to
 476,118 between 10% and 20% points at one region of the die; which one was not looked up.
+
+The same round was then run with the route on kept guides (``ECO_CLOCK=0 ECO_FROM=5_5_eco
+ECO_TO=5_6_eco ECO_ROUTE=guided``, 12 threads, started by hand; ``make`` has no target for it
+yet). Its route reached 0 violations after about 1 hour 50 minutes (12,716, 1,852 and 1,486
+after the first three passes). From its log::
+
+    [INFO FLW-0090] after repair, before the route: setup WNS -6.7 TNS -6.7, hold WNS 10.0 TNS 0.0 ps
+    [INFO FLW-0090] after the ECO, extracted: setup WNS -53.9 TNS -53.9, hold WNS 9.0 TNS 0.0 ps
+    [INFO FLW-0098] 6189 top register clock pins after the ECO, extracted: 428.5, 1% 435.9, median 461.8, 99% 486.3, max 498.4 ps
+
+By the flow's own extraction, hold is met with 9.0 ps to spare, and the one setup miss is the
+``fill_valid`` enable path. Its database (``5_6_eco``) has had no final stage, sign-off or
+project checks, so these are flow figures only. The final databases and every sign-off figure
+above remain those of top-clock-eco-3.

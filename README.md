@@ -130,7 +130,9 @@ one top route should run at a time.
   tried; the second changes the RTL.
 - Hold at SS misses by 9.5 ps on 23 paths from the top's counters into `snap_data` (1.7 ps on
   5 at TT; FF passes). The third round delayed `snap_data`'s clock gate by two cells and timed
-  it on estimated wires, where these paths had 10 ps of slack.
+  it on estimated wires, where these paths had 10 ps of slack. A fourth round without clock
+  edits (top-clock-eco-4, routed on kept guides) met hold by the flow's own extraction (+9.0
+  ps; setup -53.9 ps on the same enable path). It has had no final stage or sign-off yet.
 - Data slew misses on one pin, the input of the output buffer of `res_data[36]` (0.371 ns at SS
   against 0.32 ns).
 - Routing only the changed nets after an ECO, keeping every other wire, met about half a million
