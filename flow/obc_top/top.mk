@@ -4,9 +4,9 @@
 #   make top-synth top-floorplan top-global-place top-place top-cts top-route top-final
 #   make top-eco            clock and timing ECO on the routed top, then a new route of the whole top
 #   make top-eco2           a second ECO round on the first's result, new guides only for changed nets
-#   make top-eco3           a third round on the second's result, in the same way; the final stage
-#                           takes the third round (TOP_ECO=3), the second (TOP_ECO=2), the first
-#                           (TOP_ECO=1) or the route stage (TOP_ECO=0)
+#   make top-eco3           a third round on the second's result, in the same way
+#   make top-eco4 top-eco5  fourth and fifth rounds, without clock edits; the final stage takes
+#                           the round that TOP_ECO names (1 to 5), or the route stage (TOP_ECO=0)
 #   make top-ci             synthesis through global placement and the stage checks
 #   make top-image          picture of the routed top in runs/obc_top/routed.png
 #   make top-image-placed   picture of the placed top in runs/obc_top/placed.png
@@ -29,7 +29,7 @@ TOP_VIEWS := $(TOP)/tile/obc_tile.lef $(TOP)/tile/obc_tile_SS.lib $(TOP)/tile/ob
 TOP_HANDOFF := $(addprefix $(TOP)/views/obc_top,.lef _SS.lib _TT.lib _FF.lib .v .spef .sdc)
 
 .PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-route \
-  top-eco top-eco2 top-eco3 top-final top-views top-ci top-image top-image-placed top-early top-clean
+  top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-final top-views top-ci top-image top-image-placed top-early top-clean
 
 top-tile-views: $(TOP_VIEWS)
 top-synth: $(TOP)/1_synth.v
@@ -41,6 +41,8 @@ top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_3_eco.odb
 top-eco2: $(TOP)/5_4_eco.odb
 top-eco3: $(TOP)/5_5_eco.odb
+top-eco4: $(TOP)/5_6_eco.odb
+top-eco5: $(TOP)/5_7_eco.odb
 top-final: $(TOP)/6_final.gds
 top-views: $(TOP_HANDOFF)
 top-ci: top-global-place
@@ -141,8 +143,27 @@ $(TOP)/eco3.md5: $(TOP)/5_4_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl
 $(TOP)/5_5_eco.odb: $(TOP)/eco3.md5
 	ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_5_eco.log flow/obc_top/eco.tcl
 
+# The fourth and fifth rounds leave the clock tree alone (ECO_CLOCK=0), once the third had met
+# every clock limit at sign-off (top-clock-eco-3): they repair slew, setup and hold, and copy far
+# drivers of clock gate enables (top-clock-eco-4, top-clock-eco-5).
+$(TOP)/eco4.md5: $(TOP)/5_5_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
+  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
+  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/5_6_eco.odb: $(TOP)/eco4.md5
+	ECO_CLOCK=0 ECO_FROM=5_5_eco ECO_TO=5_6_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_6_eco.log flow/obc_top/eco.tcl
+
+$(TOP)/eco5.md5: $(TOP)/5_6_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
+  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
+  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/5_7_eco.odb: $(TOP)/eco5.md5
+	ECO_CLOCK=0 ECO_FROM=5_6_eco ECO_TO=5_7_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_7_eco.log flow/obc_top/eco.tcl
+
 TOP_ECO ?= 3
-TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco 5_5_eco))
+TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco 5_5_eco 5_6_eco 5_7_eco))
 
 $(TOP)/final.md5: $(TOP)/$(TOP_FINAL_FROM).odb flow/obc_top/final.tcl flow/obc_top/scan.tcl flow/obc_top/checks.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
