@@ -260,6 +260,70 @@ set mode_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $mode_ports
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 $mode_ports
+
+# Long two-pin wires. repair_design reads nets without an estimate as wire load models
+# (EST-0027), so it does not see the slew that a long routed wire makes at its load: sign-off
+# read 0.367 ns at SS at output11261/A on top-clock-eco-4, at the end of a 129 um wire from a
+# BUFx16f, and OpenSTA on the same extraction read up to 0.685 ns at the tiles' scan_in pins,
+# whose views give no limit. Every load pin over the margin on the extracted parasitics, on a
+# net with one driver and one load, gets repeaters spaced evenly along the driver-to-load path,
+# one for every 70 um of it after the first, each outside the macros.
+proc eco_repeat_long_wires {limit cell spacing} {
+  set_max_transition $limit [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 4
+  set text [utl::teeStringEnd]
+  set_max_transition 320.0 [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} [string trim $line] -> pin lim slew slack]} {
+      lappend pins $pin $slew
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 112 "unread slew line: $line"
+    }
+  }
+  set repeaters 0
+  set left 0
+  foreach {pin slew} $pins {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set members [get_pins -of_objects $net]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $members] != 2 || [llength $drivers] != 1 || [get_ports -quiet -of_objects $net] ne ""} {
+      utl::info FLW 113 "slew $slew ps at $pin left: its net [get_full_name $net] is not one driver to one load."
+      incr left
+      continue
+    }
+    lassign [clock_pin_xy [get_full_name $drivers]] x0 y0
+    lassign [clock_pin_xy $pin] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / $spacing)) - 1)}]
+    # the repeater nearest the load first, each then driving the one after it
+    set load $pin
+    for {set i $count} {$i >= 1} {incr i -1} {
+      set along [expr {$length * $i / double($count + 1)}]
+      set dx [expr {abs($x1 - $x0)}]
+      if {$along <= $dx} {
+        set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + ($y1 > $y0 ? $along - $dx : $dx - $along)}]
+      }
+      lassign [clock_free_point $x $y 1.0] x y
+      set load_net [get_nets -of_objects [get_pins $load]]
+      insert_buffer -buffer_cell $cell -net [get_full_name $load_net] -load_pins [get_pins $load] \
+        -location [list $x $y] -buffer_name eco_repeat -net_name eco_repeat_net
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $load]] -filter "direction == output"]
+      set load [get_full_name [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+      incr repeaters
+    }
+    utl::info FLW 111 [format "slew %s ps at %s: %d repeaters on %.1f um from %s." $slew $pin $count $length \
+      [get_full_name $drivers]]
+  }
+  utl::info FLW 114 "[expr {[llength $pins] / 2}] load pins over $limit ps: $repeaters repeaters added, $left left."
+}
+eco_repeat_long_wires 288.0 BUFx8_ASAP7_75t_R 70.0
+
 # Setup keeps a margin: top-clock-eco-2's repair left no setup miss before its route, and its
 # route then read -43.6 ps (fill_valid into clock gate _32510_'s enable, over a 0.18 ns wire).
 set setup_margin 15.0

@@ -9,6 +9,23 @@ if {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne ""} {
   set final_from $::env(FINAL_FROM)
 }
 load_stage $final_from
+
+# A cell that the resizer copies inside a feeder's module gets a top-level name with a '/' in it
+# (clone_1_u_feeder3/_504_, and its net clonenet_1_u_feeder3/_249_). A SPEF reader takes the '/'
+# as the hierarchy divider and finds no such module instance, so every session that read the
+# final SPEF of top-clock-eco-4 lost those two nets' parasitics (STA-1650). Such names, whose
+# first part names no module instance, take '_' for each unescaped '/'.
+set block [ord::get_db_block]
+set module_names [lmap module [$block getModInsts] {$module getName}]
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  # an escaped '\/', as the tree builder's buffer names have, is no divider
+  if {![regexp {^((?:[^/\\]|\\.)*)/} $name -> first] || $first in $module_names} continue
+  $object rename [regsub -all {(^|[^\\])/} $name {\1_}]
+  incr renamed
+}
+utl::info FLW 115 "$renamed cell and net names with a '/' outside the module instances renamed."
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
