@@ -277,13 +277,13 @@ standard-cell areas without taps.
    * - top-clock-eco-4, guided
      - ``obc_top``
      - 3
-     - fourth round without clock edits, routed on kept guides; no final stage or sign-off yet
-     - -6.7 before the route, -53.9 after the ECO
-     - -6.7, -53.9 (1 endpoint)
-     - +10.0 before the route, +9.0 after the ECO
+     - fourth round without clock edits, routed on kept guides, final stage, whole sign-off
+     - -6.7 before the route, -53.9 after the ECO, -55.2 (sign-off)
+     - -6.7, -53.9, -55.2 (sign-off, 1 endpoint)
+     - +10.0 before the route, +9.0 after the ECO, +9.0 (sign-off, every corner)
      - not printed
-     - 0 after detailed route
-     - not reached
+     - 0 after detailed route; sign-off DRC clean
+     - 32,591 final
      - not kept
      - `Clock revision`_
 

@@ -565,6 +565,42 @@ after the first three passes). From its log::
     [INFO FLW-0098] 6189 top register clock pins after the ECO, extracted: 428.5, 1% 435.9, median 461.8, 99% 486.3, max 498.4 ps
 
 By the flow's own extraction, hold is met with 9.0 ps to spare, and the one setup miss is the
-``fill_valid`` enable path. Its database (``5_6_eco``) has had no final stage, sign-off or
-project checks, so these are flow figures only. The final databases and every sign-off figure
-above remain those of top-clock-eco-3.
+``fill_valid`` enable path.
+
+Fourth round, sign-off (top-clock-eco-4)
+----------------------------------------
+
+The final stage on ``5_6_eco`` (``FINAL_FROM=5_6_eco``, flow of commit ceb86eb), then ``signoff
+run signoff/obc_top.toml --record -j 8`` and ``make -k -j3 checks CHECK_THREADS=2
+CHECK_DIR=build/checks_eco4`` on its databases (``runs/obc_top/signoff.txt`` and
+``checks.txt``)::
+
+    OPEN  electrical   7 of 13 items passed, 134 s
+            fail slew/func/SS: 1 pins over; worst output11261/A 0.3672 ns (at most 0.32)
+    OPEN  slack        41 of 42 items passed, 137 s
+            fail setup/func/SS: -0.05517 ns (at least 0), fill_valid to _32510_/ENA; 1 of 16202 endpoints miss, by 0.05517 ns in all
+    PASS  drc          3 of 3 items passed, 1349 s
+    SIGNOFF OPEN obc_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold now passes at every corner in both modes (worst +9.0 ps; the third round's -9.5 ps at SS
+into ``snap_data`` is gone). Own checks: skew 87.5, 72.1 and 75.0 ps at SS, TT and FF,
+insertion 476.2 ps at SS, flat ``func`` setup -67.2 ps at SS (the same enable path) with hold
++9.5 ps at SS and +3.5 ps at FF, ``shift`` passing, idle share 3.7% (5.635 of 150.751 mW),
+SLVT 24.6%, 6.0% and 22.1%, 707 slots at 0.000 um, floorplan passing.
+
+Two misses are left, and both have one cause: a long wire whose routed delay no estimate in
+the round saw.
+
+- ``fill_valid`` into ``_32510_/ENA``: the enable's driver ``_32182_`` (AND2x6) stands 150.6
+  um from the clock gate, next to its other loads, and the enable arrives with 0.18 ns of
+  slew. In the round, ``repair_timing`` swapped the AND gate's pins, which took the net's
+  extracted parasitics away, and then read the path on a wire load model (``EST-0027``) at
+  -6.7 ps; the route gave -53.9 ps back.
+- ``output11261/A``: ``wire15963`` (BUFx16f) drives a 129 um wire to the port buffer of
+  ``res_data[36]``. ``repair_design`` reads nets without an estimate as wire load models, so
+  it did not see the wire's slew. OpenSTA on the same extraction, with the limit lowered to
+  288 ps, also showed 17 tile ``scan_in`` pins at up to 0.685 ns, which sign-off does not
+  limit since the tile's views give none.
+
+The fifth round (top-clock-eco-5) takes both at their cause: a copy of a far enable driver next
+to its clock gate, and repeaters on long two-pin wires over 288 ps.
