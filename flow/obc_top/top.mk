@@ -162,7 +162,7 @@ $(TOP)/eco5.md5: $(TOP)/5_6_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl
 $(TOP)/5_7_eco.odb: $(TOP)/eco5.md5
 	ECO_CLOCK=0 ECO_FROM=5_6_eco ECO_TO=5_7_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_7_eco.log flow/obc_top/eco.tcl
 
-TOP_ECO ?= 3
+TOP_ECO ?= 5
 TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco 5_5_eco 5_6_eco 5_7_eco))
 
 $(TOP)/final.md5: $(TOP)/$(TOP_FINAL_FROM).odb flow/obc_top/final.tcl flow/obc_top/scan.tcl flow/obc_top/checks.tcl \

@@ -87,11 +87,13 @@ sign-off run. No release run has been made (`runs/release.rst`).
   does the same for the top on the routed tile's views (`TILE_FINAL=1`, the default; with
   `TILE_FINAL=0` the top takes views of the placed tile and rebuilds from synthesis). `make top-eco`
   balances the clock on the routed top's extracted parasitics and routes the top again (about
-  two hours on 8 threads); `make top-eco2` balances once more on that result, gives only the
-  nets it changes new guides and routes every net again in detail on its guides, and `make
-  top-eco3` does the same on the second round's result. `make top-final` takes the third round
-  (`TOP_ECO=3`, the default), the second (`TOP_ECO=2`), the first (`TOP_ECO=1`) or the route
-  stage (`TOP_ECO=0`). `make
+  two hours on 8 threads); `make top-eco2`
+  balances once more on that result, gives only the nets it changes new guides and routes every
+  net again in detail on its guides, and `make top-eco3` does the same on the second round's
+  result. `make top-eco4` and `make top-eco5` are rounds without clock edits on the third and
+  fourth rounds' results: they repair slew, setup and hold, copy a clock gate enable's far
+  driver next to its gate and put repeaters on long two-pin wires. `make top-final` takes the
+  round that `TOP_ECO` names (5, the default, down to 1) or the route stage (`TOP_ECO=0`). `make
   top-image` draws the routed top, with the clock trunk in red, into `runs/obc_top/routed.png`. Each stage saves a database
   under `build/` and reruns only when the content of its inputs changes.
 - `make handoff` copies each level's final views into `build/handoff/obc_tile/` and
