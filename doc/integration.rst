@@ -13,11 +13,13 @@ nine SRAMs of the kit, the feeders and the sort. The core places it as one macro
 What each port does, cycle by cycle, is specified in *Dandong-OBC interface* and is not
 repeated here. The design behind it is in *Dandong-OBC specification*.
 
-The tile is signed off. The top is routed without violations and has a GDS and hand-off views,
-but it is not signed off (section `Not signed off`_). ``clk`` enters at the middle of the south
+Both levels are signed off: ``signoff run`` gives SIGNOFF PASS on the tile (run tile-clock-1)
+and on the top (run top-clock-eco-5), and nothing stands in ``signoff/pending`` (section
+`Not signed off`_). No release run has been made yet (*Release 1.0* in the repository's run
+records). ``clk`` enters at the middle of the south
 edge, the top's trunk is an H-tree, and the trees of the tile and the top were rebuilt for it.
 The tile's figures come from its routed runs (tile-route-3, tile-clock-1) and the top's from
-the last routed top, run top-clock-eco-3, except where a table names an earlier run: pin
+the last routed top, run top-clock-eco-5, except where a table names an earlier run: pin
 places and the SRAM power rows were not measured again on that run.
 
 ``make top-final top-views`` writes the top's GDS, LEF, Liberty for SS, TT and FF, netlist,
@@ -231,9 +233,10 @@ hold on every input (*Dandong-OBC specification*, section Clocking).
 
 The routed top's clock is finished by three ECO rounds on extracted parasitics, the second of
 which puts one delay cell in front of each tile's clock pin (*Dandong-OBC specification*,
-section Clocking). The figures below are those of the last whole run, top-clock-eco-3.
+section Clocking); two more rounds repair slew, setup and hold without clock edits. The
+figures below are those of the last whole run, top-clock-eco-5.
 
-.. list-table:: Clock figures at each corner, run top-clock-eco-3
+.. list-table:: Clock figures at each corner, run top-clock-eco-5
    :header-rows: 1
 
    * - Figure (ps)
@@ -242,56 +245,56 @@ section Clocking). The figures below are those of the last whole run, top-clock-
      - FF
      - Source
    * - insertion delay, latest ``clk`` sink, late arrival
-     - 479.8
-     - 384.6
-     - 345.9
+     - 481.2
+     - 386.5
+     - 347.8
      - ``make -k checks``
    * - skew over every ``clk`` sink (limit 100)
-     - 87.2
-     - 71.7
-     - 78.2
+     - 86.6
+     - 72.5
+     - 80.1
      - ``make -k checks``
    * - mean ``clk`` arrival at the port registers, the port budgets' reference
-     - 432.0
-     - 344.6
-     - 299.7
+     - 433.1
+     - 345.6
+     - 300.5
      - sign-off
    * - ``clk`` port registers, largest distance from their mean (limit 44.45)
-     - 25.9
-     - 31.6
-     - 39.3
+     - 26.0
+     - 32.6
+     - 40.3
      - sign-off
    * - mean ``pclk`` arrival at the port registers
-     - 104.4
-     - 80.1
-     - 67.4
+     - 104.5
+     - 80.2
+     - 67.5
      - sign-off
    * - ``pclk`` port registers, largest distance from their mean (limit 250)
-     - 9.2
-     - 6.9
-     - 5.5
+     - 9.1
+     - 6.7
+     - 5.2
      - sign-off
 
-.. list-table:: Clock figures at SS, run top-clock-eco-3
+.. list-table:: Clock figures at SS, run top-clock-eco-5
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
-   * - tile clock pins, with the second ECO round's delay cells (flow, extracted after the third round's route)
-     - 261.7 to 276.7 ps
+   * - tile clock pins, with the second ECO round's delay cells (flow, extracted after the fifth round's route)
+     - 261.7 to 278.2 ps
      - ECO stage log
    * - tiles' registers after routing, late arrival
-     - 414.2 to 478.7 ps
+     - 414.2 to 480.1 ps
      - ``make -k checks``
    * - top's registers after routing, late arrival
-     - 393.7 to 479.8 ps
+     - 394.9 to 481.2 ps
      - ``make -k checks``
    * - SRAM clock pins after routing, late arrival
-     - 392.6 to 428.9 ps
+     - 394.6 to 430.1 ps
      - ``make -k checks``
    * - worst clock slew at TT (limit 60)
-     - 41.9 ps at ``u_feeder1/tile_ray[18]_reg/CLK``
+     - 41.2 ps at ``u_feeder1/tile_ray[69]_reg/CLK``
      - sign-off
 
 Clock arrival at the ports
@@ -301,7 +304,7 @@ Every port budget counts from the mean clock arrival at the top's own registers 
 corner, ``clk`` for the core ports and ``pclk`` for the APB ports. The core should therefore
 clock its registers on the far side of these ports at the same time as the block's registers,
 which means that its tree must reach the block's ``clk`` pin earlier by that mean arrival. In
-the plan that is about 460 ps at SS, and 432.0 ps in run top-clock-eco-3. The measured means are in the table above, and the
+the plan that is about 460 ps at SS, and 433.1 ps in run top-clock-eco-5. The measured means are in the table above, and the
 Liberty views of the top give the minimum and maximum clock-tree paths of both clocks for the
 core's tree.
 
@@ -434,9 +437,9 @@ is left out, because the activity comes from simulations without cell delays.
      - 113.3
      - tile-route-3, sign-off
    * - the top's own cells (``test=workload``)
-     - 10.26
+     - 10.27
      - 14.7
-     - top-clock-eco-3, sign-off
+     - top-clock-eco-5, sign-off
    * - nine SRAMs, typical Liberty
      - 29.08
      - 41.5
@@ -446,21 +449,20 @@ is left out, because the activity comes from simulations without cell delays.
      - 38.6
      - top-trunk-route-2, sign-off
    * - top without the tiles
-     - 67.29
+     - 67.30
      - 96.1
-     - top-clock-eco-3, sign-off, less the eight tiles above
+     - top-clock-eco-5, sign-off, less the eight tiles above
    * - block
-     - 146.59
+     - 146.60
      - 209.4
-     - top-clock-eco-3, sign-off
+     - top-clock-eco-5, sign-off
    * - standard cells with the request port idle
-     - 5.63, 3.7% of the check's full load of 150.75
-     - 8.0
-     - top-clock-eco-3, ``make -k checks``
+     - 5.64, 3.7% of the check's full load of 150.76
+     - 8.1
+     - top-clock-eco-5, ``make -k checks``
 
-For example, one tile draws 9.912 mW / 0.7 V = 14.2 mA. The top's own cells are the block's
-146.59 mW less the 136.33 mW that sign-off reports for all macros (eight tiles and nine SRAMs)
-in run top-clock-eco-3.
+For example, one tile draws 9.912 mW / 0.7 V = 14.2 mA. The top's own cells are the 39.35 mW
+of sign-off's instance table less its 29.08 mW for the nine SRAMs, in run top-clock-eco-5.
 
 IR drop
 -------
@@ -487,7 +489,7 @@ grid up to the block's M9 pins is not part of the 3%.
      - 2.0%
      - 1.564% (10.9 mV) inside ``u_tile4``
      - 1.634% (11.4 mV) inside ``u_tile4``
-     - top-clock-eco-3, sign-off
+     - top-clock-eco-5, sign-off
    * - sum
      - 3.0%
      - 1.93%
@@ -662,35 +664,17 @@ requests to the same slot are independent, and their results leave in request or
 Not signed off
 ==============
 
-The tile passes sign-off (``signoff run signoff/obc_tile.toml``, run tile-clock-1). The top's
-last whole sign-off run (top-clock-eco-3) gives SIGNOFF FAIL with 25 checks passing: slack and
-electrical stay open with the rows of ``signoff/pending`` below, and clocks and ir failed only
-on pending rows that no longer had a miss under them, which are now removed. Rows named with
-a colon are items of ``signoff`` itself, and the others are the project's own checks.
+Nothing. The tile passes sign-off (``signoff run signoff/obc_tile.toml``, run tile-clock-1,
+run again at the commit of run top-clock-eco-5 with the same verdict), and the top's last
+whole sign-off run (top-clock-eco-5) gives SIGNOFF PASS with 29 checks passing, with
+``signoff/pending`` empty. The project's own checks pass on the same databases. What rests on
+estimates is listed in section Memories: the SRAMs' typical-only views and their missing
+layout.
 
-.. list-table:: Open items, run top-clock-eco-3
-   :header-rows: 1
+Two points for the integrator that sign-off does not judge:
 
-   * - Row
-     - Figure
-     - Limit
-     - Cause
-   * - ``obc_top:slack``
-     - setup -57.5 ps at SS in ``func`` (1 endpoint), ``fill_valid`` to the enable of clock
-       gate ``_32510_``. Hold -9.5 ps at SS (23 endpoints) and -1.7 ps at TT (5), from the
-       top's counters into ``snap_data``, in ``func`` and ``shift``; FF passes
-     - 0 ps
-     - the gate is clocked about 130 ps before the port budget's reference and its enable
-       comes over a long wire; ``snap_data``'s clock gate was delayed on estimated wires
-   * - ``obc_top:electrical``
-     - data slew 0.371 ns at SS on 1 pin, the input of the output buffer of ``res_data[36]``
-     - 0.32 ns
-     - a long routed wire
-   * - ``top_flat_timing``
-     - ``func`` setup -64.0 ps at SS, hold -9.5 ps at SS; ``shift`` hold -9.5 ps at SS; FF
-       passes
-     - 0 ps
-     - the same causes, timed across the hierarchy
-
-Until the slack row closes, ``fill_valid`` leaves the core about 57.5 ps less than its budget
-at SS.
+* The tile's Liberty views give no ``max_transition`` on their pins, so sign-off limits no
+  slew at a tile pin. The top's ECO keeps every two-pin net's load under 288 ps at SS on its
+  own extraction; before the fifth round the tiles' ``scan_in`` pins read up to 0.685 ns.
+* The tile's clock pins arrive at 261.7 to 278.2 ps at SS, over the plan's 240 ps and 16.5 ps
+  apart against 10 (*Dandong-OBC design review*, C3). The skew over every sink is met.

@@ -286,6 +286,30 @@ standard-cell areas without taps.
      - 32,591 final
      - not kept
      - `Clock revision`_
+   * - top-clock-eco-5, tried
+     - ``obc_top``
+     - 3
+     - fifth round without clock edits, enable driver copied; stopped in detailed route to add the long-wire repeaters
+     - +0.4 after the copy, before the route
+     - 0 before the route
+     - +9.0 before the route
+     - not printed
+     - not reached
+     - not reached
+     - not kept
+     - `Clock revision`_
+   * - top-clock-eco-5
+     - ``obc_top``
+     - 3
+     - fifth round without clock edits, enable driver copied, 51 repeaters on long wires, routed on kept guides, final stage, whole sign-off twice
+     - +15.5 before the route, +12.1 after the ECO, +11.7 (sign-off)
+     - 0
+     - +10.2 before the route, +9.3 after the ECO, +9.3 (sign-off)
+     - not printed
+     - 0 after detailed route; sign-off DRC clean
+     - 32,650 final
+     - not kept
+     - `Clock revision`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
 placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4

@@ -604,3 +604,118 @@ the round saw.
 
 The fifth round (top-clock-eco-5) takes both at their cause: a copy of a far enable driver next
 to its clock gate, and repeaters on long two-pin wires over 288 ps.
+
+Fifth round (top-clock-eco-5)
+-----------------------------
+
+A round without clock edits on the fourth round's database (``make top-eco5``, that is
+``ECO_CLOCK=0 ECO_FROM=5_6_eco ECO_TO=5_7_eco ECO_ROUTE=guided``, started by hand with 12
+threads from the flow of commit 616c9be), with two new steps for the fourth round's misses:
+
+- ``eco_copy_enable_drivers``: a clock gate enable under the 15 ps setup margin whose driver
+  lies over 40 um away gets a copy of the driver next to the gate, fed from the nets nearest
+  the gate along single buffers. From its log::
+
+      [INFO FLW-0110] enable _32510_/ENA: driver _32182_ 150.6 um away, copied as eco_enable_copy_1 with A=net2627, B=net7744.
+
+  ``net2627`` is the output of ``wire2628``, the port buffer of ``fill_valid``, 20 um from
+  the gate. The other input comes from the reset and fill-state logic 135 um west, which had
+  +411 ps of setup slack on the fourth round's extraction.
+- ``eco_repeat_long_wires``: each load pin over 288 ps of slew at SS on the extracted
+  parasitics, on a net with one driver and one load, gets repeaters (``BUFx8``) evenly along
+  the driver-to-load path, one for every 70 um after the first, outside the macros::
+
+      [INFO FLW-0111] slew 685.4139 ps at u_tile5/scan_in[1]: 3 repeaters on 215.3 um from place10342/Y.
+      [INFO FLW-0111] slew 367.1857 ps at output11261/A: 1 repeaters on 130.5 um from wire15963/Y.
+      [INFO FLW-0114] 18 load pins over 288.0 ps: 51 repeaters added, 0 left.
+
+A first start of this round, with the enable copy alone, was stopped 20 minutes into its
+detailed route once the fourth round's sign-off showed the slew pin still open; the round was
+started again with both steps. The route on kept guides reached 0 violations in about 1 hour
+55 minutes (12,776, 1,894 and 1,408 after the first three passes)::
+
+    [INFO FLW-0090] routed, extracted: setup WNS -53.9 TNS -53.9, hold WNS 9.0 TNS 0.0 ps
+    [INFO FLW-0090] after repair, before the route: setup WNS 15.5 TNS 0.0, hold WNS 10.2 TNS 0.0 ps
+    [INFO FLW-0090] after the ECO, extracted: setup WNS 12.1 TNS 0.0, hold WNS 9.3 TNS 0.0 ps
+    [INFO FLW-0098] 6189 top register clock pins after the ECO, extracted: 434.1, 1% 441.4, median 467.2, 99% 491.7, max 505.3 ps
+
+The final stage (``FINAL_FROM=5_7_eco``) renamed the resizer's two copies whose top-level names
+held a '/' (``FLW-0115``), so that no SPEF reader drops their parasitics any more, and read
+setup +12.1 ps and hold +9.3 ps.
+
+The first whole sign-off on these databases passed every item of slack and electrical and
+failed only on the pending rows that no longer had a miss::
+
+    FAIL  electrical   13 of 14 items passed, 112 s
+            fail pending/*: nothing fails under the pending row obc_top:electrical: remove the row
+    FAIL  slack        42 of 43 items passed, 117 s
+            fail pending/*: nothing fails under the pending row obc_top:slack: remove the row
+    SIGNOFF FAIL obc_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The rows were removed, with the project's ``top_flat_timing`` row, whose check now passes,
+and the whole sign-off was run again on the same databases (``runs/obc_top/signoff.txt``).
+The second whole sign-off (``runs/obc_top/signoff.txt``)::
+
+    PASS  slack        43 of 43 items passed
+    PASS  electrical   14 of 14 items passed
+    PASS  clocks       16 of 16 items passed, 414 s
+    PASS  ir           2 of 2 items passed, 765 s
+    PASS  drc          3 of 3 items passed, 1700 s
+    SIGNOFF PASS obc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +11.7 ps at SS (``res_ready`` to ``u_resbuf.read_ptr_q[4]_reg/D``; the
+``fill_valid`` enable path is no longer the worst), hold +10.4 ps at SS, +12.7 at TT and +9.3
+at FF; worst data slew 0.290 ns at SS, 0.272 at TT and 0.269 at FF (limit 0.32); clock slew
+41.2 ps at TT; port skew 26.0, 32.6 and 40.3 ps at SS, TT and FF (limit 44.45); drop 1.564% on
+VDD and 1.634% on VSS; 146.6 mW at TT.
+
+The project's checks on the same databases (``runs/obc_top/checks.txt`` and
+``reports.txt``), all passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, final databases
+     - top-clock-eco-3
+     - top-clock-eco-4
+     - top-clock-eco-5
+   * - insertion delay SS, TT, FF (``make check-clock-tree``)
+     - 479.8, 384.6, 345.9 ps
+     - 476.2, 381.3, 342.6 ps
+     - 481.2, 386.5, 347.8 ps
+   * - skew SS, TT, FF
+     - 87.2, 71.7, 78.2 ps
+     - 87.5, 72.1, 75.0 ps
+     - 86.6, 72.5, 80.1 ps
+   * - flat timing, ``func``
+     - setup -64.0 ps at SS, hold -9.5 ps at SS and +3.1 ps at FF
+     - setup -67.2 ps at SS, hold +9.5 ps at SS and +3.5 ps at FF
+     - setup +5.3 ps at SS, hold +10.4 ps at SS and +3.5 ps at FF
+   * - flat timing, ``shift``
+     - hold -9.5 ps at SS, +3.1 ps at FF
+     - passes, hold +3.5 ps at FF
+     - passes, hold +10.4 ps at SS and +3.5 ps at FF
+   * - idle share at TT
+     - 3.7% (5.628 of 150.751 mW)
+     - 3.7% (5.635 of 150.751 mW)
+     - 3.7% (5.641 of 150.761 mW)
+   * - SLVT share, tile, top, block
+     - 24.6%, 6.0%, 22.1%
+     - 24.6%, 6.0%, 22.1%
+     - 24.6%, 6.0%, 22.1%
+   * - slots beyond 1 um
+     - 0 of 707
+     - 0 of 707
+     - 0 of 707
+
+On copies of the same final databases ``make scan-shift-top`` printed ``PASS every chain shifts
+end to end with its netlist length and inversion`` (36 chains, 25,442 flops), ``make
+handoff`` built the views of both levels and ``make handoff-check`` passed at both levels in
+both modes; each corner's Liberty view has its own clock to output (the top's slowest 1255.5,
+946.2 and 774.4 ps at SS, TT and FF; the tile's 587.6, 407.2 and 307.0 ps), since each is
+written in a session of its own corner. ``make xcheck`` passed on the RTL at the same commit.
+
+The flat timing setup (+5.3 ps) is 6.4 ps below sign-off's (+11.7 ps): the flat script times
+the tiles' own netlists and parasitics in place of their views. The tile clock pins arrive at
+261.7 to 278.2 ps at SS (the fifth round's clock report), so design review C3 stays open for
+its 240 ps budget.

@@ -9,25 +9,25 @@ and the sort.
 
 ![routed tile](runs/obc_tile/routed.png)
 
-The tile is signed off: `signoff run signoff/obc_tile.toml --record` gives SIGNOFF PASS on the
-routed tile with its rebuilt clock tree (run tile-clock-1, `runs/top_clock.rst`; run again
-under `build/signoff/obc_tile` for the top's levels check, with the same figures). The top is
-**not signed off**. Its last whole sign-off run (top-clock-eco-3, `runs/obc_top/signoff.txt`)
-gave SIGNOFF FAIL with 25 checks passing and two open: slack (setup -57.5 ps on one input path
-into a clock gate's enable, hold -9.5 ps at SS on 23 paths) and electrical (one pin at 0.371 ns
-of slew), both in `signoff/pending`. Every clock and IR item passes; the clocks and ir checks
-failed only on their pending rows, which were stale and are now removed. The routed top of
-that run has three clock ECO rounds on extracted parasitics; the second and third routed on
-kept guides, so the balance each measured held. Its picture below shows the clock trunk in red,
-from the south-edge `clk` pin to the column nodes and the branch roots, over the placed cells
-of the spine.
+Both levels are signed off. `signoff run signoff/obc_tile.toml --record` gives SIGNOFF PASS on
+the routed tile with its rebuilt clock tree (run tile-clock-1, `runs/top_clock.rst`; run again
+under `build/signoff/obc_tile` at the commit of the top's last run, with the same verdict).
+`signoff run signoff/obc_top.toml --record` gives SIGNOFF PASS with 29 checks passing on the
+routed top of run top-clock-eco-5 (`runs/obc_top/signoff.txt`), and `signoff/pending` is
+empty. That top has five ECO rounds on extracted parasitics: three balance the clock, and the
+fourth and fifth repair slew, setup and hold without clock edits; the second to fifth route
+every net again on kept guides, so that what each round measured holds. The project's own
+checks pass on the same databases. Release 1.0 has not been made (section Release 1.0). The
+picture below shows the clock trunk in red, from the south-edge `clk` pin to the column nodes
+and the branch roots, over the placed cells of the spine.
 
 ![routed top](runs/obc_top/routed.png)
 
 ## RTL freeze
 
-The RTL is frozen at this commit. None of the top's misses calls for an RTL change: each comes
-from the clock tree, hold repair on input paths or the `scan_en` buffering. The floorplan's
+The RTL is frozen at this commit. None of the top's misses called for an RTL change: each came
+from the clock tree, hold repair, long wires or the `scan_en` buffering, and each was closed in
+the layout. The floorplan's
 die outlines, for the limits:
 
 | level | width (um) | height (um) | area (um2) |
@@ -39,8 +39,8 @@ die outlines, for the limits:
 
 Tile timing comes from the recorded sign-off run tile-clock-1 (`runs/top_clock.rst`), the other
 tile figures from the sign-off run of commit 33ca0fe (`runs/tile_route.rst`). Top figures come
-from run top-clock-eco-3 (`runs/top_clock.rst`, `runs/runs.rst`), made with the flow of commit
-8db97f7:
+from run top-clock-eco-5 (`runs/top_clock.rst`, `runs/runs.rst`), made with the flow of commit
+616c9be:
 its flow reports, its whole `signoff run signoff/obc_top.toml --record` (`runs/signoff.csv`,
 `runs/obc_top/signoff.txt`), `make -k checks` on the routed top and tile
 (`runs/obc_top/checks.txt`), the acceptance tables (`runs/obc_top/reports.txt`) and `make
@@ -50,26 +50,26 @@ sign-off run. No release run has been made (`runs/release.rst`).
 | target | specification | measured | status |
 |---|---|---|---|
 | core clock at SS, tile routed, every mode and corner | slack at least 0 | setup +11.9 ps (SS), hold +6.1 ps (FF), sign-off of run tile-clock-1 | met |
-| core clock at SS, top routed | slack at least 0 | sign-off: setup -57.5 ps (SS, 1 endpoint), hold -9.5 ps (SS, 23 endpoints) and -1.7 ps (TT), FF passes, in `func` and `shift` (run top-clock-eco-3) | not met |
-| flat timing across the hierarchy | slack at least 0 | `func`: setup -64.0 ps (SS), hold -9.5 ps (SS) and +3.1 ps (FF); `shift`: hold -9.5 ps (SS), +3.1 ps (FF) (run top-clock-eco-3) | not met |
-| scan chains shift end to end | every chain | 36 of 36 chains, 25,442 flops, final netlists of run top-clock-eco-3 | met |
+| core clock at SS, top routed | slack at least 0 | sign-off: setup +11.7 ps (SS), hold +9.3 ps (FF), +10.4 ps (SS), in `func` and `shift` (run top-clock-eco-5) | met |
+| flat timing across the hierarchy | slack at least 0 | `func`: setup +5.3 ps (SS), hold +10.4 ps (SS) and +3.5 ps (FF); `shift`: hold +10.4 ps (SS), +3.5 ps (FF) (run top-clock-eco-5) | met |
+| scan chains shift end to end | every chain | 36 of 36 chains, 25,442 flops, final netlists of run top-clock-eco-5 | met |
 | box tests per 1,000 cycles | at least 2,640 | 2,667 (bench `workload`) | met |
 | latency without contention | at most 32 cycles | 28 (bench `latency`) | met |
 | tile cells, planned | 27,000 | 25,768 synthesized, 27,262 routed without fill | met |
-| top's own cells, planned | 17,000 | 22,143 synthesized (sign-off), 32,490 routed | over plan |
+| top's own cells, planned | 17,000 | 22,143 synthesized (sign-off), 32,650 routed | over plan |
 | tile starting utilization | 58% | 58.2% (`make tile-check`), 59.1% (`make check-floorplan`) | met |
 | channels between tiles in a row | at most 10 um | 9.29 to 9.72 um on the routed top | met |
-| SLVT share of cells | at most 28% | tile 24.6%, top 6.0%, block 22.1% on the routed databases (run top-clock-eco-3) | met |
+| SLVT share of cells | at most 28% | tile 24.6%, top 6.0%, block 22.1% on the routed databases (run top-clock-eco-5) | met |
 | slotted registers within 1 um of their slots | after routing | 707 of 707 at 0.000 um | met |
-| insertion delay, every `clk` sink | at most 595 ps | 479.8 ps at SS, 384.6 at TT, 345.9 at FF (run top-clock-eco-3, `make check-clock-tree`) | met |
-| skew, every `clk` sink | at most 100 ps | 87.2 ps at SS, 71.7 at TT, 78.2 at FF (run top-clock-eco-3) | met |
-| port registers about their mean | at most 44.45 ps | 25.9 ps at SS, 31.6 at TT, 39.3 at FF (sign-off of run top-clock-eco-3) | met |
-| clock slew at TT | at most 60 ps | 41.9 ps (sign-off of run top-clock-eco-3) | met |
-| data slew | at most 0.32 ns | 0.371 ns at SS on 1 pin, `output11261/A` (sign-off of run top-clock-eco-3) | not met |
-| idle power share at TT | at most 15% | 3.7% (5.628 of 150.751 mW), final netlists and SPEF (run top-clock-eco-3) | met |
-| static IR drop | 1% tile, 2% top | tile 0.363%; top 1.56% VDD and 1.63% VSS (sign-off of run top-clock-eco-3) | met |
-| DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced (run top-clock-eco-3) | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC a mode | built from run top-clock-eco-3 and read back by `make handoff-check`, all passed | met |
+| insertion delay, every `clk` sink | at most 595 ps | 481.2 ps at SS, 386.5 at TT, 347.8 at FF (run top-clock-eco-5, `make check-clock-tree`) | met |
+| skew, every `clk` sink | at most 100 ps | 86.6 ps at SS, 72.5 at TT, 80.1 at FF (run top-clock-eco-5) | met |
+| port registers about their mean | at most 44.45 ps | 26.0 ps at SS, 32.6 at TT, 40.3 at FF (sign-off of run top-clock-eco-5) | met |
+| clock slew at TT | at most 60 ps | 41.2 ps (sign-off of run top-clock-eco-5) | met |
+| data slew | at most 0.32 ns | 0.290 ns at SS, worst pin (sign-off of run top-clock-eco-5) | met |
+| idle power share at TT | at most 15% | 3.7% (5.641 of 150.761 mW), final netlists and SPEF (run top-clock-eco-5) | met |
+| static IR drop | 1% tile, 2% top | tile 0.363%; top 1.56% VDD and 1.63% VSS (sign-off of run top-clock-eco-5) | met |
+| DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced (run top-clock-eco-5) | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC a mode | built from run top-clock-eco-5 and read back by `make handoff-check`, all passed | met |
 | coverage, lines and branches | at least 90% | 100% at both levels | met |
 
 ## What runs where
@@ -118,32 +118,30 @@ The installed `signoff` command is the project's sign-off: `signoff run signoff/
 and `signoff run signoff/obc_top.toml`. It must be on the PATH, with Yosys (with read_slang),
 OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. Nothing else is installed by the project. Detailed
-routing of the top needs about 21 GB of memory and about 90 minutes on 12 threads, so only
-one top route should run at a time.
+routing of the top needs about 23 GB of memory and about two hours on 12 threads, so only one
+top route should run at a time.
 
 ## Known weaknesses
 
-- Setup at SS misses by 57.5 ps on one path, the input `fill_valid` into clock gate `_32510_`'s
-  enable (run top-clock-eco-3). The gate is clocked about 130 ps before the registers that the
-  port budget counts from, and the enable reaches it over a long wire (0.18 ns of slew). Three
-  ECO rounds did not close it: the first two balanced the gate's registers, the third kept a
-  15 ps setup margin, and the resizer could not buffer the enable net (`RSZ-0075`). Moving the
-  gate and its enable logic next to the port, or giving the enable a register, has not been
-  tried; the second changes the RTL.
-- Hold at SS misses by 9.5 ps on 23 paths from the top's counters into `snap_data` (1.7 ps on
-  5 at TT; FF passes). The third round delayed `snap_data`'s clock gate by two cells and timed
-  it on estimated wires, where these paths had 10 ps of slack. A fourth round without clock
-  edits (top-clock-eco-4, routed on kept guides) met hold by the flow's own extraction (+9.0
-  ps; setup -53.9 ps on the same enable path). It has had no final stage or sign-off yet.
-- Data slew misses on one pin, the input of the output buffer of `res_data[36]` (0.371 ns at SS
-  against 0.32 ns).
+- The top closed only after five ECO rounds on the routed database, each about two hours of
+  detailed route. The misses of each round came from wires whose routed delay no estimate in
+  the round saw: the resizer reads a net that it changes as a wire load model once extracted
+  parasitics are loaded (`EST-0027`), so the round's own slack before its route is not to be
+  trusted. The fifth round's two steps take such wires at their cause (a copy of a far clock
+  gate enable driver, repeaters on long two-pin wires), by rules that the log prints
+  (`runs/top_clock.rst`).
+- The tile's Liberty views give no `max_transition` on their pins, so sign-off judges no slew
+  at a tile pin. The top's ECO holds every two-pin net's load under 288 ps at SS on the flow's
+  own extraction, by OpenSTA; that figure is not a sign-off figure.
+- The tile clock pins arrive at 261.7 to 278.2 ps at SS, over the plan's 240 ps and 16.5 ps
+  apart against 10 (design review C3); the skew limit over every sink is met.
 - Routing only the changed nets after an ECO, keeping every other wire, met about half a million
   router violations within 20% of the first pass in each of three tries (the second and fourth
   rounds had 496 and 117 edits), for a cause not found; the rounds therefore route every net
   again on kept guides, about two hours each (`runs/top_clock.rst`).
 - The ECO measures port registers at FF by each register's capture clock delay; that measure
   did not reproduce sign-off's port skew at FF on top-clock-eco-2 (28.9 against 45.8 ps), and
-  the difference was not explained. Sign-off's own figure passes on top-clock-eco-3.
+  the difference was not explained. Sign-off's own figure passes on top-clock-eco-5.
 - The four-state simulation (`make xcheck`) runs on the RTL, so it does not depend on a run's
   netlists; it passes at this commit.
 - The shift SDC leaves hold between `clk` and `pclk` untimed and treats the resets as
@@ -169,10 +167,12 @@ one top route should run at a time.
 
 ## Release 1.0
 
-Release 1.0 has not been made, and the block is not signed off. `make signoff` from a clean
-clone takes about 11 hours of runs on this machine, longer than the machine lets a run go on
-(eight hours), and has not run to the end (`runs/release.rst`). The figures above are those of the closure run
-top-clock-eco-3, not of a release run.
+Release 1.0 has not been made. Both levels are signed off by the closure runs, but `make
+signoff` from a clean clone has not run to the end: with five ECO rounds of about two hours
+each it takes about 15 hours of runs on this machine, longer than the machine lets a run go on
+(eight hours). It is being run in a clean clone whose `build/` folder outlives a stop, so that
+it continues from its last finished stage (`runs/release.rst`). The figures above are those of
+the closure run top-clock-eco-5, not of a release run.
 
 ## Documents
 
