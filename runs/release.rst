@@ -35,33 +35,46 @@ the stage databases' times of the runs in `runs.rst`_ and of the started run bel
    * - top, detailed route
      - about 2 hours
      - top-clock-route-1
-   * - top, three clock ECO rounds (the first a new route of the whole top, the others on kept
+   * - top, five ECO rounds (the first a new route of the whole top, the others on kept
        guides)
-     - about 2.5, 2 and 2 hours
-     - top-clock-eco-1, top-clock-eco-2, top-clock-eco-3
+     - about 2.5, 2, 2, 2 and 2 hours on 8 to 12 threads
+     - top-clock-eco-1 to top-clock-eco-5
    * - top, final stage, GDS, views
      - about 20 minutes
-     - top-clock-eco-3
+     - top-clock-eco-5
    * - sign-off of both levels and the own checks
      - about 1 hour
-     - top-clock-eco-3
+     - top-clock-eco-5
 
-That is about 11 hours, more than one such stretch. Each stage saves a database and reruns
-only when the content of its inputs changes, so a ``make signoff`` in a clone whose ``build/``
+That is about 15 hours, about two such stretches. Each stage saves a database and reruns only
+when the content of its inputs changes, so a ``make signoff`` in a clone whose ``build/``
 folder outlives a stop continues from its last finished stage when started again.
 
-A started run
--------------
+The run
+-------
 
-A clean clone of commit 5c60d25 ran ``make signoff`` from an empty ``build/`` at 02:33, with
-an empty ``HOME`` and its processes pinned to four cores, beside the closure run
-top-clock-eco-3. It printed::
+A clean clone of commit 5c60d25 ran ``make signoff`` from an empty ``build/`` at 02:33 on
+2026-12-25, with an empty ``HOME`` and its processes pinned to four cores, beside the closure
+run top-clock-eco-3. It printed::
 
     PASS tile_build (2108 s)
 
 and its top reached global route (``5_1_grt.odb``). Its detailed route was stopped at about
 03:34, 9 minutes in, because with the closure run's route beside it the two held 41 of the
-machine's 47 GB and a route peaks at about 24 GB. It has not been started again, so it gives
-no verdict; its folder was kept outside the repository.
+machine's 47 GB and a route peaks at about 24 GB.
+
+At 10:50 the same clone was brought forward to commit 63ba5fd by a fast-forward pull. Between
+the two commits the flow changed only in the top's ECO script, its final stage and its make
+file (the fourth and fifth rounds, ``TOP_ECO=5``), none of them an input of a stage that had
+finished. ``make signoff TOP_THREADS=12`` was started again there, with the same empty
+``HOME``. It printed::
+
+    PASS tile_build (62 s)
+
+in which the tile's views were written again, with the stages before them up to date, and the
+top went on from its route stage: synthesis to global placement and the tree were not run
+again, as their inputs' content was unchanged. The top's thread count is 12 from the route
+stage on (4 before it). The run gives no verdict yet; it is to be continued in the same clone
+after each stop, and its record finished here when it ends.
 
 .. _runs.rst: runs.rst
