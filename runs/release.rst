@@ -1,8 +1,9 @@
 Release 1.0
 ===========
 
-Status: **not made**. No ``make signoff`` has run from a clean clone to the end, and the block
-is not signed off, so no commit is named as release 1.0.
+Status: **not made**. Both levels are signed off by the closure runs (tile-clock-1 and
+top-clock-eco-5), but no ``make signoff`` has run from a clean clone to the end, so no commit
+is named as release 1.0.
 
 What the release run is
 -----------------------
