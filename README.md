@@ -11,7 +11,8 @@ and the sort.
 
 Both levels are signed off. `signoff run signoff/obc_tile.toml --record` gives SIGNOFF PASS on
 the routed tile with its rebuilt clock tree (run tile-clock-1, `runs/top_clock.rst`; run again
-under `build/signoff/obc_tile` at the commit of the top's last run, with the same verdict).
+under `build/signoff/obc_tile` at the commit of the top's last run, with the same verdict,
+`runs/obc_tile/signoff.txt`).
 `signoff run signoff/obc_top.toml --record` gives SIGNOFF PASS with 29 checks passing on the
 routed top of run top-clock-eco-5 (`runs/obc_top/signoff.txt`), and `signoff/pending` is
 empty. That top has five ECO rounds on extracted parasitics: three balance the clock, and the
