@@ -15,9 +15,9 @@ repeated here. The design behind it is in *Dandong-OBC specification*.
 
 Both levels are signed off: ``signoff run`` gives SIGNOFF PASS on the tile (run tile-clock-1)
 and on the top (run top-clock-eco-5), and nothing stands in ``signoff/pending`` (section
-`Not signed off`_). No release run has been made yet (*Release 1.0* in the repository's run
-records). ``clk`` enters at the middle of the south
-edge, the top's trunk is an H-tree, and the trees of the tile and the top were rebuilt for it.
+`Sign-off status`_). No release run has been made yet (*Release 1.0* in the repository's run
+records). ``clk`` enters at the middle of the south edge, the top's trunk is an H-tree, and
+the trees of the tile and the top were rebuilt for it.
 The tile's figures come from its routed runs (tile-route-3, tile-clock-1) and the top's from
 the last routed top, run top-clock-eco-5, except where a table names an earlier run: pin
 places and the SRAM power rows were not measured again on that run.
@@ -661,10 +661,10 @@ For the core this means that a request sees the new records of a leaf only if th
 completed every fill of that leaf no later than the edge at which the request is accepted. Two
 requests to the same slot are independent, and their results leave in request order.
 
-Not signed off
-==============
+Sign-off status
+===============
 
-Nothing. The tile passes sign-off (``signoff run signoff/obc_tile.toml``, run tile-clock-1,
+Nothing is open. The tile passes sign-off (``signoff run signoff/obc_tile.toml``, run tile-clock-1,
 run again at the commit of run top-clock-eco-5 with the same verdict), and the top's last
 whole sign-off run (top-clock-eco-5) gives SIGNOFF PASS with 29 checks passing, with
 ``signoff/pending`` empty. The project's own checks pass on the same databases. What rests on
