@@ -75,7 +75,10 @@ finished. ``make signoff TOP_THREADS=12`` was started again there, with the same
 in which the tile's views were written again, with the stages before them up to date, and the
 top went on from its route stage: synthesis to global placement and the tree were not run
 again, as their inputs' content was unchanged. The top's thread count is 12 from the route
-stage on (4 before it). The run gives no verdict yet; it is to be continued in the same clone
-after each stop, and its record finished here when it ends.
+stage on (4 before it). Its detailed route printed 12,556 violations after the first pass and
+1,769 after the second, beside the closure run's sign-off and checks, and was still in its
+third pass at 12:45, when this record was written; the stop that follows ends it, so the route
+stage starts again from its beginning at the next start. The run gives no verdict yet; it is to
+be continued in the same clone after each stop, and its record finished here when it ends.
 
 .. _runs.rst: runs.rst
