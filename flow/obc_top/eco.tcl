@@ -22,9 +22,19 @@ set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"
 if {$eco_route ni {full incremental guided}} {
   utl::error FLW 86 "ECO_ROUTE is $eco_route: full, incremental or guided"
 }
-# ECO_RESUME=1 starts again from the round's saved unrouted database (${eco_to}_unrouted), at the
-# detailed route, after a stop in it.
+# A round runs in two sessions, so that a stop in its detailed route loses only that route:
+# ECO_STOP=unrouted ends the round after it saves its unrouted database (${eco_to}_unrouted), and
+# ECO_RESUME=1 starts from that database at the detailed route. The two give the same database
+# as one session would, since the second reads what the first saved and goes on with the same
+# commands.
+set eco_stop [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : ""}]
+if {$eco_stop ni {"" unrouted}} {
+  utl::error FLW 116 "ECO_STOP is $eco_stop: unrouted, or not set"
+}
 set eco_resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"}]
+if {$eco_resume && $eco_stop ne ""} {
+  utl::error FLW 117 "ECO_RESUME=1 and ECO_STOP=$eco_stop together would do nothing"
+}
 if {$eco_resume} {
   load_stage ${eco_to}_unrouted
 } else {
@@ -545,9 +555,12 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 save_stage ${eco_to}_unrouted
+if {$eco_stop eq "unrouted"} {
+  utl::info FLW 118 "ECO_STOP=unrouted: ${eco_to}_unrouted saved; the detailed route follows with ECO_RESUME=1."
+  exit
+}
 } else {
-  set ::clock_eco_nets {}
-  utl::info FLW 109 "[clock_eco_drop_idle_buffers] buffers that drive nothing taken out."
+  utl::info FLW 119 "ECO_RESUME=1: detailed route of ${eco_to}_unrouted as saved."
   global_connect
 }
 detailed_route -output_drc $build_dir/reports/${eco_to}_drc.rpt -verbose 1

@@ -113,6 +113,10 @@ $(TOP)/route.md5: $(TOP)/4_cts.odb flow/obc_top/route.tcl flow/obc_top/checks.tc
 $(TOP)/5_route.odb: $(TOP)/route.md5
 	$(TOP_OPENROAD) $(TOP)/logs/5_route.log flow/obc_top/route.tcl
 
+# Each round is two stages, each with its saved database: the repair to the unrouted database
+# (ECO_STOP=unrouted), then the detailed route from it (ECO_RESUME=1), so that a stop in the
+# route, which takes about two hours, does not undo the repair before it.
+#
 # Clock and timing ECO on the routed top (flow/obc_top/eco.tcl), which the final stage takes unless
 # TOP_ECO = 0: the tree stage's balance rests on placement estimates, which routing moved by -50
 # to +60 ps from branch to branch (top-clock-route-1).
@@ -121,8 +125,11 @@ $(TOP)/eco.md5: $(TOP)/5_route.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl 
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
-$(TOP)/5_3_eco.odb: $(TOP)/eco.md5
-	ECO_FROM=5_route ECO_TO=5_3_eco ECO_ROUTE=full $(TOP_OPENROAD) $(TOP)/logs/5_3_eco.log flow/obc_top/eco.tcl
+$(TOP)/5_3_eco_unrouted.odb: $(TOP)/eco.md5
+	ECO_STOP=unrouted ECO_FROM=5_route ECO_TO=5_3_eco ECO_ROUTE=full $(TOP_OPENROAD) $(TOP)/logs/5_3_eco_unrouted.log flow/obc_top/eco.tcl
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco_unrouted.odb
+	ECO_RESUME=1 ECO_FROM=5_route ECO_TO=5_3_eco ECO_ROUTE=full $(TOP_OPENROAD) $(TOP)/logs/5_3_eco.log flow/obc_top/eco.tcl
 
 # The second round measures the first round's own wires, and keeps the guides of every net that
 # it does not change, so that what it balances is what the final stage times.
@@ -131,8 +138,11 @@ $(TOP)/eco2.md5: $(TOP)/5_3_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
-$(TOP)/5_4_eco.odb: $(TOP)/eco2.md5
-	ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_4_eco.log flow/obc_top/eco.tcl
+$(TOP)/5_4_eco_unrouted.odb: $(TOP)/eco2.md5
+	ECO_STOP=unrouted ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_4_eco_unrouted.log flow/obc_top/eco.tcl
+
+$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco_unrouted.odb
+	ECO_RESUME=1 ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_4_eco.log flow/obc_top/eco.tcl
 
 # The third round, in the same way on the second's result.
 $(TOP)/eco3.md5: $(TOP)/5_4_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
@@ -140,8 +150,11 @@ $(TOP)/eco3.md5: $(TOP)/5_4_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
-$(TOP)/5_5_eco.odb: $(TOP)/eco3.md5
-	ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_5_eco.log flow/obc_top/eco.tcl
+$(TOP)/5_5_eco_unrouted.odb: $(TOP)/eco3.md5
+	ECO_STOP=unrouted ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_5_eco_unrouted.log flow/obc_top/eco.tcl
+
+$(TOP)/5_5_eco.odb: $(TOP)/5_5_eco_unrouted.odb
+	ECO_RESUME=1 ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_5_eco.log flow/obc_top/eco.tcl
 
 # The fourth and fifth rounds leave the clock tree alone (ECO_CLOCK=0), once the third had met
 # every clock limit at sign-off (top-clock-eco-3): they repair slew, setup and hold, and copy far
@@ -151,16 +164,22 @@ $(TOP)/eco4.md5: $(TOP)/5_5_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
-$(TOP)/5_6_eco.odb: $(TOP)/eco4.md5
-	ECO_CLOCK=0 ECO_FROM=5_5_eco ECO_TO=5_6_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_6_eco.log flow/obc_top/eco.tcl
+$(TOP)/5_6_eco_unrouted.odb: $(TOP)/eco4.md5
+	ECO_STOP=unrouted ECO_CLOCK=0 ECO_FROM=5_5_eco ECO_TO=5_6_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_6_eco_unrouted.log flow/obc_top/eco.tcl
+
+$(TOP)/5_6_eco.odb: $(TOP)/5_6_eco_unrouted.odb
+	ECO_RESUME=1 ECO_CLOCK=0 ECO_FROM=5_5_eco ECO_TO=5_6_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_6_eco.log flow/obc_top/eco.tcl
 
 $(TOP)/eco5.md5: $(TOP)/5_6_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
   flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
-$(TOP)/5_7_eco.odb: $(TOP)/eco5.md5
-	ECO_CLOCK=0 ECO_FROM=5_6_eco ECO_TO=5_7_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_7_eco.log flow/obc_top/eco.tcl
+$(TOP)/5_7_eco_unrouted.odb: $(TOP)/eco5.md5
+	ECO_STOP=unrouted ECO_CLOCK=0 ECO_FROM=5_6_eco ECO_TO=5_7_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_7_eco_unrouted.log flow/obc_top/eco.tcl
+
+$(TOP)/5_7_eco.odb: $(TOP)/5_7_eco_unrouted.odb
+	ECO_RESUME=1 ECO_CLOCK=0 ECO_FROM=5_6_eco ECO_TO=5_7_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_7_eco.log flow/obc_top/eco.tcl
 
 TOP_ECO ?= 5
 TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco 5_5_eco 5_6_eco 5_7_eco))
