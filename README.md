@@ -94,7 +94,9 @@ sign-off run. No release run has been made (`runs/release.rst`).
   result. `make top-eco4` and `make top-eco5` are rounds without clock edits on the third and
   fourth rounds' results: they repair slew, setup and hold, copy a clock gate enable's far
   driver next to its gate and put repeaters on long two-pin wires. `make top-final` takes the
-  round that `TOP_ECO` names (5, the default, down to 1) or the route stage (`TOP_ECO=0`). `make
+  round that `TOP_ECO` names (5, the default, down to 1) or the route stage (`TOP_ECO=0`). Each
+  round is two stages: its repair saves `5_N_eco_unrouted.odb`, and its detailed route starts
+  from that database, so a stop in the route does not undo the repair. `make
   top-image` draws the routed top, with the clock trunk in red, into `runs/obc_top/routed.png`. Each stage saves a database
   under `build/` and reruns only when the content of its inputs changes.
 - `make handoff` copies each level's final views into `build/handoff/obc_tile/` and
