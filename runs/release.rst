@@ -38,8 +38,9 @@ the stage databases' times of the runs in `runs.rst`_ and of the started run bel
      - top-clock-route-1
    * - top, five ECO rounds (the first a new route of the whole top, the others on kept
        guides)
-     - about 2.5, 2, 2, 2 and 2 hours on 8 to 12 threads
-     - top-clock-eco-1 to top-clock-eco-5
+     - detailed route 2 h 07, 2 h 05, 1 h 51, 1 h 53 and 1 h 59 on 8 to 12 threads; the
+       repair before it about 2.5 minutes in the fifth round
+     - top-clock-eco-1 to top-clock-eco-5 (``DRT-0267`` lines), the repair test below
    * - top, final stage, GDS, views
      - about 20 minutes
      - top-clock-eco-5
@@ -80,5 +81,19 @@ stage on (4 before it). Its detailed route printed 12,556 violations after the f
 third pass at 12:45, when this record was written; the stop that follows ends it, so the route
 stage starts again from its beginning at the next start. The run gives no verdict yet; it is to
 be continued in the same clone after each stop, and its record finished here when it ends.
+
+At 12:57 the clone was brought forward to commit b42fb79 (records only) and ``make signoff
+TOP_THREADS=12`` started again: ``PASS tile_build (62 s)``, and the top's route stage from its
+beginning. The flow then changed at commit 1bb6fb3, ahead of any ECO round of this run: each
+round is now two stages, its repair to ``5_N_eco_unrouted.odb`` (``ECO_STOP=unrouted``) and its
+detailed route from that database (``ECO_RESUME=1``), so that a stop in a round's route loses
+only the route. The repair half was run once on the closure's fourth-round database
+(``ECO_FROM=5_6_eco``, ``ECO_CLOCK=0``, guided, in the closure's ``build/``) at 12:58: it took
+2 minutes 25 seconds and wrote an unrouted database byte for byte equal to the one that the
+closure's fifth round had saved at 08:11 (``cmp``, md5 ``d99ec91f``). So the time of a round is
+its detailed route (1 h 51 min to 2 h 07 min in the closure rounds, from the ``DRT-0267``
+lines), and the rounds before the route are repeatable. The run is to be stopped once its route
+stage has saved ``5_route.odb`` and started again on the newest commit, so that its ECO rounds
+run as two stages.
 
 .. _runs.rst: runs.rst
