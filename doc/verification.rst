@@ -199,6 +199,11 @@ change only a tile's idle clock.
        bits are unknown, and the kit's clock gate model passes edges on an unknown enable, so
        ``make xcheck`` cannot show it either
 
+A probe that counts each tile's ``gated_clk`` edges through the top bench's 3000 idle cycles
+caught the first two on RTL copies with the change made in ``obc_tile`` (2,995 edges against
+0). It cannot stand in the top bench, because sign-off's ``design`` check fails a bench that
+reaches inside the design (``bench/inside``), so these two stay as survivors at the top.
+
 What these checks leave out
 ---------------------------
 
