@@ -96,4 +96,13 @@ lines), and the rounds before the route are repeatable. The run is to be stopped
 stage has saved ``5_route.odb`` and started again on the newest commit, so that its ECO rounds
 run as two stages.
 
+The route stage saved ``5_route.odb`` at 14:50 (1 h 53 min from its start, 0 violations after
+detailed route, 555,780 um of wire). The run was then stopped and started again on commit
+f8412fd (``PASS tile_build (61 s)``), and went on from the first ECO round's repair, with every
+stage before it up to date. Its databases are not the closure's: the closure's top floorplan was
+made with the earlier ``pins.tcl``, whose ``clk`` pin was 0.064 um wide (the first ECO round
+narrowed it), so every top stage from the floorplan on differs from the closure's (closure
+route: 560,802 um, 0 violations). The release run's figures are therefore its own, and are
+compared with the closure's below once it ends.
+
 .. _runs.rst: runs.rst
