@@ -295,6 +295,12 @@ proc eco_repeat_long_wires {limit cell spacing} {
   set repeaters 0
   set left 0
   foreach {pin slew} $pins {
+    # an input port's own slew comes from its driving cell, which no repeater changes
+    if {[get_pins -quiet $pin] eq "" && [get_ports -quiet $pin] ne ""} {
+      utl::info FLW 120 "slew $slew ps at port $pin left: it is set by the port's driving cell."
+      incr left
+      continue
+    }
     set net [get_nets -of_objects [get_pins $pin]]
     set members [get_pins -of_objects $net]
     set drivers [get_pins -of_objects $net -filter "direction == output"]
