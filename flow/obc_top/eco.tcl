@@ -301,6 +301,12 @@ proc eco_repeat_long_wires {limit cell spacing} {
       incr left
       continue
     }
+    # a driver's own slew rises with its load, and its load pins are listed on their own
+    if {[get_property [get_pins $pin] direction] eq "output"} {
+      utl::info FLW 121 "slew $slew ps at driver pin $pin left: its load pins are judged on their own."
+      incr left
+      continue
+    }
     set net [get_nets -of_objects [get_pins $pin]]
     set members [get_pins -of_objects $net]
     set drivers [get_pins -of_objects $net -filter "direction == output"]
