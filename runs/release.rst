@@ -105,4 +105,24 @@ narrowed it), so every top stage from the floorplan on differs from the closure'
 route: 560,802 um, 0 violations). The release run's figures are therefore its own, and are
 compared with the closure's below once it ends.
 
+Its first ECO round then stopped twice in the long-wire step (``eco_repeat_long_wires``), each
+time with ``STA-2204`` and ``FAIL top_build``, on slew violators of a kind that the closure's
+fifth round had not met:
+
+- the input port ``test_mode`` (312.6 ps), which the step read as a cell pin (commit 601bbf9
+  leaves a port with note ``FLW-0120``, since its slew comes from the port's driving cell)
+- the driver pin ``_29391_/Y`` (312.3 ps), which the step read as a load (commit 360e0ed leaves
+  a driver pin with note ``FLW-0121``, since its load pins are listed on their own)
+
+Both fixes only skip entries that made the step fail before, so the closure's rounds, which
+never met such an entry, are unchanged by them. Started again at 15:47 on commit 360e0ed, the
+round's repair ended at 15:59 with::
+
+    [INFO FLW-0114] 29 load pins over 288.0 ps: 51 repeaters added, 10 left.
+    [INFO FLW-0090] after repair, before the route: setup WNS 15.2 TNS 0.0, hold WNS 10.0 TNS 0.0 ps
+    [INFO FLW-0091] ECO: 641 cells new, resized or moved; 33003 nets routed again.
+    [INFO FLW-0118] ECO_STOP=unrouted: 5_3_eco_unrouted saved; the detailed route follows with ECO_RESUME=1.
+
+and its detailed route started from the saved database (``FLW-0119``).
+
 .. _runs.rst: runs.rst
