@@ -171,11 +171,12 @@ top route should run at a time.
 ## Release 1.0
 
 Release 1.0 has not been made. Both levels are signed off by the closure runs, but `make
-signoff` from a clean clone has not run to the end: with five ECO rounds of about two hours
-each it takes about 15 hours of runs on this machine, longer than the machine lets a run go on
-(eight hours). It is being run in a clean clone whose `build/` folder outlives a stop, so that
-it continues from its last finished stage (`runs/release.rst`). The figures above are those of
-the closure run top-clock-eco-5, not of a release run.
+signoff` from a clean clone has not run to the end: its top route and five ECO rounds take
+about two hours of detailed route each, about 15 hours of runs on this machine, longer than
+the machine lets a run go on (eight hours). It is being run in a clean clone whose `build/`
+folder outlives a stop, so that it continues from its last finished stage, and an ECO round
+from its saved repair (`runs/release.rst`). The figures above are those of the closure run
+top-clock-eco-5, not of a release run.
 
 ## Documents
 
