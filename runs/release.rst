@@ -125,4 +125,22 @@ round's repair ended at 15:59 with::
 
 and its detailed route started from the saved database (``FLW-0119``).
 
+That route ended at 18:03 with 0 violations (1 h 41 min), and the check after it stopped the
+round::
+
+    Warning: There is 1 unclocked register/latch pin.
+      u_bank0.u_macro/clk
+    Warning: There are 250 unconstrained endpoints.
+    [ERROR FLW-0041] check_setup found unconstrained or unclocked paths
+
+so the routed database was not saved. The cause is in the clock balance. It moved a unit onto
+the tree net ``u_feeder1/clock_leaf_split_net11448``, which is driven inside the module
+instance ``u_feeder1``, through a new feed buffer (``clock_eco_feed_5``) in the top module,
+and joined the two by odb alone. In the session that made the change the path timed, but once
+the database was read again the feed buffer's input had no driver, and the chain to
+``u_bank0.u_macro/clk`` (``clock_eco_feed_4``, ``clock_tap_buffer11459``) had no clock. The
+closure's rounds never chose a net inside a module. The balance now takes only nets driven in
+the unit's own module, and the route stage checks the saved database, read again, before its
+route, so that such a fault stops the round in minutes.
+
 .. _runs.rst: runs.rst

@@ -120,7 +120,7 @@ proc clock_eco_unit_term {pin_name} {
 
 # Nets of the ungated tree that a unit may move to: driven by a tree buffer, no net that drives a
 # tile or an SRAM, no delay chain's net. Trunk nets count: a clock gate's pin adds about 1 fF.
-# Each entry: net, driver centre x y in um, late arrival at the driver's output.
+# Each entry: net name, driver centre x y in um, late arrival at the driver's output.
 proc clock_eco_candidates {root} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set found {}
@@ -138,7 +138,7 @@ proc clock_eco_candidates {root} {
     }
     if {$macro} continue
     lassign [clock_term_center [$net getFirstOutput]] x y
-    lappend found [list $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [clock_late_arrival $driver]]
+    lappend found [list [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [clock_late_arrival $driver]]
   }
   return $found
 }
@@ -287,10 +287,21 @@ proc clock_eco_move {pin_name error candidates reach} {
         dict set below [[lindex $pair 0] getName] 1
       }
     }
+    # Candidates go by name, since an earlier move may have taken a candidate's buffer and net
+    # out: the release run's first try joined an SRAM's feed buffer to such a net, whose pin then
+    # had no driver once the database was read again. A net driven inside another module is left
+    # out too, since odb would join a top-level pin to it without the module's port.
+    set block [ord::get_db_block]
+    set unit_module [[$term getInst] getModule]
     set best ""
     foreach candidate $candidates {
-      lassign $candidate net cx cy driver_arrival
+      lassign $candidate net_name cx cy driver_arrival
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} continue
       if {$net eq [$term getNet] || [dict exists $below [$net getName]]} continue
+      set output [$net getFirstOutput]
+      set net_module [expr {$output eq "NULL" ? [[ord::get_db_block] getTopModule] : [[$output getInst] getModule]}]
+      if {$net_module ne $unit_module} continue
       if {[dict exists $::clock_eco_added [$net getName]] && [dict get $::clock_eco_added [$net getName]] >= 2} continue
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       if {$distance > $reach} continue

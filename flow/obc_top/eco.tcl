@@ -574,6 +574,8 @@ if {$eco_stop eq "unrouted"} {
 } else {
   utl::info FLW 119 "ECO_RESUME=1: detailed route of ${eco_to}_unrouted as saved."
   global_connect
+  # the saved database, read again, before two hours of route
+  check_top_stage
 }
 detailed_route -output_drc $build_dir/reports/${eco_to}_drc.rpt -verbose 1
 global_connect
