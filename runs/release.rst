@@ -133,14 +133,20 @@ round::
     Warning: There are 250 unconstrained endpoints.
     [ERROR FLW-0041] check_setup found unconstrained or unclocked paths
 
-so the routed database was not saved. The cause is in the clock balance. It moved a unit onto
-the tree net ``u_feeder1/clock_leaf_split_net11448``, which is driven inside the module
-instance ``u_feeder1``, through a new feed buffer (``clock_eco_feed_5``) in the top module,
-and joined the two by odb alone. In the session that made the change the path timed, but once
-the database was read again the feed buffer's input had no driver, and the chain to
-``u_bank0.u_macro/clk`` (``clock_eco_feed_4``, ``clock_tap_buffer11459``) had no clock. The
-closure's rounds never chose a net inside a module. The balance now takes only nets driven in
-the unit's own module, and the route stage checks the saved database, read again, before its
-route, so that such a fault stops the round in minutes.
+so the routed database was not saved. The cause is in the clock balance, which draws its
+candidate nets once a pass and moves units one by one. An earlier move took
+``clock_leaf_split_buffer11454`` and its net out of the tree, and a later move of
+``u_bank0.u_macro/clk`` then joined a new feed buffer (``clock_eco_feed_4``) to the removed
+net, whose name its log line printed as empty (``to clock_eco_feed_4_net from  (41.3 um``).
+The session that made the change timed the path, but once the database was read again,
+OpenSTA listed the feed buffer's input on no net (``report_net``), so the SRAM's clock pin had
+no clock. A repeat of the round's repair, with the fix below only half made, met the same
+fault, and the check on the database read again found it in two minutes.
+
+Commit f8ea262 (completed in the commit after it) looks candidates up by name at each move and
+skips one that is gone, and the route stage now runs the stage check on the saved database
+before it routes, so that such a fault stops a round in minutes. The closure's rounds, whose
+databases were read again and signed off, never chose a removed net. The run was started again
+at 18:27 from the first round's repair, and is ended by this stop.
 
 .. _runs.rst: runs.rst

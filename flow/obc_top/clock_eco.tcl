@@ -289,19 +289,14 @@ proc clock_eco_move {pin_name error candidates reach} {
     }
     # Candidates go by name, since an earlier move may have taken a candidate's buffer and net
     # out: the release run's first try joined an SRAM's feed buffer to such a net, whose pin then
-    # had no driver once the database was read again. A net driven inside another module is left
-    # out too, since odb would join a top-level pin to it without the module's port.
+    # had no driver once the database was read again.
     set block [ord::get_db_block]
-    set unit_module [[$term getInst] getModule]
     set best ""
     foreach candidate $candidates {
       lassign $candidate net_name cx cy driver_arrival
       set net [$block findNet $net_name]
       if {$net eq "NULL"} continue
       if {$net eq [$term getNet] || [dict exists $below [$net getName]]} continue
-      set output [$net getFirstOutput]
-      set net_module [expr {$output eq "NULL" ? [[ord::get_db_block] getTopModule] : [[$output getInst] getModule]}]
-      if {$net_module ne $unit_module} continue
       if {[dict exists $::clock_eco_added [$net getName]] && [dict get $::clock_eco_added [$net getName]] >= 2} continue
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       if {$distance > $reach} continue
