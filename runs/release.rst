@@ -147,6 +147,16 @@ Commit f8ea262 (completed in the commit after it) looks candidates up by name at
 skips one that is gone, and the route stage now runs the stage check on the saved database
 before it routes, so that such a fault stops a round in minutes. The closure's rounds, whose
 databases were read again and signed off, never chose a removed net. The run was started again
-at 18:27 from the first round's repair, and is ended by this stop.
+at 18:28 on commit 9a8509d (``PASS tile_build (40 s)``). Its first round's repair moved
+``u_bank0.u_macro/clk`` to ``clock_eco_feed_4_net from clknet_2_1_0_clock_root_gates_column_93_net``
+and ended with::
+
+    [INFO FLW-0114] 29 load pins over 288.0 ps: 51 repeaters added, 10 left.
+    [INFO FLW-0090] after repair, before the route: setup WNS 15.2 TNS 0.0, hold WNS 10.0 TNS 0.0 ps
+    [INFO FLW-0118] ECO_STOP=unrouted: 5_3_eco_unrouted saved; the detailed route follows with ECO_RESUME=1.
+
+The route stage read the saved database, passed the stage check on it, and was in its detailed
+route at 18:43, when this record was written. This stop ends it, and the next start goes on
+from ``5_3_eco_unrouted.odb``.
 
 .. _runs.rst: runs.rst
