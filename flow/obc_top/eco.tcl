@@ -436,15 +436,23 @@ proc on_rail_band {inst} {
   return 0
 }
 
-# Only new and changed cells move in legalization: the rest are locked around it.
+# Only new and changed cells move in legalization: the rest are locked around it. A cell is
+# unchanged only if its name, master and place are as before the repair: a new cell can take the
+# name of one that the round took out (the delay cells' count starts again in each round), and
+# locked at its unlegalized place it failed the placement check (DPL-0006, release run, second
+# round, clock_eco_delay_9 and five more).
 set changed {}
 set off_rail 0
+set renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     lappend changed $inst
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+  } elseif {[lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+    lappend changed $inst
+    incr renamed
   } elseif {[$inst getPlacementStatus] eq "PLACED" && [on_rail_band $inst]} {
     incr off_rail
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -452,6 +460,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 89 "[llength $rail_bands] weak rail bands, $off_rail cells moved off them."
+utl::info FLW 122 "$renamed cells with an earlier cell's name and master at a new place are legalized as new."
 detailed_placement
 foreach blockage $rail_blockages {
   odb::dbBlockage_destroy $blockage
