@@ -156,7 +156,41 @@ and ended with::
     [INFO FLW-0118] ECO_STOP=unrouted: 5_3_eco_unrouted saved; the detailed route follows with ECO_RESUME=1.
 
 The route stage read the saved database, passed the stage check on it, and was in its detailed
-route at 18:43, when this record was written. This stop ends it, and the next start goes on
-from ``5_3_eco_unrouted.odb``.
+route at 18:43, when that session's record was written. The stop ended it.
+
+On 2026-12-25 at 18:57 ``make signoff TOP_THREADS=12`` was started again on commit 0f13ea0
+(records only): ``PASS tile_build (44 s)``, then the first round's detailed route from
+``5_3_eco_unrouted.odb``. It ended at 20:28 (1 h 31 min, 12,995 violations after the first
+pass, 1,900 after the second, 0 after the last) and saved ``5_3_eco.odb``. From its log::
+
+    [INFO FLW-0090] after the ECO, extracted: setup WNS -122.0 TNS -3851.6, hold WNS -53.8 TNS -2236.2 ps
+    [INFO FLW-0098] 6189 top register clock pins after the ECO, extracted: 430.4, 1% 435.8, median 458.0, 99% 536.0, max 561.7 ps
+
+The second round's repair then stopped at its placement check, with ``FAIL top_build (5740 s)``::
+
+    [WARNING DPL-0006] Site aligned check failed (6).
+     clock_eco_delay_17
+     ...
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The round's clock balance had taken out six delay cells of the first round
+(``clock_eco_delay_9``, ``17``, ``18``, ``22``, ``36`` and ``37``) and put in new ones, and the
+delay cells' count starts again in each round, so new cells took those names. The legalization
+step locked every cell whose name and master were as before the repair, so the new cells were
+locked at their unlegalized places. Commit d31f9f3 counts a cell as unchanged only if its place is
+as before too (note ``FLW-0122``); a cell that the round did not touch keeps its place, so the
+rounds that passed are unchanged by it. The second round's repair was run once with it, outside
+the release clone, on a copy of the first round's routed database (``ECO_FROM=5_3_eco``,
+guided, 3 threads), and saved its unrouted database at 20:47::
+
+    [INFO FLW-0090] after repair, before the route: setup WNS 15.1 TNS 0.0, hold WNS 10.0 TNS 0.0 ps
+    [INFO FLW-0122] 6 cells with an earlier cell's name and master at a new place are legalized as new.
+    [INFO FLW-0091] ECO: 273 cells new, resized or moved; 576 nets changed, 364 of them lose their wires.
+    [INFO FLW-0118] ECO_STOP=unrouted: 5_4_eco_unrouted saved; the detailed route follows with ECO_RESUME=1.
+
+Since the ECO script is an input of every round, the release run started again at 20:35 on
+commit d31f9f3 runs the first round again: its repair printed ``FLW-0122`` with 0 cells and
+``645 cells new, resized or moved`` and saved an unrouted database of the same size as the one
+before, and its detailed route followed.
 
 .. _runs.rst: runs.rst
