@@ -191,6 +191,10 @@ guided, 3 threads), and saved its unrouted database at 20:47::
 Since the ECO script is an input of every round, the release run started again at 20:35 on
 commit d31f9f3 runs the first round again: its repair printed ``FLW-0122`` with 0 cells and
 ``645 cells new, resized or moved`` and saved an unrouted database of the same size as the one
-before, and its detailed route followed.
+before, and its detailed route followed. That route ended at 22:14 (1 h 31 min, the same
+violation counts pass by pass as before) and saved a ``5_3_eco.odb`` byte for byte equal to the
+one of 20:28 (``cmp``, md5 ``f58f56a1``): on 12 threads the round's detailed route repeats
+exactly. The second round's repair then saved at 22:18 an unrouted database byte for byte equal
+to the one of the trial on 3 threads above, and its detailed route started.
 
 .. _runs.rst: runs.rst
