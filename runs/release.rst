@@ -197,4 +197,29 @@ one of 20:28 (``cmp``, md5 ``f58f56a1``): on 12 threads the round's detailed rou
 exactly. The second round's repair then saved at 22:18 an unrouted database byte for byte equal
 to the one of the trial on 3 threads above, and its detailed route started.
 
+The second round's route ended at 23:53 (1 h 35 min; 12,851 violations after the first pass,
+2,092 after the second, 0 after the ninth) and saved ``5_4_eco.odb``::
+
+    [INFO FLW-0090] after the ECO, extracted: setup WNS -153.0 TNS -936.6, hold WNS -24.6 TNS -640.8 ps
+    [INFO FLW-0098] 6189 top register clock pins after the ECO, extracted: 417.5, 1% 424.5, median 458.1, 99% 492.5, max 506.3 ps
+
+The third round's repair saved ``5_5_eco_unrouted.odb`` at about 00:07 on 2026-12-26::
+
+    [INFO FLW-0114] 29 load pins over 288.0 ps: 6 repeaters added, 23 left.
+    [INFO FLW-0090] after repair, before the route: setup WNS 15.8 TNS 0.0, hold WNS 9.9 TNS 0.0 ps
+    [INFO FLW-0122] 0 cells with an earlier cell's name and master at a new place are legalized as new.
+    [INFO FLW-0091] ECO: 178 cells new, resized or moved; 360 nets changed, 196 of them lose their wires.
+    [INFO FLW-0118] ECO_STOP=unrouted: 5_5_eco_unrouted saved; the detailed route follows with ECO_RESUME=1.
+
+Its detailed route started from the saved database (``FLW-0119``) and was running when this
+record was written; the stop that follows ends it, and the next start goes on from
+``5_5_eco_unrouted.odb``. Left: the routes of rounds three to five (about 1 h 35 min each in
+this run so far, on 12 threads), the repairs of rounds four and five (about 4 to 10 minutes
+each), the final stage, both sign-offs and the own checks, about 7 hours. The setup miss of
+-153.0 ps (TNS -936.6 ps) after the second round, on the flow's own extraction, is larger than
+any that the closure's rounds left between rounds (-87.6 ps after the first, -55.6 ps at most
+after the later ones, ``runs/top_clock.rst``); its paths were not read. The third round's repair
+brought it to +15.8 ps on estimates before its route, and whether the routed rounds close it is
+open.
+
 .. _runs.rst: runs.rst
