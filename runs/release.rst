@@ -218,8 +218,13 @@ this run so far, on 12 threads), the repairs of rounds four and five (about 4 to
 each), the final stage, both sign-offs and the own checks, about 7 hours. The setup miss of
 -153.0 ps (TNS -936.6 ps) after the second round, on the flow's own extraction, is larger than
 any that the closure's rounds left between rounds (-87.6 ps after the first, -55.6 ps at most
-after the later ones, ``runs/top_clock.rst``); its paths were not read. The third round's repair
-brought it to +15.8 ps on estimates before its route, and whether the routed rounds close it is
-open.
+after the later ones, ``runs/top_clock.rst``). Its endpoints were listed once outside the
+release clone, from a copy of ``5_4_eco.odb`` extracted as the ECO does (``report_checks -format
+end`` at SS): the clock gate enable ``_32523_/ENA`` at -153.0 ps, then
+``u_resbuf.read_ptr_q[4:1]`` and ``result_raw_valid_reg`` at -144.3 to -77.2 ps, the result
+buffer's enable and valid logic, which is where the closure's fourth and fifth rounds also
+missed (the ``fill_valid`` enable path, ``RSZ-0075``). The paths themselves were not read. The
+third round's repair brought the top to +15.8 ps on estimates before its route, and whether the
+routed rounds close it is open.
 
 .. _runs.rst: runs.rst
