@@ -221,9 +221,9 @@ any that the closure's rounds left between rounds (-87.6 ps after the first, -55
 after the later ones, ``runs/top_clock.rst``). Its endpoints were listed once outside the
 release clone, from a copy of ``5_4_eco.odb`` extracted as the ECO does (``report_checks -format
 end`` at SS): the clock gate enable ``_32523_/ENA`` at -153.0 ps, then
-``u_resbuf.read_ptr_q[4:1]`` and ``result_raw_valid_reg`` at -144.3 to -77.2 ps, the result
-buffer's enable and valid logic, which is where the closure's fourth and fifth rounds also
-missed (the ``fill_valid`` enable path, ``RSZ-0075``). The paths themselves were not read. The
+``u_resbuf.read_ptr_q[4:1]`` and ``result_raw_valid_reg`` at -144.3 to -77.2 ps. The closure's
+later rounds missed at a clock gate enable too, but at another gate (``fill_valid`` to
+``_32510_/ENA``); the paths to these endpoints were not read. The
 third round's repair brought the top to +15.8 ps on estimates before its route, and whether the
 routed rounds close it is open.
 
