@@ -223,8 +223,23 @@ release clone, from a copy of ``5_4_eco.odb`` extracted as the ECO does (``repor
 end`` at SS): the clock gate enable ``_32523_/ENA`` at -153.0 ps, then
 ``u_resbuf.read_ptr_q[4:1]`` and ``result_raw_valid_reg`` at -144.3 to -77.2 ps. The closure's
 later rounds missed at a clock gate enable too, but at another gate (``fill_valid`` to
-``_32510_/ENA``); the paths to these endpoints were not read. The
-third round's repair brought the top to +15.8 ps on estimates before its route, and whether the
+``_32510_/ENA``). The three worst paths were then read on the same copy (``report_checks
+-fields {fanout cap slew}``, SS, 00:14 on 2026-12-26). All three start at the input port
+``res_ready`` (input delay 400.0 ps after a launch clock latency of 446.6 ps) and share their
+first four stages::
+
+    1.1   13.2    3.9  850.5 v res_ready (in)
+   30.6  153.1   44.6  895.0 v input11109/Y (BUFx2_ASAP7_75t_L)
+   23.9  116.6  180.2 1075.2 v _17799_/Y (AO21x2_ASAP7_75t_SL)
+    2.4   90.7  149.1 1224.3 ^ _17813_/Y (NAND2x1_ASAP7_75t_R)
+
+(columns: cap fF, slew ps, delay ps, time ps). The input buffer drives 30.6 fF and the AO21
+after it 23.9 fF, so two long routed wires give 0.37 ns of the path. To the clock gate
+``_32523_`` one inverter follows (arrival 1284.8 ps against 1131.9 ps required; the gate's
+clock comes 312.3 ps after the edge, 134 ps earlier than the launch); to
+``u_resbuf.read_ptr_q[4]`` and ``[3]`` four and three more gates follow (arrival 1362.4 and
+1355.6 ps, capture latency 385.5 ps). The miss is thus the routed wire of the ``res_ready``
+input and of the gate after its buffer, not logic depth. The third round's repair brought the top to +15.8 ps on estimates before its route, and whether the
 routed rounds close it is open.
 
 .. _runs.rst: runs.rst
