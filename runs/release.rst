@@ -242,4 +242,23 @@ clock comes 312.3 ps after the edge, 134 ps earlier than the launch); to
 input and of the gate after its buffer, not logic depth. The third round's repair brought the top to +15.8 ps on estimates before its route, and whether the
 routed rounds close it is open.
 
+The run on 2026-12-26
+---------------------
+
+The run went on at 00:30 on 2026-12-26 from the clone at commit d31f9f3 (pulled forward to the
+record commits, which change no flow input). The tile's build passed in 53 s (views only), and
+the top's third round started its detailed route from ``5_5_eco_unrouted.odb`` at 00:32. It
+ended at 02:08 (1 h 36 min; 12,705 violations after the first pass, 1,915 after the second, 0
+after the eighth) and saved ``5_5_eco.odb``. The fourth round's repair measured it and saved
+``5_6_eco_unrouted.odb`` at 02:11::
+
+    [INFO FLW-0090] routed, extracted: setup WNS -31.9 TNS -49.2, hold WNS 4.3 TNS 0.0 ps
+    [INFO FLW-0114] 22 load pins over 288.0 ps: 1 repeaters added, 21 left.
+    [INFO FLW-0090] after repair, before the route: setup WNS 15.3 TNS 0.0, hold WNS 10.1 TNS 0.0 ps
+    [INFO FLW-0091] ECO: 52 cells new, resized or moved; 107 nets changed, 65 of them lose their wires.
+
+The second round's miss of -153.0 ps is thus down to -31.9 ps after the third round's route,
+within what the closure's rounds left between rounds. The fourth round's detailed route
+started at 02:11.
+
 .. _runs.rst: runs.rst
