@@ -261,4 +261,16 @@ The second round's miss of -153.0 ps is thus down to -31.9 ps after the third ro
 within what the closure's rounds left between rounds. The fourth round's detailed route
 started at 02:11.
 
+The fourth round's route ended at about 03:50 (1 h 39 min; 12,738 violations after the first
+pass, 1,890 after the second, 0 after the seventh) and saved ``5_6_eco.odb``. The fifth round's
+repair measured it and saved ``5_7_eco_unrouted.odb`` at 03:53::
+
+    [INFO FLW-0090] routed, extracted: setup WNS 14.1 TNS 0.0, hold WNS 9.5 TNS 0.0 ps
+    [INFO FLW-0114] 21 load pins over 288.0 ps: 0 repeaters added, 21 left.
+    [INFO FLW-0090] after repair, before the route: setup WNS 16.8 TNS 0.0, hold WNS 10.1 TNS 0.0 ps
+    [INFO FLW-0091] ECO: 9 cells new, resized or moved; 16 nets changed, 9 of them lose their wires.
+
+After the fourth round's route the top meets setup and hold on the flow's own extraction at SS;
+that is the flow's figure, not sign-off's. The fifth round's detailed route started at 03:53.
+
 .. _runs.rst: runs.rst
