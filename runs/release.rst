@@ -273,4 +273,25 @@ repair measured it and saved ``5_7_eco_unrouted.odb`` at 03:53::
 After the fourth round's route the top meets setup and hold on the flow's own extraction at SS;
 that is the flow's figure, not sign-off's. The fifth round's detailed route started at 03:53.
 
+The fifth round's route ended at 05:32 (1 h 36 min of detailed route; 12,891 violations after
+the first pass, 1,833 after the second, 0 at the end) and saved ``5_7_eco.odb``::
+
+    [INFO FLW-0090] after the ECO, extracted: setup WNS 16.7 TNS 0.0, hold WNS 8.9 TNS 0.0 ps
+    [INFO FLW-0098] 6189 top register clock pins after the ECO, extracted: 419.9, 1% 429.3, median 457.2, 99% 485.4, max 513.1 ps
+
+The final stage followed and wrote the top's views (LEF, Liberty for SS, TT and FF, netlist,
+SPEF, SDC)::
+
+    [INFO FLW-0058] Scan chains checked: 4 chains, 6370 flops, one clock each.
+    [INFO FLW-0080] extracted: setup WNS 16.7 TNS 0.0, hold WNS 8.9 TNS 0.0 ps
+    [INFO FLW-0033] 32514 cells: LVT 33.7% RVT 60.2% SLVT 6.1%
+
+``make signoff`` printed ``PASS top_build (18231 s)`` at 05:35 (this start's share of the top's
+build: the third to fifth rounds and the final stage) and started the tile's sign-off. These
+figures are the flow's, on its own extraction; they differ from the closure run's
+(top-clock-eco-5) because the ECO fix of commit d31f9f3 changed the second round. Neither
+level's sign-off of the release run had ended when this record was written; a stop ends them,
+and the next start of ``make signoff`` passes both builds from their saved stages and runs the
+sign-offs and the own checks again from their start.
+
 .. _runs.rst: runs.rst

@@ -175,8 +175,9 @@ signoff` from a clean clone has not run to the end: its top route and five ECO r
 about two hours of detailed route each, about 15 hours of runs on this machine, longer than
 the machine lets a run go on (eight hours). It is being run in a clean clone whose `build/`
 folder outlives a stop, so that it continues from its last finished stage, and an ECO round
-from its saved repair (`runs/release.rst`). It has routed the first four ECO rounds and saved
-the fifth round's repair; the fifth round's route, the final stage and the sign-offs remain. The figures above are those of the closure run
+from its saved repair (`runs/release.rst`). It has built both levels to their final
+stages and views (the top's build step passed); the sign-offs of both levels, the own checks,
+the hand-off views and the reports remain. The figures above are those of the closure run
 top-clock-eco-5, not of a release run.
 
 ## Documents
