@@ -289,9 +289,28 @@ SPEF, SDC)::
 ``make signoff`` printed ``PASS top_build (18231 s)`` at 05:35 (this start's share of the top's
 build: the third to fifth rounds and the final stage) and started the tile's sign-off. These
 figures are the flow's, on its own extraction; they differ from the closure run's
-(top-clock-eco-5) because the ECO fix of commit d31f9f3 changed the second round. Neither
-level's sign-off of the release run had ended when this record was written; a stop ends them,
-and the next start of ``make signoff`` passes both builds from their saved stages and runs the
-sign-offs and the own checks again from their start.
+(top-clock-eco-5) because the ECO fix of commit d31f9f3 changed the second round. The sign-offs followed::
+
+    PASS tile_signoff (215 s)
+    FAIL top_signoff (902 s)
+        SIGNOFF FAIL obc_top (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The tile's sign-off gave SIGNOFF PASS with 27 checks passing. The top's failed one check,
+``electrical``: 19 pins over the data slew limit of 0.32 ns in each mode and corner. At SS
+(``max_slew.rpt`` of the sign-off run) the worst pin is ``clone_1_u_feeder3__504_/SE`` at
+0.370 ns, and 18 pins ``A1`` of cells ``_26625_`` to ``_26692_`` follow at 0.336 to 0.345 ns;
+those 18 pins are loads of one net, ``net7653``, that the fifth round's repair printed as left
+(``FLW-0113 slew 327.2 ps at _26687_/A1 left: its net net7653 is not one driver to one
+load``). The ECO repairs slew only on nets of one driver and one load (``FLW-0114``), so a net
+of many loads whose slew grows in a later round is left to sign-off. Setup (+16.7 ps) and hold
+(+8.9 ps) passed in sign-off's ``slack`` check. In the closure run (top-clock-eco-5) the worst
+data slew was 0.290 ns; the release run's ECO rounds differ from the closure's from the
+second round on, through the fix of commit d31f9f3. The ``lock`` check is not applicable in
+the clone, since the clone has no locked limits beside it to compare. The own checks were
+running when this record was written; a stop ends them.
+
+Release 1.0 is therefore not made: the top as ``make signoff`` builds it at this commit misses
+sign-off on data slew. What it needs is a repair of data slew on nets of more than one load in
+the ECO, and a rebuild of the ECO rounds that it changes.
 
 .. _runs.rst: runs.rst

@@ -133,6 +133,9 @@ top route should run at a time.
   trusted. The fifth round's two steps take such wires at their cause (a copy of a far clock
   gate enable driver, repeaters on long two-pin wires), by rules that the log prints
   (`runs/top_clock.rst`).
+- The top ECO repairs data slew only on nets with one driver and one load. The release run's
+  top (`runs/release.rst`) failed sign-off on 19 pins over 0.32 ns, 18 of them loads of one net,
+  which the ECO printed as left (`FLW-0113`). The closure run met the limit (0.290 ns).
 - The tile's Liberty views give no `max_transition` on their pins, so sign-off judges no slew
   at a tile pin. The top's ECO holds every two-pin net's load under 288 ps at SS on the flow's
   own extraction, by OpenSTA; that figure is not a sign-off figure.
@@ -176,8 +179,12 @@ about two hours of detailed route each, about 15 hours of runs on this machine, 
 the machine lets a run go on (eight hours). It is being run in a clean clone whose `build/`
 folder outlives a stop, so that it continues from its last finished stage, and an ECO round
 from its saved repair (`runs/release.rst`). It has built both levels to their final
-stages and views (the top's build step passed); the sign-offs of both levels, the own checks,
-the hand-off views and the reports remain. The figures above are those of the closure run
+stages and views. Its tile gave SIGNOFF PASS, but its top gave SIGNOFF FAIL on one check,
+`electrical`: 19 pins over the 0.32 ns data slew limit, worst 0.370 ns at SS, 18 of them loads
+of one net. The ECO repairs slew only on nets with one driver and one load, and the release
+run's rounds differ from the closure's from the second round on (commit d31f9f3). Release 1.0
+therefore needs a slew repair on nets with more than one load in the ECO, and the ECO rounds
+built again. The figures above are those of the closure run
 top-clock-eco-5, not of a release run.
 
 ## Documents
