@@ -301,7 +301,12 @@ The tile's sign-off gave SIGNOFF PASS with 27 checks passing. The top's failed o
 0.370 ns, and 18 pins ``A1`` of cells ``_26625_`` to ``_26692_`` follow at 0.336 to 0.345 ns;
 those 18 pins are loads of one net, ``net7653``, that the fifth round's repair printed as left
 (``FLW-0113 slew 327.2 ps at _26687_/A1 left: its net net7653 is not one driver to one
-load``). The ECO repairs slew only on nets of one driver and one load (``FLW-0114``), so a net
+load``). Read on a copy of the release run's ``5_7_eco.odb`` (OpenROAD, 05:57): ``net7653`` is
+driven by ``place7654`` (``BUFx6f_ASAP7_75t_L``) and has 21 pins; the pin ``SE`` of
+``clone_1_u_feeder3/_504_``, a register copy that a repair made, is a load of
+``u_feeder3/scan_en_bin_net10731`` (3 pins), driven by the ``scan_en`` bin buffer
+``u_feeder3/scan_en_bin_buffer10732`` (``BUFx6f_ASAP7_75t_L``). The ECO repairs slew only on
+nets of one driver and one load (``FLW-0114``), so a net
 of many loads whose slew grows in a later round is left to sign-off. Setup (+16.7 ps) and hold
 (+8.9 ps) passed in sign-off's ``slack`` check. In the closure run (top-clock-eco-5) the worst
 data slew was 0.290 ns; the release run's ECO rounds differ from the closure's from the
