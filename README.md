@@ -174,7 +174,7 @@ top route should run at a time.
 ## Release 1.0
 
 Release 1.0 has not been made. Both levels are signed off by the closure runs, but `make
-signoff` from a clean clone has not run to the end: its top route and five ECO rounds take
+signoff` from a clean clone has not passed. Its top route and five ECO rounds take
 about two hours of detailed route each, about 15 hours of runs on this machine, longer than
 the machine lets a run go on (eight hours). It is being run in a clean clone whose `build/`
 folder outlives a stop, so that it continues from its last finished stage, and an ECO round
