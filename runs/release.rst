@@ -311,8 +311,11 @@ of many loads whose slew grows in a later round is left to sign-off. Setup (+16.
 (+8.9 ps) passed in sign-off's ``slack`` check. In the closure run (top-clock-eco-5) the worst
 data slew was 0.290 ns; the release run's ECO rounds differ from the closure's from the
 second round on, through the fix of commit d31f9f3. The ``lock`` check is not applicable in
-the clone, since the clone has no locked limits beside it to compare. The own checks were
-running when this record was written; a stop ends them.
+the clone, since the clone has no locked limits beside it to compare. Of the own checks that followed, the scan shift at both levels, the four-state simulation
+and the flat timing passed; the clock tree check failed at SS (``SS skew 108.2 ps
+(u_queue.pending_addr_q[3]_reg/CLK at 380.5 ps), limit 100 ps``; insertion delay 488.6 ps
+passed). The remaining own checks, the hand-off and the reports were running at 06:15 and
+the stop ends them.
 
 Release 1.0 is therefore not made: the top as ``make signoff`` builds it at this commit misses
 sign-off on data slew. What it needs is a repair of data slew on nets of more than one load in

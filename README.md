@@ -181,7 +181,7 @@ folder outlives a stop, so that it continues from its last finished stage, and a
 from its saved repair (`runs/release.rst`). It has built both levels to their final
 stages and views. Its tile gave SIGNOFF PASS, but its top gave SIGNOFF FAIL on one check,
 `electrical`: 19 pins over the 0.32 ns data slew limit, worst 0.370 ns at SS, 18 of them loads
-of one net. The ECO repairs slew only on nets with one driver and one load, and the release
+of one net; its own clock tree check also failed, skew 108.2 ps at SS against 100. The ECO repairs slew only on nets with one driver and one load, and the release
 run's rounds differ from the closure's from the second round on (commit d31f9f3). Release 1.0
 therefore needs a slew repair on nets with more than one load in the ECO, and the ECO rounds
 built again. The figures above are those of the closure run
