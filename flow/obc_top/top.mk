@@ -5,8 +5,10 @@
 #   make top-eco            clock and timing ECO on the routed top, then a new route of the whole top
 #   make top-eco2           a second ECO round on the first's result, new guides only for changed nets
 #   make top-eco3           a third round on the second's result, in the same way
-#   make top-eco4 top-eco5  fourth and fifth rounds, without clock edits; the final stage takes
-#                           the round that TOP_ECO names (1 to 5), or the route stage (TOP_ECO=0)
+#   make top-eco4 top-eco5  fourth and fifth rounds, without clock edits
+#   make top-eco6           sixth round (eco_last.tcl): slew on nets of any fanout, the skew's
+#                           outlying registers; the final stage takes the round that TOP_ECO
+#                           names (1 to 6), or the route stage (TOP_ECO=0)
 #   make top-ci             synthesis through global placement and the stage checks
 #   make top-image          picture of the routed top in runs/obc_top/routed.png
 #   make top-image-placed   picture of the placed top in runs/obc_top/placed.png
@@ -29,7 +31,7 @@ TOP_VIEWS := $(TOP)/tile/obc_tile.lef $(TOP)/tile/obc_tile_SS.lib $(TOP)/tile/ob
 TOP_HANDOFF := $(addprefix $(TOP)/views/obc_top,.lef _SS.lib _TT.lib _FF.lib .v .spef .sdc)
 
 .PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-route \
-  top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-final top-views top-ci top-image top-image-placed top-early top-clean
+  top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-final top-views top-ci top-image top-image-placed top-early top-clean
 
 top-tile-views: $(TOP_VIEWS)
 top-synth: $(TOP)/1_synth.v
@@ -43,6 +45,7 @@ top-eco2: $(TOP)/5_4_eco.odb
 top-eco3: $(TOP)/5_5_eco.odb
 top-eco4: $(TOP)/5_6_eco.odb
 top-eco5: $(TOP)/5_7_eco.odb
+top-eco6: $(TOP)/5_8_eco.odb
 top-final: $(TOP)/6_final.gds
 top-views: $(TOP_HANDOFF)
 top-ci: top-global-place
@@ -181,8 +184,23 @@ $(TOP)/5_7_eco_unrouted.odb: $(TOP)/eco5.md5
 $(TOP)/5_7_eco.odb: $(TOP)/5_7_eco_unrouted.odb
 	ECO_RESUME=1 ECO_CLOCK=0 ECO_FROM=5_6_eco ECO_TO=5_7_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_7_eco.log flow/obc_top/eco.tcl
 
-TOP_ECO ?= 5
-TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco 5_5_eco 5_6_eco 5_7_eco))
+# The sixth round (flow/obc_top/eco_last.tcl) repairs data slew on nets of any fanout, which the
+# rounds of eco.tcl leave to repair_design, and moves the outlying registers of the project's
+# clock skew check: the release run's fifth round left 19 pins over the slew limit at sign-off
+# and 108.2 ps of skew at SS.
+$(TOP)/eco6.md5: $(TOP)/5_7_eco.odb flow/obc_top/eco_last.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
+  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
+  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/5_8_eco_unrouted.odb: $(TOP)/eco6.md5
+	ECO_STOP=unrouted ECO_FROM=5_7_eco ECO_TO=5_8_eco $(TOP_OPENROAD) $(TOP)/logs/5_8_eco_unrouted.log flow/obc_top/eco_last.tcl
+
+$(TOP)/5_8_eco.odb: $(TOP)/5_8_eco_unrouted.odb
+	ECO_RESUME=1 ECO_FROM=5_7_eco ECO_TO=5_8_eco $(TOP_OPENROAD) $(TOP)/logs/5_8_eco.log flow/obc_top/eco_last.tcl
+
+TOP_ECO ?= 6
+TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco 5_5_eco 5_6_eco 5_7_eco 5_8_eco))
 
 $(TOP)/final.md5: $(TOP)/$(TOP_FINAL_FROM).odb flow/obc_top/final.tcl flow/obc_top/scan.tcl flow/obc_top/checks.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE

@@ -93,8 +93,11 @@ sign-off run. No release run has been made (`runs/release.rst`).
   net again in detail on its guides, and `make top-eco3` does the same on the second round's
   result. `make top-eco4` and `make top-eco5` are rounds without clock edits on the third and
   fourth rounds' results: they repair slew, setup and hold, copy a clock gate enable's far
-  driver next to its gate and put repeaters on long two-pin wires. `make top-final` takes the
-  round that `TOP_ECO` names (5, the default, down to 1) or the route stage (`TOP_ECO=0`). Each
+  driver next to its gate and put repeaters on long two-pin wires. `make top-eco6`
+  (`flow/obc_top/eco_last.tcl`) is a sixth round on the fifth's result: it buffers every load pin
+  over the data slew margin whatever its net's fanout, gives the earliest top registers a delay
+  cell and moves the latest to an earlier net of their unit. `make top-final` takes the
+  round that `TOP_ECO` names (6, the default, down to 1) or the route stage (`TOP_ECO=0`). Each
   round is two stages: its repair saves `5_N_eco_unrouted.odb`, and its detailed route starts
   from that database, so a stop in the route does not undo the repair. `make
   top-image` draws the routed top, with the clock trunk in red, into `runs/obc_top/routed.png`. Each stage saves a database
