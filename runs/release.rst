@@ -321,4 +321,42 @@ Release 1.0 is therefore not made: the top as ``make signoff`` builds it at this
 sign-off on data slew. What it needs is a repair of data slew on nets of more than one load in
 the ECO, and a rebuild of the ECO rounds that it changes.
 
+The run on 2026-12-26, a sixth ECO round
+-----------------------------------------
+
+The sixth round (``flow/obc_top/eco_last.tcl``, ``make top-eco6``, commit 5dfbb83) was added
+as a stage of its own after the fifth, so that the five saved rounds stand. Its inputs were
+read first, on hard links of the release run's ``5_7_eco.odb`` in a scratch folder:
+
+- The flat clock tree check's sink table (``build/checks/clock/clock_sinks_ss.csv`` of the
+  release run) puts the skew between ``u_queue.pending_addr_q[0,1,3]`` (leaf net 13, 380.5 ps
+  early) and ``u_feeder1/tile_ray[3]`` and ``[9]`` (488.4 and 488.6 ps late). The next latest
+  are five more ``tile_ray`` registers at 480.3 ps and a tile register at 479.2 ps; the SRAMs'
+  sinks begin at 389.1 ps. Joined with the flow's own arrivals on the same database (OpenROAD
+  on its own extraction), the flow reads each top register 30.6 to 47.6 ps after the flat
+  check's early arrival (median 45.5 ps).
+- ``tile_ray[3]`` and ``[9]`` hang below a split buffer of an earlier round's clock slew repair
+  (``clock_eco_split_buffer17476``), one level deeper than their neighbours.
+- The ``SE`` pin of the register copy reads 370.3 ps at SS on the flow's extraction once the
+  copy's name loses its '/' and the mode ports are free; the rounds of ``eco.tcl`` read that
+  net without parasitics (``STA-1648``) and under case analysis.
+- On a first trial, ``repair_design`` buffered that net with two ``BUFx2`` cells (the second
+  driving 133 um) and the pin then read as met, since a buffered net has no extracted
+  parasitics. The round therefore reads the slow pins before ``repair_design`` runs.
+
+The round's repair, as ``make signoff`` ran it in the release clone (``5_8_eco_unrouted.log``,
+06:50)::
+
+    [INFO FLW-0090] routed, extracted: setup WNS 16.7 TNS 0.0, hold WNS 8.9 TNS 0.0 ps
+    [INFO FLW-0100] Late registers of clk: 2 over 505.435039625 ps, 2 moved.
+    [INFO FLW-0126] Early registers of clk: 63 under 429.435039625 ps, on 9 leaf nets.
+    [INFO FLW-0129] 22 pins over 288.0 ps: 3 group buffers and 3 repeaters added, 0 left.
+    [INFO FLW-0090] after repair, before the route: setup WNS 16.7 TNS 0.0, hold WNS 10.0 TNS 0.0 ps
+    [INFO FLW-0091] ECO: 32 cells new, resized or moved; 63 nets changed, 31 of them lose their wires.
+
+The scratch trial of the same commit printed the same lines. The expected skew on the flat
+check, from the table above, is about 480.3 - 388.3 = 92 ps; that is an estimate from the
+fifth round's arrivals, not a measurement. The clone now has the locked limits beside it
+(``signoff lock`` in the clone: ``LOCK PASS``). The round's detailed route started at 06:50.
+
 .. _runs.rst: runs.rst
