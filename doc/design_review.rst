@@ -167,7 +167,7 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        when a clock pin is over 50 ps at SS, which is above the TT figure that the limit names.
      - sign-off clock slew and port skew, the project's skew check after the tree and after
        routing
-     - fixed for clock slew: after the tree the worst clock pin was 39.9 ps at SS, but sign-off read 116.6 ps at TT after routing (run top-clock-signoff-1) and 81.1 ps after the first ECO round's new route (run top-clock-eco-1). The second round splits leaf nets over 45 ps at SS on extracted parasitics and routes on kept guides; no clock pin is over 45.0 ps at SS after it, and sign-off's clock slew passes at TT (run top-clock-eco-2). After the third round clock slew is 41.9 ps at TT and port skew 25.9, 31.6 and 39.3 ps at SS, TT and FF (limit 44.45 ps); every sign-off clock item passes (run top-clock-eco-3). The fourth and fifth rounds make no clock edits; after the fifth clock slew is 41.2 ps at TT and port skew 26.0, 32.6 and 40.3 ps at SS, TT and FF (run top-clock-eco-5, whole sign-off SIGNOFF PASS)
+     - fixed for clock slew: after the tree the worst clock pin was 39.9 ps at SS, but sign-off read 116.6 ps at TT after routing (run top-clock-signoff-1) and 81.1 ps after the first ECO round's new route (run top-clock-eco-1). The second round splits leaf nets over 45 ps at SS on extracted parasitics and routes on kept guides; no clock pin is over 45.0 ps at SS after it, and sign-off's clock slew passes at TT (run top-clock-eco-2). After the third round clock slew is 41.9 ps at TT and port skew 25.9, 31.6 and 39.3 ps at SS, TT and FF (limit 44.45 ps); every sign-off clock item passes (run top-clock-eco-3). The fourth and fifth rounds make no clock edits; after the fifth clock slew is 41.2 ps at TT and port skew 26.0, 32.6 and 40.3 ps at SS, TT and FF (run top-clock-eco-5, whole sign-off SIGNOFF PASS). On the release run, after its sixth round, clock slew is 43.6 ps at TT and port skew 27.7, 21.4 and 20.2 ps at SS, TT and FF (run release-1, SIGNOFF PASS)
    * - C2
      - Column 0's own tree took 334 ps below the tile pins after the tree. The top's registers
        then landed 150 ps or more after the earliest tile register, and the balance step can
@@ -177,7 +177,7 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        one for its registers, and the top's trees use the tile's SLVT cells. The 99th
        percentile of the top's registers is reported after the tree.
      - the clock-tree stage's arrival report and the project's skew check
-     - fixed: the ECO rounds move late gates to earlier nets on extracted parasitics, the second puts one delay cell in front of each tile pin so that the tiles' registers meet the top's, and the third moves single late registers to earlier nets of their own unit and delays the early ``snap_data`` and ``head_q`` units. After the third the project's skew check reads 87.2, 71.7 and 78.2 ps at SS, TT and FF and insertion 479.8 ps at SS (run top-clock-eco-3); after the fifth round 86.6, 72.5 and 80.1 ps and 481.2 ps (run top-clock-eco-5)
+     - fixed: the ECO rounds move late gates to earlier nets on extracted parasitics, the second puts one delay cell in front of each tile pin so that the tiles' registers meet the top's, and the third moves single late registers to earlier nets of their own unit and delays the early ``snap_data`` and ``head_q`` units. After the third the project's skew check reads 87.2, 71.7 and 78.2 ps at SS, TT and FF and insertion 479.8 ps at SS (run top-clock-eco-3); after the fifth round 86.6, 72.5 and 80.1 ps and 481.2 ps (run top-clock-eco-5). The release run's fifth round read 108.2 ps at SS; its sixth round delays the 63 earliest top registers by one cell a leaf net and moves the two latest, and the check then reads 93.9, 70.8 and 72.7 ps and insertion 480.5 ps at SS (run release-1)
    * - C3
      - From the south edge to the spine's centre line is 100 um, then 136 um to a half node and
        68 um to a column node, so the trunk is about 300 um long and its pins would arrive at
@@ -188,7 +188,7 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        The trunk nets carry double spacing at the minimum width, and the router chooses their
        layers from M4 to M7.
      - tile pin arrivals after the tree, within 10 ps of each other and at most 240 ps at SS
-     - open for the budget, fixed for the deck: the tile pins arrived at 221.1 to 238.6 ps on the first routed top's extracted wires (within 240 ps), at 254.6 to 278.7 ps on the first ECO round's new route, and at 260.0 to 271.7 ps with the second round's delay cell in front of each, which moves the tiles' registers to the top's (runs top-clock-eco-1 and 2), and at 261.7 to 276.7 ps after the third (run top-clock-eco-3) and 261.7 to 278.2 ps after the fifth (run top-clock-eco-5): over the 240 ps budget by the delay cells and 16.5 ps apart, against 10. The skew limit over every sink passes all the same. The ``clk`` pin was drawn 0.064 um wide on M7 against the width table and failed ``M7.W.3``; at 0.032 um the deck passes (DRC clean, run top-clock-eco-2)
+     - open for the budget, fixed for the deck: the tile pins arrived at 221.1 to 238.6 ps on the first routed top's extracted wires (within 240 ps), at 254.6 to 278.7 ps on the first ECO round's new route, and at 260.0 to 271.7 ps with the second round's delay cell in front of each, which moves the tiles' registers to the top's (runs top-clock-eco-1 and 2), and at 261.7 to 276.7 ps after the third (run top-clock-eco-3) and 261.7 to 278.2 ps after the fifth (run top-clock-eco-5), and 259.1 to 275.8 ps on the release run (release-1): over the 240 ps budget by the delay cells and 16.5 to 16.7 ps apart, against 10. The skew limit over every sink passes all the same. The ``clk`` pin was drawn 0.064 um wide on M7 against the width table and failed ``M7.W.3``; at 0.032 um the deck passes (DRC clean, run top-clock-eco-2)
    * - C4
      - The SRAM views ask 50 ps of hold on every input at every corner. Balanced into the
        register window, a bank input at FF has about -35 ps of hold slack, on 1,368 pins.
@@ -196,4 +196,4 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
      - The SRAM clock pins are clocked 22 ps ahead of the registers' target, inside the skew
        limit, and count as sinks in the skew.
      - sign-off hold at FF and setup at SS on the SRAM inputs, and the project's skew check
-     - fixed: the ECO rounds put the SRAM clocks 22 ps ahead of the registers' target. On top-clock-eco-2 hold still missed by 8.8 ps at FF into the queue SRAM's data inputs; the third round's hold repair with a delay cell at each endpoint left, and its balance, closed it: sign-off hold at FF is +0.2 ps and the project's flat timing +3.1 ps at FF (run top-clock-eco-3). After the fifth round sign-off hold is +9.3 ps at FF and flat timing +3.5 ps at FF (run top-clock-eco-5). The queue SRAM hangs from the west branch behind a 100 um trunk wire whose delay barely changes between corners, so at FF it is clocked late against the registers; that is why FF was the corner that missed
+     - fixed: the ECO rounds put the SRAM clocks 22 ps ahead of the registers' target. On top-clock-eco-2 hold still missed by 8.8 ps at FF into the queue SRAM's data inputs; the third round's hold repair with a delay cell at each endpoint left, and its balance, closed it: sign-off hold at FF is +0.2 ps and the project's flat timing +3.1 ps at FF (run top-clock-eco-3). After the fifth round sign-off hold is +9.3 ps at FF and flat timing +3.5 ps at FF (run top-clock-eco-5). On the release run sign-off hold is +8.5 ps at FF and flat timing +3.5 ps at FF (run release-1). The queue SRAM hangs from the west branch behind a 100 um trunk wire whose delay barely changes between corners, so at FF it is clocked late against the registers; that is why FF was the corner that missed

@@ -13,13 +13,12 @@ nine SRAMs of the kit, the feeders and the sort. The core places it as one macro
 What each port does, cycle by cycle, is specified in *Dandong-OBC interface* and is not
 repeated here. The design behind it is in *Dandong-OBC specification*.
 
-Both levels are signed off: ``signoff run`` gives SIGNOFF PASS on the tile (run tile-clock-1)
-and on the top (run top-clock-eco-5), and nothing stands in ``signoff/pending`` (section
-`Sign-off status`_). No release run has been made yet (*Release 1.0* in the repository's run
-records). ``clk`` enters at the middle of the south edge, the top's trunk is an H-tree, and
+Both levels are signed off by the release run (run release-1): ``make signoff`` in a clean
+clone gives SIGNOFF PASS on the tile and on the top, every project check passes, and nothing
+stands in ``signoff/pending`` (section `Sign-off status`_). ``clk`` enters at the middle of the south edge, the top's trunk is an H-tree, and
 the trees of the tile and the top were rebuilt for it.
 The tile's figures come from its routed runs (tile-route-3, tile-clock-1) and the top's from
-the last routed top, run top-clock-eco-5, except where a table names an earlier run: pin
+the release run's routed top, run release-1, except where a table names an earlier run: pin
 places and the SRAM power rows were not measured again on that run.
 
 ``make top-final top-views`` writes the top's GDS, LEF, Liberty for SS, TT and FF, netlist,
@@ -233,10 +232,11 @@ hold on every input (*Dandong-OBC specification*, section Clocking).
 
 The routed top's clock is finished by three ECO rounds on extracted parasitics, the second of
 which puts one delay cell in front of each tile's clock pin (*Dandong-OBC specification*,
-section Clocking); two more rounds repair slew, setup and hold without clock edits. The
-figures below are those of the last whole run, top-clock-eco-5.
+section Clocking); two more rounds repair slew, setup and hold without clock edits, and a
+sixth delays the earliest top registers, moves the latest and repairs slew on nets of any
+fanout. The figures below are those of the release run, release-1.
 
-.. list-table:: Clock figures at each corner, run top-clock-eco-5
+.. list-table:: Clock figures at each corner, run release-1
    :header-rows: 1
 
    * - Figure (ps)
@@ -245,56 +245,56 @@ figures below are those of the last whole run, top-clock-eco-5.
      - FF
      - Source
    * - insertion delay, latest ``clk`` sink, late arrival
-     - 481.2
-     - 386.5
-     - 347.8
-     - ``make -k checks``
+     - 480.5
+     - 378.6
+     - 338.7
+     - ``make check-clock-tree``
    * - skew over every ``clk`` sink (limit 100)
-     - 86.6
-     - 72.5
-     - 80.1
-     - ``make -k checks``
+     - 93.9
+     - 70.8
+     - 72.7
+     - ``make check-clock-tree``
    * - mean ``clk`` arrival at the port registers, the port budgets' reference
-     - 433.1
-     - 345.6
-     - 300.5
+     - 423.5
+     - 337.8
+     - 293.4
      - sign-off
    * - ``clk`` port registers, largest distance from their mean (limit 44.45)
-     - 26.0
-     - 32.6
-     - 40.3
+     - 27.7
+     - 21.4
+     - 20.2
      - sign-off
    * - mean ``pclk`` arrival at the port registers
-     - 104.5
-     - 80.2
-     - 67.5
+     - 105.2
+     - 80.7
+     - 68.0
      - sign-off
    * - ``pclk`` port registers, largest distance from their mean (limit 250)
-     - 9.1
-     - 6.7
-     - 5.2
+     - 8.8
+     - 6.5
+     - 5.0
      - sign-off
 
-.. list-table:: Clock figures at SS, run top-clock-eco-5
+.. list-table:: Clock figures at SS, run release-1
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
-   * - tile clock pins, with the second ECO round's delay cells (flow, extracted after the fifth round's route)
-     - 261.7 to 278.2 ps
-     - ECO stage log
+   * - tile clock pins, with the second ECO round's delay cells (flow, extracted after the sixth round's route)
+     - 259.1 to 275.8 ps
+     - ECO stage report
    * - tiles' registers after routing, late arrival
-     - 414.2 to 480.1 ps
-     - ``make -k checks``
+     - 431.5 to 477.8 ps
+     - ``make check-clock-tree``
    * - top's registers after routing, late arrival
-     - 394.9 to 481.2 ps
-     - ``make -k checks``
+     - 404.9 to 480.5 ps
+     - ``make check-clock-tree``
    * - SRAM clock pins after routing, late arrival
-     - 394.6 to 430.1 ps
-     - ``make -k checks``
+     - 403.8 to 426.8 ps
+     - ``make check-clock-tree``
    * - worst clock slew at TT (limit 60)
-     - 41.2 ps at ``u_feeder1/tile_ray[69]_reg/CLK``
+     - 43.6 ps at ``u_feeder2/tile_ray[65]_reg/CLK``
      - sign-off
 
 Clock arrival at the ports
@@ -304,7 +304,7 @@ Every port budget counts from the mean clock arrival at the top's own registers 
 corner, ``clk`` for the core ports and ``pclk`` for the APB ports. The core should therefore
 clock its registers on the far side of these ports at the same time as the block's registers,
 which means that its tree must reach the block's ``clk`` pin earlier by that mean arrival. In
-the plan that is about 460 ps at SS, and 433.1 ps in run top-clock-eco-5. The measured means are in the table above, and the
+the plan that is about 460 ps at SS, and 423.5 ps in run release-1. The measured means are in the table above, and the
 Liberty views of the top give the minimum and maximum clock-tree paths of both clocks for the
 core's tree.
 
@@ -437,9 +437,9 @@ is left out, because the activity comes from simulations without cell delays.
      - 113.3
      - tile-route-3, sign-off
    * - the top's own cells (``test=workload``)
-     - 10.27
-     - 14.7
-     - top-clock-eco-5, sign-off
+     - 10.17
+     - 14.5
+     - release-1, sign-off
    * - nine SRAMs, typical Liberty
      - 29.08
      - 41.5
@@ -449,20 +449,20 @@ is left out, because the activity comes from simulations without cell delays.
      - 38.6
      - top-trunk-route-2, sign-off
    * - top without the tiles
-     - 67.30
-     - 96.1
-     - top-clock-eco-5, sign-off, less the eight tiles above
+     - 67.20
+     - 96.0
+     - release-1, sign-off, less the eight tiles above
    * - block
-     - 146.60
-     - 209.4
-     - top-clock-eco-5, sign-off
+     - 146.50
+     - 209.3
+     - release-1, sign-off
    * - standard cells with the request port idle
-     - 5.64, 3.7% of the check's full load of 150.76
-     - 8.1
-     - top-clock-eco-5, ``make -k checks``
+     - 5.44, 3.6% of the check's full load of 150.79
+     - 7.8
+     - release-1, ``make check-idle-power``
 
 For example, one tile draws 9.912 mW / 0.7 V = 14.2 mA. The top's own cells are the 39.35 mW
-of sign-off's instance table less its 29.08 mW for the nine SRAMs, in run top-clock-eco-5.
+of sign-off's instance table less its 29.08 mW for the nine SRAMs, in run release-1.
 
 IR drop
 -------
@@ -482,18 +482,18 @@ grid up to the block's M9 pins is not part of the 3%.
      - Run
    * - tile
      - 1.0%
-     - 0.363% (2.54 mV)
-     - 0.323% (2.26 mV)
-     - tile-route-3, sign-off
+     - 0.280% (1.96 mV)
+     - 0.270% (1.89 mV)
+     - release-1, sign-off
    * - top
      - 2.0%
      - 1.564% (10.9 mV) inside ``u_tile4``
      - 1.634% (11.4 mV) inside ``u_tile4``
-     - top-clock-eco-5, sign-off
+     - release-1, sign-off
    * - sum
      - 3.0%
-     - 1.93%
-     - 1.96%
+     - 1.84%
+     - 1.90%
      -
 
 Resets
@@ -664,17 +664,16 @@ requests to the same slot are independent, and their results leave in request or
 Sign-off status
 ===============
 
-Nothing is open. The tile passes sign-off (``signoff run signoff/obc_tile.toml``, run tile-clock-1,
-run again at the commit of run top-clock-eco-5 with the same verdict), and the top's last
-whole sign-off run (top-clock-eco-5) gives SIGNOFF PASS with 29 checks passing, with
-``signoff/pending`` empty. The project's own checks pass on the same databases. What rests on
+Nothing is open. In the release run (release-1), ``make signoff`` from a clean clone built
+both levels and gave SIGNOFF PASS on the tile (28 checks passing) and on the top (30), with
+``signoff/pending`` empty, and the project's own checks passed on the same databases. What rests on
 estimates is listed in section Memories: the SRAMs' typical-only views and their missing
 layout.
 
 Two points for the integrator that sign-off does not judge:
 
 * The tile's Liberty views give no ``max_transition`` on their pins, so sign-off limits no
-  slew at a tile pin. The top's ECO keeps every two-pin net's load under 288 ps at SS on its
-  own extraction; before the fifth round the tiles' ``scan_in`` pins read up to 0.685 ns.
-* The tile's clock pins arrive at 261.7 to 278.2 ps at SS, over the plan's 240 ps and 16.5 ps
+  slew at a tile pin. The top's ECO keeps every load pin under 288 ps at SS on its own
+  extraction; before the fifth round the tiles' ``scan_in`` pins read up to 0.685 ns.
+* The tile's clock pins arrive at 259.1 to 275.8 ps at SS, over the plan's 240 ps and 16.7 ps
   apart against 10 (*Dandong-OBC design review*, C3). The skew over every sink is met.

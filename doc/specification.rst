@@ -778,10 +778,13 @@ registers are moved. The second round also puts one delay cell in front of each 
 pin, because the top's registers lay a cell's delay after the tiles' registers; the third
 moves single late registers to earlier nets of their own unit. The second and third rounds
 route on kept guides so that the wires they measured stay. A fourth and a fifth round
-repair slew, setup and hold without clock edits. On the last routed top (run top-clock-eco-5)
-the insertion delay is 481.2 ps at SS, 114 ps inside the limit, the port budgets' reference is
-433.1 ps at SS, the skew is 86.6, 72.5 and 80.1 ps at SS, TT and FF, and the port registers lie
-within 40.3 ps of their mean at every corner.
+repair slew, setup and hold without clock edits. A sixth round gives the earliest top
+registers, which are not port registers, one delay cell a leaf net, moves the latest to an
+earlier net of their own unit, and buffers every slow load pin whatever its net's fanout. On
+the release run's routed top (run release-1) the insertion delay is 480.5 ps at SS, 114 ps
+inside the limit, the port budgets' reference is 423.5 ps at SS, the skew is 93.9, 70.8 and
+72.7 ps at SS, TT and FF, and the port registers lie within 27.7 ps of their mean at every
+corner.
 
 *Root clock gate.* One gate (wrapper ``obc_clock_gate``, cell ``ICGx1_ASAP7_75t_L``, test
 enable on ``scan_en``) drives every tile register except its enable register ``gate_en_q``.

@@ -1,9 +1,12 @@
 Release 1.0
 ===========
 
-Status: **not made**. Both levels are signed off by the closure runs (tile-clock-1 and
-top-clock-eco-5), but no ``make signoff`` has run from a clean clone to the end, so no commit
-is named as release 1.0.
+Status: **made**. The release run (release-1), one ``make signoff`` in a clean clone continued
+across stops, passed every step at the flow of commit 5dfbb83 on 2026-12-26 (16 passed, 0
+failed), and ``signoff run --release`` then gave SIGNOFF PASS at both levels (section The run
+on 2026-12-26, a sixth ECO round). The sections before it record how the run got there, and
+what each stop left; the headings "Why it has not run" and the like describe the state at
+that time.
 
 What the release run is
 -----------------------
@@ -358,5 +361,67 @@ The scratch trial of the same commit printed the same lines. The expected skew o
 check, from the table above, is about 480.3 - 388.3 = 92 ps; that is an estimate from the
 fifth round's arrivals, not a measurement. The clone now has the locked limits beside it
 (``signoff lock`` in the clone: ``LOCK PASS``). The round's detailed route started at 06:50.
+
+The sixth round's detailed route ended at 08:38 (1 h 48 min; 13,093 violations after the
+first pass, 1,944 after the second, 0 at the end) and saved ``5_8_eco.odb``. Measured on the
+flow's extraction::
+
+    [INFO FLW-0090] after the ECO, extracted: setup WNS 13.4 TNS 0.0, hold WNS 8.5 TNS 0.0 ps
+    [INFO FLW-0098] 6189 top register clock pins after the ECO, extracted: 425.1, 1% 429.2, median 455.6, 99% 483.3, max 504.5 ps
+    [INFO FLW-0130] after the ECO, extracted: 0 pins over 288 ps of data slew.
+
+The final stage followed (``FLW-0080 extracted: setup WNS 13.4 TNS 0.0, hold WNS 8.5 TNS 0.0
+ps``; 32,546 cells, SLVT 6.1%), then the GDS and the views, and every step of ``make signoff``
+passed (the run's console output, last lines)::
+
+    PASS tile_build (48 s)
+    PASS top_build (6804 s)
+    PASS tile_signoff (214 s)
+    PASS top_signoff (961 s)
+    PASS scan_shift_tile (8 s)
+    PASS scan_shift_top (228 s)
+    PASS four_state (78 s)
+    PASS flat_timing (490 s)
+    PASS clock_tree (497 s)
+    PASS idle_power (373 s)
+    PASS slvt (2 s)
+    PASS slots (1 s)
+    PASS floorplan (2 s)
+    PASS handoff (153 s)
+    PASS handoff_check (102 s)
+    PASS reports (382 s)
+    failed steps: none
+    16 passed, 0 failed
+
+The sign-offs in it::
+
+    SIGNOFF PASS obc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS obc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``lock`` check now runs in the clone and passes. The top's sign-off read setup +13.4 ps
+(SS) and hold +8.5 ps (FF) and +16.0 ps (SS) in ``func`` and ``shift``; worst data slew
+0.279 ns at SS (``clone_1_clock_root_gates_column_501/A``; 0 pins over); clock slew 43.6 ps at
+TT; port registers 27.7, 21.4 and 20.2 ps about their mean at SS, TT and FF (limit 44.45 ps);
+drop 1.564% (VDD) and 1.634% (VSS). The project's clock tree check read skew 93.9 ps at SS
+(``res_count[19]_reg/CLK`` at 386.5 ps early, the latest sink 480.5 ps; the SRAMs from
+387.5 ps), 70.8 ps at TT and 72.7 ps at FF; the estimate above was 92 ps. Verdict lines of the
+own checks are in ``obc_top/checks.txt``, the acceptance tables in ``obc_top/reports.txt``.
+
+``signoff run --record`` was then run at both levels in the clone (``--out`` of their own):
+SIGNOFF PASS at both (27 and 29 checks, ``record`` not compared), and its ``runs/signoff.csv``
+is the one committed (commit e81872a). Against the closure run's record the top's figures
+moved within the record's tolerance (2%, and 2% of the period for a slack): setup slack 11.683 to 13.361 ps, hold 9.31 to 8.492 ps, cell area 5,032.64
+to 5,030.93 um2, power 146.603 to 146.499 mW, wire length 561,102 to 561,859 um.
+
+``signoff run --release`` followed at both levels in the clone, each with its own ``--out``
+(``build/signoff_rel/obc_tile`` and ``build/signoff_rel/obc_top``), at commit e81872a, whose
+flow inputs are those of 5dfbb83 (its commits after 5dfbb83 change records only). The whole
+outputs are in ``obc_tile/signoff.txt`` and ``obc_top/signoff.txt``::
+
+    SIGNOFF PASS obc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS obc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is therefore made from the flow of commit 5dfbb83; the README's section Release
+1.0 names it.
 
 .. _runs.rst: runs.rst

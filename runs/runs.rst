@@ -310,6 +310,18 @@ standard-cell areas without taps.
      - 32,650 final
      - not kept
      - `Clock revision`_
+   * - release-1
+     - ``obc_top``
+     - 3
+     - ``make signoff`` in a clean clone at the flow of commit 5dfbb83: six ECO rounds (the sixth buffers slow load pins on nets of any fanout and moves the clock skew's outlying registers), final stage, both sign-offs and every own check
+     - +16.7 before the sixth round, +13.4 after it, +13.4 (sign-off)
+     - 0
+     - +8.9 before the sixth round, +8.5 after it, +8.5 (sign-off, FF)
+     - not printed
+     - 0 after detailed route; sign-off DRC clean
+     - 32,546 final
+     - 5,030.9 (sign-off's cell area)
+     - `Release`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
 placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4
@@ -322,3 +334,4 @@ The choice of interval is recorded in `box_ii_choice.rst`_.
 .. _Tile to GDS: tile_route.rst
 .. _Top clock tree and routing: top_route.rst
 .. _Clock revision: top_clock.rst
+.. _Release: release.rst

@@ -9,18 +9,18 @@ and the sort.
 
 ![routed tile](runs/obc_tile/routed.png)
 
-Both levels are signed off. `signoff run signoff/obc_tile.toml --record` gives SIGNOFF PASS on
-the routed tile with its rebuilt clock tree (run tile-clock-1, `runs/top_clock.rst`; run again
-under `build/signoff/obc_tile` at the commit of the top's last run, with the same verdict,
-`runs/obc_tile/signoff.txt`).
-`signoff run signoff/obc_top.toml --record` gives SIGNOFF PASS with 29 checks passing on the
-routed top of run top-clock-eco-5 (`runs/obc_top/signoff.txt`), and `signoff/pending` is
-empty. That top has five ECO rounds on extracted parasitics: three balance the clock, and the
-fourth and fifth repair slew, setup and hold without clock edits; the second to fifth route
-every net again on kept guides, so that what each round measured holds. The project's own
-checks pass on the same databases. Release 1.0 has not been made (section Release 1.0). The
-picture below shows the clock trunk in red, from the south-edge `clk` pin to the column nodes
-and the branch roots, over the placed cells of the spine.
+Both levels are signed off by the release run (run release-1, `runs/release.rst`). One `make
+signoff` in a clean clone, at the flow of commit 5dfbb83 and continued across stops from its
+last finished stage, built the tile and the top to GDS. All 16 of its steps passed: the
+builds, SIGNOFF PASS at both levels (the tile with 28 checks passing, the top with 30), and
+the project's own checks. `signoff run --release` then gave SIGNOFF PASS at both levels, and
+Release 1.0 is made (section Release 1.0). `signoff/pending` is empty. The top has six ECO rounds on extracted parasitics: three
+balance the clock, the fourth and fifth repair slew, setup and hold without clock edits, and
+the sixth repairs slew on nets of any fanout and moves the registers at both ends of the clock
+skew; the second to sixth route every net again on kept guides, so that what each round
+measured holds. The picture below shows the release run's routed top, with the clock trunk in
+red, from the south-edge `clk` pin to the column nodes and the branch roots, over the placed
+cells of the spine.
 
 ![routed top](runs/obc_top/routed.png)
 
@@ -38,39 +38,38 @@ die outlines, for the limits:
 
 ## Targets and results
 
-Tile timing comes from the recorded sign-off run tile-clock-1 (`runs/top_clock.rst`), the other
-tile figures from the sign-off run of commit 33ca0fe (`runs/tile_route.rst`). Top figures come
-from run top-clock-eco-5 (`runs/top_clock.rst`, `runs/runs.rst`), made with the flow of commit
-616c9be:
-its flow reports, its whole `signoff run signoff/obc_top.toml --record` (`runs/signoff.csv`,
-`runs/obc_top/signoff.txt`), `make -k checks` on the routed top and tile
-(`runs/obc_top/checks.txt`), the acceptance tables (`runs/obc_top/reports.txt`) and `make
-scan-shift-top` on copies of that run's final netlists. Bench figures come from the same
-sign-off run. No release run has been made (`runs/release.rst`).
+Figures marked release-1 come from the release run (`runs/release.rst`): `make signoff` in a
+clean clone, whose flow inputs are those of commit 5dfbb83. That covers its two sign-off runs
+(`signoff run signoff/obc_tile.toml` and `signoff/obc_top.toml`, recorded in
+`runs/signoff.csv`, verdict lines in `runs/obc_tile/signoff.txt` and `runs/obc_top/signoff.txt`)
+and the project's own checks, scan shift, four-state simulation, hand-off and reports on its
+final databases (`runs/obc_top/checks.txt`, `runs/obc_top/reports.txt`). Other tile figures
+come from the sign-off run of commit 33ca0fe (`runs/tile_route.rst`). Bench figures come from
+the release run's sign-off.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock at SS, tile routed, every mode and corner | slack at least 0 | setup +11.9 ps (SS), hold +6.1 ps (FF), sign-off of run tile-clock-1 | met |
-| core clock at SS, top routed | slack at least 0 | sign-off: setup +11.7 ps (SS), hold +9.3 ps (FF), +10.4 ps (SS), in `func` and `shift` (run top-clock-eco-5) | met |
-| flat timing across the hierarchy | slack at least 0 | `func`: setup +5.3 ps (SS), hold +10.4 ps (SS) and +3.5 ps (FF); `shift`: hold +10.4 ps (SS), +3.5 ps (FF) (run top-clock-eco-5) | met |
-| scan chains shift end to end | every chain | 36 of 36 chains, 25,442 flops, final netlists of run top-clock-eco-5 | met |
+| core clock at SS, tile routed, every mode and corner | slack at least 0 | setup +11.9 ps (SS), hold +6.1 ps (FF), sign-off of run release-1 | met |
+| core clock at SS, top routed | slack at least 0 | sign-off: setup +13.4 ps (SS), hold +8.5 ps (FF), +16.0 ps (SS), in `func` and `shift` (run release-1) | met |
+| flat timing across the hierarchy | slack at least 0 | `func`: setup +8.1 ps (SS), hold +16.0 ps (SS) and +3.5 ps (FF); `shift`: hold +16.0 ps (SS), +3.5 ps (FF) (run release-1) | met |
+| scan chains shift end to end | every chain | 36 of 36 chains, 25,442 flops, final netlists of run release-1 | met |
 | box tests per 1,000 cycles | at least 2,640 | 2,667 (bench `workload`) | met |
 | latency without contention | at most 32 cycles | 28 (bench `latency`) | met |
 | tile cells, planned | 27,000 | 25,768 synthesized, 27,262 routed without fill | met |
-| top's own cells, planned | 17,000 | 22,143 synthesized (sign-off), 32,650 routed | over plan |
+| top's own cells, planned | 17,000 | 22,143 synthesized (sign-off), 32,546 routed (run release-1) | over plan |
 | tile starting utilization | 58% | 58.2% (`make tile-check`), 59.1% (`make check-floorplan`) | met |
 | channels between tiles in a row | at most 10 um | 9.29 to 9.72 um on the routed top | met |
-| SLVT share of cells | at most 28% | tile 24.6%, top 6.0%, block 22.1% on the routed databases (run top-clock-eco-5) | met |
+| SLVT share of cells | at most 28% | tile 24.6%, top 6.1%, block 22.2% on the routed databases (run release-1) | met |
 | slotted registers within 1 um of their slots | after routing | 707 of 707 at 0.000 um | met |
-| insertion delay, every `clk` sink | at most 595 ps | 481.2 ps at SS, 386.5 at TT, 347.8 at FF (run top-clock-eco-5, `make check-clock-tree`) | met |
-| skew, every `clk` sink | at most 100 ps | 86.6 ps at SS, 72.5 at TT, 80.1 at FF (run top-clock-eco-5) | met |
-| port registers about their mean | at most 44.45 ps | 26.0 ps at SS, 32.6 at TT, 40.3 at FF (sign-off of run top-clock-eco-5) | met |
-| clock slew at TT | at most 60 ps | 41.2 ps (sign-off of run top-clock-eco-5) | met |
-| data slew | at most 0.32 ns | 0.290 ns at SS, worst pin (sign-off of run top-clock-eco-5) | met |
-| idle power share at TT | at most 15% | 3.7% (5.641 of 150.761 mW), final netlists and SPEF (run top-clock-eco-5) | met |
-| static IR drop | 1% tile, 2% top | tile 0.363%; top 1.56% VDD and 1.63% VSS (sign-off of run top-clock-eco-5) | met |
-| DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced (run top-clock-eco-5) | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC a mode | built from run top-clock-eco-5 and read back by `make handoff-check`, all passed | met |
+| insertion delay, every `clk` sink | at most 595 ps | 480.5 ps at SS, 378.6 at TT, 338.7 at FF (run release-1, `make check-clock-tree`) | met |
+| skew, every `clk` sink | at most 100 ps | 93.9 ps at SS, 70.8 at TT, 72.7 at FF (run release-1) | met |
+| port registers about their mean | at most 44.45 ps | 27.7 ps at SS, 21.4 at TT, 20.2 at FF (sign-off of run release-1) | met |
+| clock slew at TT | at most 60 ps | 43.6 ps (sign-off of run release-1) | met |
+| data slew | at most 0.32 ns | 0.279 ns at SS, worst pin (sign-off of run release-1) | met |
+| idle power share at TT | at most 15% | 3.6% (5.442 of 150.791 mW), final netlists and SPEF (run release-1) | met |
+| static IR drop | 1% tile, 2% top | tile 0.280%; top 1.56% VDD and 1.63% VSS (sign-off of run release-1) | met |
+| DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced (run release-1) | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC a mode | built from run release-1 and read back by `make handoff-check`, all passed | met |
 | coverage, lines and branches | at least 90% | 100% at both levels | met |
 
 ## What runs where
@@ -129,20 +128,27 @@ top route should run at a time.
 
 ## Known weaknesses
 
-- The top closed only after five ECO rounds on the routed database, each about two hours of
+- The top closed only after six ECO rounds on the routed database, each about two hours of
   detailed route. The misses of each round came from wires whose routed delay no estimate in
   the round saw: the resizer reads a net that it changes as a wire load model once extracted
   parasitics are loaded (`EST-0027`), so the round's own slack before its route is not to be
   trusted. The fifth round's two steps take such wires at their cause (a copy of a far clock
   gate enable driver, repeaters on long two-pin wires), by rules that the log prints
   (`runs/top_clock.rst`).
-- The top ECO repairs data slew only on nets with one driver and one load. The release run's
-  top (`runs/release.rst`) failed sign-off on 19 pins over 0.32 ns, 18 of them loads of one net,
-  which the ECO printed as left (`FLW-0113`). The closure run met the limit (0.290 ns).
+- The first five ECO rounds repair data slew only on nets with one driver and one load, and
+  leave other nets to `repair_design`; only the sixth round (`flow/obc_top/eco_last.tcl`)
+  buffers every load pin over the margin. The release run's fifth round left 19 pins over
+  0.32 ns at sign-off, which the sixth round repaired (0.279 ns after it).
+- The sixth round's clock edits use two thresholds, target - 28 ps for the early registers and
+  target + 48 ps for the late ones. They were chosen by reading the release run's fifth-round
+  database against the flat clock tree check's sink table (`runs/release.rst`). On another
+  database they are not known to fit. The skew at SS is 93.9 ps against the 100 ps limit; the
+  SRAMs' sinks begin at 387.5 ps, 1.0 ps after the earliest register (386.5 ps, `make
+  check-clock-tree` of release-1), so moving the top's registers alone gains little more.
 - The tile's Liberty views give no `max_transition` on their pins, so sign-off judges no slew
-  at a tile pin. The top's ECO holds every two-pin net's load under 288 ps at SS on the flow's
-  own extraction, by OpenSTA; that figure is not a sign-off figure.
-- The tile clock pins arrive at 261.7 to 278.2 ps at SS, over the plan's 240 ps and 16.5 ps
+  at a tile pin. The top's ECO holds every load pin under 288 ps at SS on the flow's own
+  extraction, by OpenSTA; that figure is not a sign-off figure.
+- The tile clock pins arrive at 259.1 to 275.8 ps at SS (release-1), over the plan's 240 ps and 16.7 ps
   apart against 10 (design review C3); the skew limit over every sink is met.
 - Routing only the changed nets after an ECO, keeping every other wire, met about half a million
   router violations within 20% of the first pass in each of three tries (the second and fourth
@@ -150,7 +156,7 @@ top route should run at a time.
   again on kept guides, about two hours each (`runs/top_clock.rst`).
 - The ECO measures port registers at FF by each register's capture clock delay; that measure
   did not reproduce sign-off's port skew at FF on top-clock-eco-2 (28.9 against 45.8 ps), and
-  the difference was not explained. Sign-off's own figure passes on top-clock-eco-5.
+  the difference was not explained. Sign-off's own figure passes on release-1 (20.2 ps at FF).
 - The four-state simulation (`make xcheck`) runs on the RTL, so it does not depend on a run's
   netlists; it passes at this commit.
 - The shift SDC leaves hold between `clk` and `pclk` untimed and treats the resets as
@@ -176,19 +182,30 @@ top route should run at a time.
 
 ## Release 1.0
 
-Release 1.0 has not been made. Both levels are signed off by the closure runs, but `make
-signoff` from a clean clone has not passed. Its top route and five ECO rounds take
-about two hours of detailed route each, about 15 hours of runs on this machine, longer than
-the machine lets a run go on (eight hours). It is being run in a clean clone whose `build/`
-folder outlives a stop, so that it continues from its last finished stage, and an ECO round
-from its saved repair (`runs/release.rst`). It has built both levels to their final
-stages and views. Its tile gave SIGNOFF PASS, but its top gave SIGNOFF FAIL on one check,
-`electrical`: 19 pins over the 0.32 ns data slew limit, worst 0.370 ns at SS, 18 of them loads
-of one net; its own clock tree check also failed, skew 108.2 ps at SS against 100. The ECO repairs slew only on nets with one driver and one load, and the release
-run's rounds differ from the closure's from the second round on (commit d31f9f3). Release 1.0
-therefore needs a slew repair on nets with more than one load in the ECO, and the ECO rounds
-built again. The figures above are those of the closure run
-top-clock-eco-5, not of a release run.
+Release 1.0 is the design of this commit. Its RTL, constraints and flow scripts are those of
+commit 5dfbb83; the commits after it change only records and documents. The release run
+(run release-1, `runs/release.rst`) is `make signoff` in a clean clone. Between machine stops
+the clone took later commits and rebuilt each stage whose inputs' content changed, so its
+final databases are those that the flow of commit 5dfbb83 builds from the committed files.
+The run's console output ends:
+
+    16 passed, 0 failed
+
+Every step passed: both builds, both sign-offs, scan shift at both levels, four-state
+simulation, flat timing, clock tree, idle power, SLVT share, slots, floorplan, hand-off,
+hand-off check and reports. On the databases it built, `signoff run signoff/obc_tile.toml
+--release` and `signoff run signoff/obc_top.toml --release` each ran with an `--out` of its own
+(`runs/obc_tile/signoff.txt`, `runs/obc_top/signoff.txt`):
+
+    SIGNOFF PASS obc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS obc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Before them, `signoff run --record` at both levels (SIGNOFF PASS) wrote the committed
+`runs/signoff.csv`, and the `--release` runs' `record` check compared their figures with it.
+The release run spanned several sessions. Most of its time went to the top's route and six
+ECO rounds, each about 1 h 40 min of detailed route on 12 threads. The figures
+in the table above are the release run's. What the release leaves weak is listed under Known
+weaknesses.
 
 ## Documents
 
