@@ -424,4 +424,59 @@ outputs are in ``obc_tile/signoff.txt`` and ``obc_top/signoff.txt``::
 Release 1.0 is therefore made from the flow of commit 5dfbb83; the README's section Release
 1.0 names it.
 
+Wall time: from the clone's first start (02:33 on 2026-12-25) to the last step of ``make
+signoff`` (09:40 on 2026-12-26), 31 h 7 min of calendar time. That includes the stops, and
+the rounds that ran again after the ECO fixes of commits d31f9f3 and 5dfbb83. The last start
+ran from 06:47 to 09:40 (2 h 53 min); its steps' own times are in the list above, and the top's
+build (6,804 s) was the sixth round and the final stage. ``--record`` at both levels took
+about 23 minutes, side by side, and ``--release`` at both levels took another 23.
+
+Differences from the closure runs (tile-clock-1, top-clock-eco-5), release-1 against closure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closure
+     - Release
+     - Cause
+   * - top setup slack at SS, sign-off
+     - +11.7 ps
+     - +13.4 ps
+     - the release run's ECO rounds differ from the second on (commit d31f9f3), and it has a
+       sixth round
+   * - top hold slack at FF, sign-off
+     - +9.3 ps
+     - +8.5 ps
+     - the same
+   * - skew over every ``clk`` sink at SS, TT, FF
+     - 86.6, 72.5, 80.1 ps
+     - 93.9, 70.8, 72.7 ps
+     - the same; the fifth round read 108.2 ps at SS, and the sixth round moved 65 registers
+   * - port registers about their mean at SS, TT, FF
+     - 26.0, 32.6, 40.3 ps
+     - 27.7, 21.4, 20.2 ps
+     - the same
+   * - worst data slew at SS
+     - 0.290 ns
+     - 0.279 ns
+     - the sixth round's slew repair
+   * - idle power share at TT
+     - 3.7% (5.641 mW)
+     - 3.6% (5.442 mW)
+     - the top's own cells: 4.107 to 3.908 mW idle, from the rounds' different repairs
+   * - tile drop, VDD
+     - 0.363% (tile-route-3)
+     - 0.280%
+     - the earlier figure is tile-route-3's, a tile built before its clock tree was rebuilt
+       (tile-clock-1); the release run's tile has the rebuilt tree. Tile-clock-1's own drop
+       was not read for this record
+   * - top's routed cells
+     - 32,650
+     - 32,546
+     - the release run's own ECO rounds
+
+The tile's figures are otherwise those of the closure run: its sign-off reads the same slack
+(+11.85 ps setup at SS, +6.1 ps hold at FF) and cell area (3,746.8 um2).
+
 .. _runs.rst: runs.rst
