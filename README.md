@@ -80,8 +80,11 @@ the release run's sign-off.
   and runs `signoff run --early` on the placed tile and on the top's synthesized netlist. It
   ends with a line `N passed, N failed`.
 - `make signoff` builds both levels from a clean checkout to GDS and hand-off views, runs
-  `signoff run` on each, then the project's own checks (`scripts/signoff.sh`). It takes hours
-  and runs outside CI.
+  `signoff run` on each, then the project's own checks (`scripts/signoff.sh`). It runs outside
+  CI. From an empty `build/` the top alone has seven detailed routes (the route stage and six
+  ECO rounds) of about 1 h 40 min each on 12 threads (`TOP_THREADS=12`), more than one
+  eight-hour session; each stage saves its database and reruns only when its inputs' content
+  changes, so `make signoff` started again continues from the last finished stage.
 - `make tile-gds tile-views` builds the tile to GDS and writes its hand-off views (LEF, Liberty
   for SS, TT and FF, netlist, SPEF, SDC) in `build/obc_tile/views/`. `make top-final top-views`
   does the same for the top on the routed tile's views (`TILE_FINAL=1`, the default; with
