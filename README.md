@@ -82,7 +82,7 @@ the release run's sign-off.
 - `make signoff` builds both levels from a clean checkout to GDS and hand-off views, runs
   `signoff run` on each, then the project's own checks (`scripts/signoff.sh`). It runs outside
   CI. From an empty `build/` the top alone has seven detailed routes (the route stage and six
-  ECO rounds) of about 1 h 40 min each on 12 threads (`TOP_THREADS=12`), more than one
+  ECO rounds) of about 1 h 40 min to 2 h each on 12 threads (`TOP_THREADS=12`), more than one
   eight-hour session; each stage saves its database and reruns only when its inputs' content
   changes, so `make signoff` started again continues from the last finished stage.
 - `make tile-gds tile-views` builds the tile to GDS and writes its hand-off views (LEF, Liberty
