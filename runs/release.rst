@@ -481,7 +481,7 @@ The tile's figures are otherwise those of the closure run: its sign-off reads th
 
 CI on the release: ``bash .ci/run`` in a fresh clone of commit 548c7fa, with an empty
 ``HOME``, from 10:37 to 10:50 (about 13 minutes) printed ``10 passed, 0 failed``. The commits
-after 548c7fa change the README only. A first try with the whole environment emptied
+after 548c7fa change the README and this record only. A first try with the whole environment emptied
 (``env -i``) failed at the tile's synthesis on ``can't read "::env(FLOW_HOME)"``; the project
 takes ``FLOW_HOME`` from the machine's environment, as the README's section Tools the
 project needs says, and CI keeps it.

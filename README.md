@@ -206,7 +206,8 @@ hand-off check and reports. On the databases it built, `signoff run signoff/obc_
 Before them, `signoff run --record` at both levels (SIGNOFF PASS) wrote the committed
 `runs/signoff.csv`, and the `--release` runs' `record` check compared their figures with it.
 `bash .ci/run` passed on a fresh clone of commit 548c7fa with an empty `HOME` in about 13
-minutes (`10 passed, 0 failed`); the commits after it change the README only. The release run
+minutes (`10 passed, 0 failed`); the commits after it change the README and
+`runs/release.rst` only. The release run
 spanned several sessions. Most of its time went to the top's route and six
 ECO rounds, each about 1 h 40 min of detailed route on 12 threads. The figures
 in the table above are the release run's. What the release leaves weak is listed under Known
