@@ -28,7 +28,7 @@ README = """\
 Generated test vectors
 ======================
 
-Every file in this folder is written by ``model/gen_vectors.py`` from the
+Every file at the top of this folder is written by ``model/gen_vectors.py`` from the
 reference model with fixed seeds, so the files carry no header and can be read
 directly with ``$readmemh``. Each line holds one value, most significant digit
 first, and each ``.count`` file holds the number of lines of its vector file in
@@ -43,6 +43,10 @@ To confirm that the committed files match the generator, run::
     python3 model/gen_vectors.py --check
 
 which writes a fresh copy to a temporary folder and fails on any difference.
+
+The subfolders are written by hand and hold bad inputs for the flow's own checks:
+``stage_inputs/`` is a make project whose stage sources a file that its stamp leaves out,
+which ``scripts/stage_inputs.py --dir tests/cases/stage_inputs`` must reject.
 
 ==============================================  ==============================================
 File                                            Line
@@ -658,7 +662,7 @@ def check(folder):
         fresh = Path(scratch)
         generate(fresh)
         expected = sorted(p.name for p in fresh.iterdir())
-        present = sorted(p.name for p in folder.iterdir()) if folder.is_dir() else []
+        present = sorted(p.name for p in folder.iterdir() if p.is_file()) if folder.is_dir() else []
         problems = [f"missing {name}" for name in expected if name not in present]
         problems += [f"not generated {name}" for name in present if name not in expected]
         problems += [f"differs {name}" for name in expected

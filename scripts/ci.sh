@@ -37,6 +37,11 @@ step vectors_generated python3 model/gen_vectors.py --check
 step tile_function signoff run signoff/obc_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/tile_function
 step top_function signoff run signoff/obc_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
 
+# every file that a flow stage sources is among the stage's make inputs, and the check
+# rejects a stage that leaves one out
+step stage_inputs python3 scripts/stage_inputs.py
+step stage_inputs_bad bash -c 'out=$(python3 scripts/stage_inputs.py --dir tests/cases/stage_inputs); rc=$?; echo "$out"; [ $rc -ne 0 ] && grep -q "sources flow/demo/helper.tcl, which is not among its inputs" <<<"$out"'
+
 # tile flow through global placement, with the floorplan and scan check
 step design_files python3 scripts/design_files.py --check
 step tile_flow make tile-ci

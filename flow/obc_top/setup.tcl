@@ -43,6 +43,9 @@ set abc_delay_target 700
 # timing
 set sdc_file constraints/obc_top.func.sdc
 set thread_count 4
+if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} {
+  set thread_count $::env(THREADS)
+}
 
 # floorplan and routing: tiles route to M6, the top to M7, M8 and M9 carry power
 set max_routing_layer M7

@@ -16,7 +16,7 @@
 
 TOP := $(BUILD)/obc_top
 TOP_THREADS := 4
-TOP_ENV := LEVEL=obc_top BUILD_DIR=$(TOP) RTL_DIR=$(RTL_DIR)
+TOP_ENV := LEVEL=obc_top BUILD_DIR=$(TOP) RTL_DIR=$(RTL_DIR) THREADS=$(TOP_THREADS)
 TOP_RTL = $(filter-out $(RTL_DIR)/obc_tile%,$(wildcard $(RTL_DIR)/obc_*.sv))
 TOP_SETUP := flow/obc_top/setup.tcl
 TOP_SDC := constraints/obc_top.func.sdc constraints/obc_top.shift.sdc
@@ -103,7 +103,7 @@ $(TOP)/3_place.odb: $(TOP)/place.md5
 	$(TOP_OPENROAD) $(TOP)/logs/3_place.log flow/obc_top/place.tcl
 
 $(TOP)/cts.md5: $(TOP)/3_place.odb flow/obc_top/cts.tcl flow/obc_top/clock.tcl flow/obc_top/checks.tcl \
-  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+  flow/lib/clock.tcl $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.md5
@@ -203,7 +203,7 @@ TOP_ECO ?= 6
 TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco 5_5_eco 5_6_eco 5_7_eco 5_8_eco))
 
 $(TOP)/final.md5: $(TOP)/$(TOP_FINAL_FROM).odb flow/obc_top/final.tcl flow/obc_top/scan.tcl flow/obc_top/checks.tcl \
-  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+  flow/lib/scan.tcl $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
 TOP_FINAL := $(addprefix $(TOP)/6_final,.odb .v .def .sdc .spef)
@@ -228,7 +228,10 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def flow/lib/gds.py $(wildcard $(TILE_GDS))
 	  --allow-missing 'fakeram*' $(TOP_GDS_ALLOW_MISSING) --out $@
 
 # hand-off views of the top, one timing view a session
-$(TOP_HANDOFF) &: $(TOP_FINAL) flow/lib/views.tcl
+$(TOP)/handoff.md5: $(TOP_FINAL) flow/lib/views.tcl $(FLOW_LIB) $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP_HANDOFF) &: $(TOP)/handoff.md5
 	for corner in SS TT FF; do \
 	  $(TOP_ENV) CORNER=$$corner $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) \
 	    -log $(TOP)/logs/views_top_$$corner.log flow/lib/views.tcl || exit 1; \

@@ -1,0 +1,2 @@
+source [file dirname [file normalize [info script]]]/../lib/setup.tcl
+source $level_dir/helper.tcl
