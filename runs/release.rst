@@ -486,4 +486,17 @@ after 548c7fa change the README and this record only. A first try with the whole
 takes ``FLOW_HOME`` from the machine's environment, as the README's section Tools the
 project needs says, and CI keeps it.
 
+Thread count
+------------
+
+The starts above with ``make signoff TOP_THREADS=12`` asked for 12 threads, but every top OpenROAD
+session of the run ran at 4. The top's level setup (``flow/obc_top/setup.tcl``) set 4 threads over
+the ``-threads`` option. The logs show ``Using 12 thread(s)`` and then ``Using 4 thread(s)``, and
+the detailed route's CPU time is about four times its wall time. Where this record gives 12
+threads, among them for the first round's repeated detailed route, the sessions ran at 4. Commit
+59eb07b passes ``TOP_THREADS`` to the sessions (default 4), so a plain ``make signoff`` builds at
+the release run's thread count. On this machine the top's global route and repair stage
+(``5_1_grt``) came out bit-identical in two runs from the release run's tree stage, and identical
+to the release run's. No detailed route was run again in that check.
+
 .. _runs.rst: runs.rst

@@ -719,3 +719,32 @@ The flat timing setup (+5.3 ps) is 6.4 ps below sign-off's (+11.7 ps): the flat 
 the tiles' own netlists and parasitics in place of their views. The tile clock pins arrive at
 261.7 to 278.2 ps at SS (the fifth round's clock report), so design review C3 stays open for
 its 240 ps budget.
+
+The six rounds in brief
+-----------------------
+
+The routed top's clock and timing are finished by six ECO rounds, each on the routed database of
+the round before and its extracted parasitics. ``make top-eco`` balances the clock and routes the
+whole top again. ``make top-eco2`` and ``make top-eco3`` balance once more, give only the nets they
+change new guides and route every net again in detail on its kept guides, so that the wires that
+each round measured stay. ``make top-eco4`` and ``make top-eco5`` make no clock edits. They repair
+slew, setup and hold, copy a far clock gate enable driver next to its gate and put repeaters on
+long two-pin wires. ``make top-eco6`` (``flow/obc_top/eco_last.tcl``) was added for the release
+run (*Release 1.0*, section The run on 2026-12-26, a sixth ECO round). It buffers every load pin
+over the data slew margin whatever its net's fanout, gives the earliest top registers that are not
+port registers one delay cell a leaf net (those under the target - 28 ps) and moves the latest
+(over the target + 48 ps) to an earlier net of their own unit. The two thresholds were chosen on
+the release run's fifth-round database, read against the flat clock tree check's sink table, and
+are not known to fit another database. After the sixth round the SRAMs' sinks begin at 387.5 ps at
+SS, 1.0 ps after the earliest register, so moving the top's registers alone gains little more skew.
+
+Each round is two stages. Its repair saves ``5_N_eco_unrouted.odb`` and its detailed route starts
+from that database, so a stop in the route does not undo the repair. The final stage takes the
+round that ``TOP_ECO`` names (6, the default, down to 1) or the route stage (``TOP_ECO=0``). The
+misses that each round left came from wires whose routed delay no estimate in the round saw. Once
+extracted parasitics are loaded, the resizer reads a net that it changes as a wire load model
+(``EST-0027``), so a round's own slack before its route is not to be trusted.
+
+The thread counts given in this record (8 and 12) are those the runs were started with. Until
+commit 59eb07b the top's level setup (``flow/obc_top/setup.tcl``) set 4 threads over the
+``-threads`` option, so every top session in this record ran at 4 threads.
