@@ -453,6 +453,35 @@ proc clock_eco_late_registers {clock ceiling wanted reach} {
   utl::info FLW 100 "Late registers of $clock: $late over $ceiling ps, $moved moved."
 }
 
+# The earliest top registers: each leaf net's registers under floor, port registers aside, go
+# behind one delay cell of their own.
+proc clock_eco_early_registers {clock floor cell} {
+  set ports [clock_eco_port_registers $clock ss]
+  set by_net [dict create]
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == 1"] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {$ref eq "obc_tile" || [string match fakeram* $ref]} continue
+    set name [get_full_name $pin]
+    set time [clock_late_arrival $name]
+    if {$time >= $floor} continue
+    if {[lsearch -exact $ports $name] >= 0} {
+      utl::info FLW 141 [format "early register %s at %.1f ps left: a port register." $name $time]
+      continue
+    }
+    dict lappend by_net [[[sta::sta_to_db_pin $pin] getNet] getName] $name
+    incr count
+  }
+  dict for {net_name pins} $by_net {
+    clock_eco_touch [[ord::get_db_block] findNet $net_name]
+    clock_delay_in_front $pins 1 $cell clock_eco_early_delay
+    clock_eco_touch [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
+    utl::info FLW 142 [format "%d early registers of %s (first %s) behind a delay cell." [llength $pins] \
+      $net_name [lindex $pins 0]]
+  }
+  utl::info FLW 143 "Early registers of $clock: $count under $floor ps, on [dict size $by_net] leaf nets."
+}
+
 # the latest register clock pins of clk, to the log
 proc clock_report_latest {count} {
   set times {}

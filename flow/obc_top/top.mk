@@ -199,8 +199,43 @@ $(TOP)/5_8_eco_unrouted.odb: $(TOP)/eco6.md5
 $(TOP)/5_8_eco.odb: $(TOP)/5_8_eco_unrouted.odb
 	ECO_RESUME=1 ECO_FROM=5_7_eco ECO_TO=5_8_eco $(TOP_OPENROAD) $(TOP)/logs/5_8_eco.log flow/obc_top/eco_last.tcl
 
+# Release 1.1's closure flow, with TOP_FLOW = 1.1: the clock trunk routed and fixed ahead of every
+# other net (4_2_trunk), the leaf trees balanced and the design repaired at global route on the
+# trunk's extraction (5_1_repair), one detailed route (5_2_route) and one ECO stage (5_3_fix).
+TOP_FLOW ?= 1.0
+
+$(TOP)/trunk.md5: $(TOP)/4_cts.odb flow/obc_top/trunk.tcl flow/obc_top/checks.tcl \
+  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/4_2_trunk.odb: $(TOP)/trunk.md5
+	$(TOP_OPENROAD) $(TOP)/logs/4_2_trunk.log flow/obc_top/trunk.tcl
+
+$(TOP)/repair.md5: $(TOP)/4_2_trunk.odb flow/obc_top/repair.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
+  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl flow/lib/spef_merge.py $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/5_1_repair.odb: $(TOP)/repair.md5
+	$(TOP_OPENROAD) $(TOP)/logs/5_1_repair.log flow/obc_top/repair.tcl
+
+$(TOP)/route_once.md5: $(TOP)/5_1_repair.odb flow/obc_top/route_once.tcl flow/obc_top/checks.tcl \
+  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/5_2_route.odb: $(TOP)/route_once.md5
+	$(TOP_OPENROAD) $(TOP)/logs/5_2_route.log flow/obc_top/route_once.tcl
+
+.PHONY: top-trunk top-repair top-route-once
+top-trunk: $(TOP)/4_2_trunk.odb
+top-repair: $(TOP)/5_1_repair.odb
+top-route-once: $(TOP)/5_2_route.odb
+
 TOP_ECO ?= 6
+ifeq ($(TOP_FLOW),1.1)
+TOP_FINAL_FROM := 5_2_route
+else
 TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco 5_5_eco 5_6_eco 5_7_eco 5_8_eco))
+endif
 
 $(TOP)/final.md5: $(TOP)/$(TOP_FINAL_FROM).odb flow/obc_top/final.tcl flow/obc_top/scan.tcl flow/obc_top/checks.tcl \
   flow/lib/scan.tcl $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
