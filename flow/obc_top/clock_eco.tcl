@@ -258,6 +258,14 @@ proc clock_eco_units {clock target kinds} {
   return $result
 }
 
+# Delay from a leaf driver's output to a pin distance um away. The ECO rounds take 0.3 ps a
+# micron and a square term for the wire's own resistance; a stage that fits the wire figures
+# on its own leaf nets sets ::clock_wire_fit to {offset slope square}.
+proc clock_eco_wire_delay {distance} {
+  lassign [expr {[info exists ::clock_wire_fit] ? $::clock_wire_fit : {3.0 0.3 0.002}}] offset slope square
+  return [expr {$offset + $slope * $distance + $square * $distance * $distance}]
+}
+
 # Moves one unit by about -error ps; returns what was done.
 proc clock_eco_move {pin_name error candidates reach} {
   set step $::clock_eco_step
@@ -300,7 +308,7 @@ proc clock_eco_move {pin_name error candidates reach} {
       if {[dict exists $::clock_eco_added [$net getName]] && [dict get $::clock_eco_added [$net getName]] >= 2} continue
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       if {$distance > $reach} continue
-      set estimate [expr {$driver_arrival + 0.3 * $distance + 0.002 * $distance * $distance + 3.0}]
+      set estimate [expr {$driver_arrival + [clock_eco_wire_delay $distance]}]
       if {$distance > $::clock_eco_feed_above} {
         set estimate [expr {$estimate + $::clock_eco_feed_delay}]
       }
@@ -407,10 +415,11 @@ proc clock_eco_register_earlier {pin time wanted accept reach} {
     if {$net eq [$term getNet]} continue
     set driver_inst [[$net getFirstOutput] getInst]
     if {![regexp {^(BUF|HB)} [[$driver_inst getMaster] getName]]} continue
+    if {[info exists ::clock_eco_leaf_limit] && ![clock_eco_leaf_room $net]} continue
     lassign [clock_term_center [$net getFirstOutput]] cx cy
     set distance [expr {abs($cx / double($dbu) - $x) + abs($cy / double($dbu) - $y)}]
     if {$distance > $reach} continue
-    set estimate [expr {[clock_late_arrival $driver] + 0.3 * $distance + 0.002 * $distance * $distance + 3.0}]
+    set estimate [expr {[clock_late_arrival $driver] + [clock_eco_wire_delay $distance]}]
     if {$estimate > $accept} continue
     if {$best eq "" || abs($estimate - $wanted) < abs($best_estimate - $wanted)} {
       set best $net
@@ -426,7 +435,51 @@ proc clock_eco_register_earlier {pin time wanted accept reach} {
   $term disconnect
   $term connect $best
   clock_eco_touch $best
+  if {[info exists ::clock_eco_leaf_limit]} {
+    dict incr ::clock_eco_added [$best getName]
+  }
   return [list [format "moved from %s to %s (%.1f um, about %.1f ps)" [$old getName] [$best getName] $best_distance $best_estimate]]
+}
+
+# With ::clock_eco_leaf_limit set, a register moves only to a leaf net, whose loads are all
+# registers, that has taken fewer than that many moved pins: an estimate counts no other move's
+# load, and a pin on an upper net slows every sink below it.
+proc clock_eco_leaf_room {net} {
+  if {[dict exists $::clock_eco_added [$net getName]] && [dict get $::clock_eco_added [$net getName]] >= $::clock_eco_leaf_limit} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && ![[[$term getInst] getMaster] isSequential]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Leaf nets whose registers lie late as a group, such as the sinks below a split buffer of the
+# slew repair: each such net's driver moves by the group's error, as a unit does.
+proc clock_eco_late_leaves {clock ceiling target reach} {
+  set by_net [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == 1"] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {$ref eq "obc_tile" || [string match fakeram* $ref]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend by_net [$net getName] [get_property $pin arrival_max_rise]
+  }
+  set candidates [clock_eco_candidates [[[ord::get_db_block] findBTerm $clock] getNet]]
+  set moved 0
+  dict for {name times} $by_net {
+    set mean [clock_mean $times]
+    if {$mean <= $ceiling} continue
+    set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
+    set done [clock_eco_move [[$driver getInst] getName]/A [expr {$mean - $target}] $candidates $reach]
+    if {[llength $done]} {
+      incr moved
+    }
+    utl::info FLW 165 [format "late leaf %s, %d registers at %.1f ps for %.1f: %s" $name [llength $times] $mean $target [join $done "; "]]
+  }
+  utl::info FLW 166 "Late leaf nets of $clock: $moved moved."
 }
 
 # The latest top registers. The unit balance moves a unit's mean, but single leaves of a unit

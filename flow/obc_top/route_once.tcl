@@ -6,11 +6,21 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 
+# every op of a wire, to tell whether the route changed it
+proc wire_fingerprint {net} {
+  set wire [$net getWire]
+  set ops {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend ops [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $ops
+}
+
 set block [ord::get_db_block]
 set trunk [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set trunk [$net getName] [[$net getWire] getLength]
+    dict set trunk [$net getName] [wire_fingerprint $net]
   }
 }
 
@@ -30,8 +40,8 @@ if {$antennas > 0} {
 
 # the trunk as it was routed
 set moved 0
-dict for {name length} $trunk {
-  if {[[[$block findNet $name] getWire] getLength] != $length} {
+dict for {name ops} $trunk {
+  if {[wire_fingerprint [$block findNet $name]] ne $ops} {
     incr moved
     utl::warn FLW 144 "trunk net $name changed in the detailed route"
   }

@@ -204,7 +204,7 @@ $(TOP)/5_8_eco.odb: $(TOP)/5_8_eco_unrouted.odb
 # trunk's extraction (5_1_repair), one detailed route (5_2_route) and one ECO stage (5_3_fix).
 TOP_FLOW ?= 1.0
 
-$(TOP)/trunk.md5: $(TOP)/4_cts.odb flow/obc_top/trunk.tcl flow/obc_top/checks.tcl \
+$(TOP)/trunk.md5: $(TOP)/4_cts.odb flow/obc_top/trunk.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
@@ -225,14 +225,24 @@ $(TOP)/route_once.md5: $(TOP)/5_1_repair.odb flow/obc_top/route_once.tcl flow/ob
 $(TOP)/5_2_route.odb: $(TOP)/route_once.md5
 	$(TOP_OPENROAD) $(TOP)/logs/5_2_route.log flow/obc_top/route_once.tcl
 
-.PHONY: top-trunk top-repair top-route-once
+# ECO_ROUTE = guided routes every net but the trunk again on its guides, the fallback when the
+# changed nets alone do not route.
+$(TOP)/eco_fix.md5: $(TOP)/5_2_route.odb flow/obc_top/eco_fix.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
+  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/5_3_fix.odb: $(TOP)/eco_fix.md5
+	$(TOP_OPENROAD) $(TOP)/logs/5_3_fix.log flow/obc_top/eco_fix.tcl
+
+.PHONY: top-trunk top-repair top-route-once top-eco-fix
 top-trunk: $(TOP)/4_2_trunk.odb
 top-repair: $(TOP)/5_1_repair.odb
 top-route-once: $(TOP)/5_2_route.odb
+top-eco-fix: $(TOP)/5_3_fix.odb
 
 TOP_ECO ?= 6
 ifeq ($(TOP_FLOW),1.1)
-TOP_FINAL_FROM := 5_2_route
+TOP_FINAL_FROM := 5_3_fix
 else
 TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco 5_5_eco 5_6_eco 5_7_eco 5_8_eco))
 endif

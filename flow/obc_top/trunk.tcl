@@ -1,6 +1,7 @@
 # obc_top clock trunk, routed ahead of every other net and then fixed
 source [file dirname [file normalize [info script]]]/../lib/setup.tcl
 source $level_dir/checks.tcl
+source $level_dir/clock.tcl
 load_stage 4_cts
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -50,10 +51,6 @@ foreach net [$block getNets] {
   $net clearGuides
 }
 
-# Guides: each pin's gcell on every layer, the driver's row on M6 across the pins, and a column
-# on M7 from that row to each load, each three gcells wide to leave tracks between the supply
-# straps. The trunk then runs straight on the plan's layers, whatever the congestion that other
-# nets would bring.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
@@ -71,9 +68,10 @@ proc gcell_index {edges value} {
   return $index
 }
 
-proc trunk_guide {net layer_name i0 j0 i1 j1} {
+# A guide on a layer over gcells i0..i1, j0..j1. A guide whose via layer is the next layer up
+# marks the via to it, as the global router's own guides do.
+proc trunk_guide {net layer via i0 j0 i1 j1 {term 0}} {
   global grid_x grid_y tech
-  set layer [$tech findLayer $layer_name]
   set last_x [expr {[llength $grid_x] - 2}]
   set last_y [expr {[llength $grid_y] - 2}]
   set i0 [expr {max(0, min($i0, $last_x))}]
@@ -82,48 +80,133 @@ proc trunk_guide {net layer_name i0 j0 i1 j1} {
   set j1 [expr {max(0, min($j1, $last_y))}]
   set box [odb::new_Rect [lindex $grid_x [expr {min($i0, $i1)}]] [lindex $grid_y [expr {min($j0, $j1)}]] \
     [lindex $grid_x [expr {max($i0, $i1) + 1}]] [lindex $grid_y [expr {max($j0, $j1) + 1}]]]
-  odb::dbGuide_create $net $layer $layer $box 0
-}
-
-set layers {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {
-    lappend layers [$layer getName]
+  set guide [odb::dbGuide_create $net [$tech findRoutingLayer $layer] [$tech findRoutingLayer $via] $box 0]
+  if {$term} {
+    $guide setIsConnectedToTerm 1
   }
 }
+
+# the lowest routing level of a pin
+proc pin_level {term} {
+  set level 99
+  if {[string match *dbBTerm* $term]} {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        set level [expr {min($level, [[$box getTechLayer] getRoutingLevel])}]
+      }
+    }
+  } else {
+    foreach pin [[$term getMTerm] getMPins] {
+      foreach box [$pin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          set level [expr {min($level, [$layer getRoutingLevel])}]
+        }
+      }
+    }
+  }
+  return $level
+}
+
+# Vias from a pin's layer up to a level: M2 and M3 in the pin's gcell, higher layers over the
+# row's reach, so that a stack under the centre line's supply straps can step aside.
+proc trunk_stack {net term column row top} {
+  set level [pin_level $term]
+  for {set step $level} {$step < $top} {incr step} {
+    set reach [expr {$step >= 4 ? $::row_reach : 0}]
+    trunk_guide $net $step [expr {$step + 1}] [expr {$column - min($reach, 1)}] [expr {$row - $reach}] \
+      [expr {$column + min($reach, 1)}] [expr {$row + $reach}] [expr {$step == $level}]
+  }
+  if {$level >= $top} {
+    trunk_guide $net $level $level $column $row $column $row 1
+  }
+}
+
+proc gcell_of {term} {
+  set box [$term getBBox]
+  return [list [gcell_index $::grid_x [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [gcell_index $::grid_y [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# The driver's row runs on M6 across every pin's column. It reaches 2.3 um above and below the
+# driver, since the centre line lies on a pair of M6 supply straps (0.288 um wide, 5.4 um
+# pitch): with one gcell either side the router took three legs down to M2 instead. A load off that row rises to M7 and its column runs on M7,
+# three gcells wide, back to the row. The trunk then runs straight on the plan's layers,
+# whatever the congestion that other nets would bring.
+set row_level [[$tech findLayer M6] getRoutingLevel]
+set row_reach [expr {int(ceil(2.3 * $dbu / ([lindex $grid_y 1] - [lindex $grid_y 0])))}]
+set column_level [[$tech findLayer M7] getRoutingLevel]
+set rows {}
 foreach net $trunk {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
-    set bterm [lindex [$net getBTerms] 0]
-    set box [$bterm getBBox]
-  } else {
-    set box [$driver getBBox]
+    set driver [lindex [$net getBTerms] 0]
   }
-  set row [gcell_index $grid_y [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set driver_column [gcell_index $grid_x [expr {([$box xMin] + [$box xMax]) / 2}]]
+  lassign [gcell_of $driver] driver_column row
+  trunk_stack $net $driver $driver_column $row $row_level
   set columns [list $driver_column]
-  set pins [list [list $driver_column $row]]
   foreach term [$net getITerms] {
     if {$term eq $driver} continue
-    set box [$term getBBox]
-    set column [gcell_index $grid_x [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set load_row [gcell_index $grid_y [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [gcell_of $term] column load_row
     lappend columns $column
-    lappend pins [list $column $load_row]
-    trunk_guide $net M7 [expr {$column - 1}] $row [expr {$column + 1}] $load_row
+    if {abs($load_row - $row) <= 1} {
+      trunk_stack $net $term $column $load_row $row_level
+    } else {
+      trunk_stack $net $term $column $load_row $column_level
+      trunk_guide $net $column_level $column_level [expr {$column - 1}] $row [expr {$column + 1}] $load_row
+      trunk_guide $net $row_level $column_level $column $row $column $row
+    }
   }
-  trunk_guide $net M6 [expr {[tcl::mathfunc::min {*}$columns] - 1}] [expr {$row - 1}] \
-    [expr {[tcl::mathfunc::max {*}$columns] + 1}] [expr {$row + 1}]
+  trunk_guide $net $row_level $row_level [expr {[tcl::mathfunc::min {*}$columns] - 1}] [expr {$row - $row_reach}] \
+    [expr {[tcl::mathfunc::max {*}$columns] + 1}] [expr {$row + $row_reach}]
+  lappend rows [list [lindex $grid_x [expr {[tcl::mathfunc::min {*}$columns]}]] [lindex $grid_y [expr {max(0, $row - $row_reach)}]] \
+    [lindex $grid_x [expr {[tcl::mathfunc::max {*}$columns] + 1}]] [lindex $grid_y [expr {$row + $row_reach + 1}]]]
+}
+
+# The horizontal layers below M6 are blocked along each row for the route, but for 1.5 um round
+# every trunk pin. Otherwise the router, which counts a via as dearer than the same length of
+# wire, took three legs next to the supply straps' via stacks on M2, outside their guides.
+set pins {}
+foreach net $trunk {
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    lassign [clock_term_center $term] x y
+    lappend pins [list $x $y]
+  }
+}
+set clearance [expr {round(1.5 * $dbu)}]
+set blockages {}
+foreach row $rows {
+  lassign $row x0 y0 x1 y1
+  set cuts {}
   foreach pin $pins {
-    lassign $pin column pin_row
-    foreach layer $layers {
-      trunk_guide $net $layer $column $pin_row $column $pin_row
+    lassign $pin x y
+    if {$y >= $y0 - $clearance && $y <= $y1 + $clearance && $x >= $x0 - $clearance && $x <= $x1 + $clearance} {
+      lappend cuts [list [expr {$x - $clearance}] [expr {$x + $clearance}]]
+    }
+  }
+  set start $x0
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut left right
+    if {$left > $start} {
+      foreach layer {M2 M3 M4} {
+        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] $start $y0 $left $y1]
+      }
+    }
+    set start [expr {max($start, $right)}]
+  }
+  if {$start < $x1} {
+    foreach layer {M2 M3 M4} {
+      lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] $start $y0 $x1 $y1]
     }
   }
 }
+utl::info FLW 164 "[llength $blockages] routing blockages on M2 to M4 along the trunk's rows."
 
 # detailed route of the trunk alone: no other net has a guide
 detailed_route -output_drc $build_dir/reports/4_2_trunk_drc.rpt -verbose 1
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 set markers 0
 if {[file exists $build_dir/reports/4_2_trunk_drc.rpt]} {
   set handle [open $build_dir/reports/4_2_trunk_drc.rpt]
@@ -235,13 +318,79 @@ while {[gets $handle line] >= 0} {
 close $handle
 file delete $build_dir/4_2_trunk.def
 
+# wire length a layer from the decoded points
+proc ops_layer_lengths {ops} {
+  set lengths [dict create]
+  set last {}
+  set layer ""
+  foreach item $ops {
+    set args [lassign $item op]
+    switch $op {
+      path {
+        set layer [[lindex $args 0] getName]
+        set last {}
+      }
+      junction {
+        set last {}
+      }
+      tech_via {
+        set via [lindex $args 0]
+        set layer [expr {$layer eq [[$via getBottomLayer] getName] ? [[$via getTopLayer] getName] : [[$via getBottomLayer] getName]}]
+      }
+      via {
+        set via [lindex $args 0]
+        set layer [expr {$layer eq [[$via getBottomLayer] getName] ? [[$via getTopLayer] getName] : [[$via getBottomLayer] getName]}]
+      }
+      point {
+        lassign $args x y
+        if {[llength $last]} {
+          dict incr lengths $layer [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+        }
+        set last [list $x $y]
+      }
+    }
+  }
+  return $lengths
+}
+
+# wire length from the decoded points, vias aside
+proc ops_length {ops} {
+  set length 0
+  set last {}
+  foreach item $ops {
+    set args [lassign $item op]
+    if {$op in {path junction}} {
+      set last {}
+    } elseif {$op eq "point"} {
+      lassign $args x y
+      if {[llength $last]} {
+        set length [expr {$length + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+      }
+      set last [list $x $y]
+    }
+  }
+  return $length
+}
+
 set length 0
 foreach net $trunk {
   if {[$net getWire] eq "NULL"} {
     utl::error FLW 125 "trunk net [$net getName] has no wire after its route"
   }
   fix_wire $net
-  set length [expr {$length + [[$net getWire] getLength]}]
+  set ops [lindex [wire_ops $net] 0]
+  set length [expr {$length + [ops_length $ops]}]
+  # Only pin access may use the layers below M5.
+  set low 0
+  dict for {layer part} [ops_layer_lengths $ops] {
+    if {$layer in {M1 M2 M3 M4}} {
+      incr low $part
+    }
+  }
+  if {$low > 5 * $dbu} {
+    utl::error FLW 147 [format "trunk net %s has %.1f um of wire below M5" [$net getName] [expr {double($low) / $dbu}]]
+  }
+  utl::info FLW 148 "trunk net [$net getName]: [dict map {layer part} [ops_layer_lengths $ops] {format %.1f [expr {double($part) / $dbu}]}]"
 }
 utl::info FLW 126 [format "Clock trunk routed and fixed: %.1f um of wire on %d nets." \
   [expr {double($length) / $dbu}] [llength $trunk]]

@@ -1,0 +1,361 @@
+# obc_top ECO stage on the routed top's extraction: slew, setup and hold, and only the changed
+# nets routed again
+source [file dirname [file normalize [info script]]]/../lib/setup.tcl
+source $level_dir/checks.tcl
+source $level_dir/clock.tcl
+source $flow_lib/clock.tcl
+source $level_dir/clock_eco.tcl
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
+if {$eco_route ni {changed guided}} {
+  utl::error FLW 150 "ECO_ROUTE is $eco_route: changed or guided"
+}
+load_stage 5_2_route
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+
+proc report_slack {label} {
+  utl::info FLW 90 [format "%s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+
+proc extracted {label} {
+  global build_dir corners platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/5_3_fix.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_3_fix.spef
+  }
+  file delete $build_dir/5_3_fix.spef
+  report_slack $label
+}
+
+# A '/' in a name outside the module instances reads as a hierarchy divider in SPEF.
+set block [ord::get_db_block]
+set module_names [lmap module [$block getModInsts] {$module getName}]
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {![regexp {^((?:[^/\\]|\\.)*)/} $name -> first] || $first in $module_names} continue
+  $object rename [regsub -all {(^|[^\\])/} $name {\1_}]
+  incr renamed
+}
+utl::info FLW 115 "$renamed cell and net names with a '/' outside the module instances renamed."
+extracted "routed, extracted"
+
+# the clock as routed, against the balance at global route
+set tiles {}
+foreach inst [clock_macros] {
+  if {[[$inst getMaster] getName] eq "obc_tile"} {
+    lappend tiles [$inst getName]
+  }
+}
+set handle [open $build_dir/reports/5_3_fix.tile_pins.rpt w]
+puts $handle "routed, extracted: tile clock pins, late arrival at SS (ps)"
+set pin_times {}
+foreach name $tiles {
+  lappend pin_times [clock_late_arrival $name/clk]
+  puts $handle [format "  %-10s %8.1f" $name [lindex $pin_times end]]
+}
+close $handle
+utl::info FLW 151 [format "routed, extracted: tile pins at %.1f to %.1f ps." \
+  [tcl::mathfunc::min {*}$pin_times] [tcl::mathfunc::max {*}$pin_times]]
+set handle [open $build_dir/reports/5_3_fix.units.rpt w]
+puts $handle "unit, sinks, mean late arrival at SS (ps)"
+foreach unit [clock_eco_units clk 0.0 {root gate macro}] {
+  lassign $unit pin mean target count
+  puts $handle [format "%s %d %.1f" $pin $count $mean]
+}
+close $handle
+lassign [clock_register_spread] count first low median high last
+utl::info FLW 152 [format "routed, extracted: %d top register clock pins, %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f ps" \
+  $count $first $low $median $high $last]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+# the trunk: every net whose wire is FIXED
+set fixed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != 12 && $op != 0} {}
+  if {$op == 0 && [$decoder getWireType] eq "FIXED"} {
+    lappend fixed [$net getName]
+  }
+}
+utl::info FLW 163 "[llength $fixed] trunk nets with fixed wires."
+remove_fillers
+
+# Repair rules (the specification's closure section): data slew to 280 ps, the aim of 290 ps
+# less 10 ps for the changed nets' new wires; setup to 15 ps and hold to 10 ps, the aims of
+# 10 ps and 5 ps plus 5 ps for the same. The flow's extraction read the same slack as
+# sign-off's on release-1's final top.
+set slew_limit 280.0
+set setup_margin 15.0
+set hold_margin 10.0
+set mode_ports [get_ports {scan_en test_mode}]
+
+# slow load pins: a buffer for each group of nearby pins, and repeaters on the wire to it
+proc eco_pin_groups {pins width} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [clock_pin_xy $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] < 2 || max($dx, $dy) <= $width} {
+    return [list $pins]
+  }
+  set keyed {}
+  foreach pin $pins x $xs y $ys {
+    lappend keyed [list [expr {$dx >= $dy ? $x : $y}] $pin]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set first [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set second [lmap entry [lrange $keyed $half end] {lindex $entry 1}]
+  return [concat [eco_pin_groups $first $width] [eco_pin_groups $second $width]]
+}
+
+proc eco_repeaters_to {load x0 y0 cell spacing} {
+  lassign [clock_pin_xy $load] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil($length / $spacing)) - 1}]
+  for {set i $count} {$i >= 1} {incr i -1} {
+    set along [expr {$length * $i / double($count + 1)}]
+    set dx [expr {abs($x1 - $x0)}]
+    if {$along <= $dx} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? $along - $dx : $dx - $along)}]
+    }
+    lassign [clock_free_point $x $y 1.0] x y
+    set load_net [get_nets -of_objects [get_pins $load]]
+    insert_buffer -buffer_cell $cell -net [get_full_name $load_net] -load_pins [get_pins $load] \
+      -location [list $x $y] -buffer_name eco_repeat -net_name eco_repeat_net
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $load]] -filter "direction == output"]
+    set load [get_full_name [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+  }
+  return [list [expr {max($count, 0)}] $length]
+}
+
+proc eco_repair_load_slew {limit cell spacing width} {
+  set_max_transition $limit [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 4
+  set text [utl::teeStringEnd]
+  set_max_transition 320.0 [current_design]
+  set by_net [dict create]
+  set total 0
+  set left 0
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} [string trim $line] -> pin lim slew slack]} {
+      incr total
+      if {[get_pins -quiet $pin] eq ""} {
+        utl::info FLW 153 "slew $slew ps at port $pin left: its driving cell sets it."
+        incr left
+        continue
+      }
+      if {[get_property [get_pins $pin] direction] eq "output"} {
+        incr left
+        continue
+      }
+      set net [get_nets -of_objects [get_pins $pin]]
+      set drivers [get_pins -of_objects $net -filter "direction == output"]
+      if {[llength $drivers] != 1 || [get_ports -quiet -of_objects $net] ne ""} {
+        utl::info FLW 154 "slew $slew ps at $pin left: its net [get_full_name $net] has no single cell driver."
+        incr left
+        continue
+      }
+      dict lappend by_net [get_full_name $net] $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 155 "unread slew line: $line"
+    }
+  }
+  set buffers 0
+  set repeaters 0
+  dict for {net_name pins} $by_net {
+    set pins [lsort -unique $pins]
+    set driver [get_full_name [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]]
+    lassign [clock_pin_xy $driver] x0 y0
+    set members [llength [get_pins -of_objects [get_nets $net_name]]]
+    foreach group [eco_pin_groups $pins $width] {
+      if {$members == 2} {
+        set load [lindex $group 0]
+      } else {
+        set sx 0.0
+        set sy 0.0
+        foreach pin $group {
+          lassign [clock_pin_xy $pin] x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+        lassign [clock_free_point [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}] 1.0] x y
+        set net [get_nets -of_objects [get_pins [lindex $group 0]]]
+        insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [get_pins $group] \
+          -location [list $x $y] -buffer_name eco_split -net_name eco_split_net
+        incr buffers
+        set new_driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $group 0]]] -filter "direction == output"]
+        set load [get_full_name [get_pins -of_objects [get_cells -of_objects $new_driver] -filter "direction == input"]]
+      }
+      lassign [eco_repeaters_to $load $x0 $y0 $cell $spacing] count length
+      incr repeaters $count
+      utl::info FLW 156 [format "net %s (%d pins): %d load pins over %s ps, %d repeaters on %.1f um from %s." \
+        $net_name $members [llength $group] $limit $count $length $driver]
+    }
+  }
+  utl::info FLW 157 "$total pins over $limit ps: $buffers group buffers and $repeaters repeaters added, $left left."
+}
+
+# Repeaters every 70 um: a BUFx8 at SS (0.81 ps/fF) driving 70 um of signal wire (0.173 fF/um,
+# 12 fF) and a few loads keeps its output near 100 ps, under half the limit.
+unset_case_analysis $mode_ports
+eco_repair_load_slew $slew_limit BUFx8_ASAP7_75t_R 70.0 40.0
+repair_design -slew_margin [expr {100.0 * (1.0 - $slew_limit / 320.0)}] -cap_margin 10
+set_case_analysis 0 $mode_ports
+report_slack "slew repaired"
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
+set_dont_use $hold_cells
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+
+# Hold endpoints that repair leaves get a delay cell of their own in front of the pin, where
+# setup has room for it.
+proc eco_hold_cells {margin setup_room small_cell big_cell passes} {
+  set added 0
+  set skipped {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max [sta::time_ui_sta $margin] \
+      -group_path_count 5000 -endpoint_path_count 1]
+    set names {}
+    set slacks {}
+    foreach end $ends {
+      lappend names [get_full_name [$end pin]]
+      lappend slacks [sta::time_sta_ui [$end slack]]
+    }
+    set done 0
+    foreach name $names slack $slacks {
+      if {[dict exists $skipped $name]} continue
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < $setup_room} {
+        dict set skipped $name $setup
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      lassign [clock_pin_xy $name] x y
+      # an HB2 where one HB1 (about 12 ps at FF) would not do
+      set cell [expr {$slack < $margin - 12.0 ? $big_cell : $small_cell}]
+      insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pin -location [list $x $y] \
+        -buffer_name eco_hold -net_name eco_hold_net
+      incr done
+    }
+    incr added $done
+    utl::info FLW 102 "hold cells, pass $pass: [llength $names] endpoints under $margin ps, $done cells added."
+    if {$done == 0} break
+  }
+  dict for {name setup} $skipped {
+    utl::info FLW 103 [format "hold endpoint %s left: setup slack %s ps" $name $setup]
+  }
+  utl::info FLW 104 "$added hold cells added, [dict size $skipped] endpoints left for setup."
+}
+unset_dont_use $hold_cells
+eco_hold_cells $hold_margin [expr {2.0 * $setup_margin}] HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R 4
+set_dont_use $hold_cells
+report_slack "repaired, before the route"
+
+# Only new and changed cells move in legalization.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation] && $inst ni $changed} {
+    lappend changed $inst
+  }
+}
+
+# the changed nets: every net of a new, resized or moved cell
+set nets [dict create]
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach name $fixed {
+  if {[dict exists $nets $name]} {
+    utl::error FLW 158 "the ECO changed trunk net $name"
+  }
+}
+set wires 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+utl::info FLW 159 "ECO: [llength $changed] cells new, resized or moved; [dict size $nets] nets changed, $wires of them lose their wires."
+
+# guides for the changed nets from an incremental global route; the kept nets keep theirs
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_fix_congestion.rpt
+if {$eco_route eq "guided"} {
+  # fallback: every wire but the trunk's goes, and every net is routed again on its guides
+  set wires 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $fixed} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+  utl::info FLW 160 "ECO_ROUTE=guided: $wires more nets lose their wires and are routed again on their guides."
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $build_dir/reports/5_3_fix_drc.rpt -verbose 1
+global_connect
+check_top_stage
+save_stage 5_3_fix
+
+extracted "after the ECO, extracted"
+lassign [clock_register_spread] count first low median high last
+utl::info FLW 161 [format "after the ECO, extracted: %d top register clock pins, %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f ps" \
+  $count $first $low $median $high $last]
+set_max_transition $slew_limit [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators -digits 4
+set text [utl::teeStringEnd]
+set_max_transition 320.0 [current_design]
+utl::info FLW 162 "after the ECO, extracted: [llength [regexp -all -inline {VIOLATED} $text]] pins over $slew_limit ps of data slew."
