@@ -786,6 +786,54 @@ inside the limit, the port budgets' reference is 423.5 ps at SS, the skew is 93.
 72.7 ps at SS, TT and FF, and the port registers lie within 27.7 ps of their mean at every
 corner.
 
+*Closure flow for release 1.1.* Release 1.1 builds the same clock by a flow in which the tree
+is balanced on wires that stay. Its rules are these, each from the cells and wires of the run
+that uses it:
+
+- *Trunk.* The nets from the ``clk`` port through the trunk's buffers to the eight tile clock
+  pins and the branch roots' inputs are routed first and alone, on guides that hold the
+  horizontal runs to M6 along the centre line and the vertical runs to M7, with the trunk's
+  non-default rule (double spacing on M4 to M7). M2 to M4 are blocked along the rows for that
+  route, but for 1.5 um round each trunk pin, because the centre line lies on a pair of M6
+  supply straps and the router otherwise took three legs to M2 beside their via stacks. The
+  wires are then written again as ``FIXED``, so that no later route moves them, and the
+  trunk's cells are held in place. The stage stops when a trunk net has more wire below M5 than
+  3 um a pin, the clearance either side of each pin.
+- *Measurements at global route.* Every clock measurement reads one SPEF a corner, made again
+  each time: the global-route estimate of every other net, with the trunk's extracted nets
+  merged in (``flow/lib/spef_merge.py``). The estimate alone leaves the trunk without wires,
+  about 90 ps short at a column node.
+- *Balance step and moves.* A balance step is the mean delay, at SS on that SPEF, of the tree
+  stage's delay cells (``BUFx8``), about 28 ps. A unit moves to an earlier net when it is three
+  quarters of a step late, since a move's arrival is an estimate and a delay cell's is
+  measured. A move reaches 60 um, twice the leaf clusters' diameter. Its arrival is the
+  driver's output arrival plus a line fitted on the stage's own leaf nets (offset and slope)
+  and half of M5's resistance times its capacitance for the wire's own square term (0.0017
+  ps/um2). A moved register goes only to a leaf net that holds registers alone and that has
+  taken fewer than two moved pins, since an estimate counts no other move's load.
+- *Window.* Every top register must lie within the skew aim's half (42.5 ps) less 5 ps of the
+  target, the tiles' mean pin arrival plus the tile's mean insertion delay. The 5 ps is the
+  tile pins' allowed change from the balance to the final route. Port registers aim at 35 ps
+  about their mean, the aim of 40 ps less the same 5 ps. Early registers go behind one delay
+  cell a leaf net, late leaf nets move their driver, and late registers move to an earlier
+  leaf net.
+- *Repair at global route.* The resizer never runs with a SPEF loaded. It works on the
+  global-route estimate, and the trunk gets its measured pin-to-pin delays and its cells'
+  delays from an SDF a corner, divided by the SDC's derates, with its extracted wire
+  capacitance as a load. The tile pins must then read within 2 ps of the merged SPEF. Hold is
+  repaired to 22 ps at FF, because hold lost 13 to 16 ps between the estimate and extraction in
+  the 1.0 runs against the aim of 5 ps at sign-off. Data slew and capacitance keep 40% and 20%
+  back, since slew grew by up to half from the estimate to extraction (0.32 to 0.486 ns), so
+  that 0.19 ns at global route stays under the aim of 0.29 ns. Gate cloning stays off: a
+  clone of a clock gate landed on a ``scan_en`` bin net 255 um from the bin. ``scan_en`` and
+  ``test_mode`` are held constant in ``func``, so their case analysis is lifted while
+  ``repair_design`` runs.
+- *ECO stage.* On the routed top's extraction, which read the same slack as sign-off's on
+  release-1's final top, load pins over 280 ps of data slew get a buffer for each group of
+  nearby pins and repeaters every 70 um (a ``BUFx8`` at SS, 0.81 ps/fF, driving 70 um of signal
+  wire, about 12 fF), setup is repaired to 15 ps and hold to 10 ps, the aims plus 5 ps for the
+  changed nets' new wires, and only the changed nets are routed again.
+
 *Root clock gate.* One gate (wrapper ``obc_clock_gate``, cell ``ICGx1_ASAP7_75t_L``, test
 enable on ``scan_en``) drives every tile register except its enable register ``gate_en_q``.
 That register loads ``clk_en | in_valid | (any in-flight valid) | !rst_n`` on the ungated

@@ -55,11 +55,23 @@ their offsets come from a DEF of the same database.
        clock_trunk_centre_net has 70.0 um of wire below M5``)
    * - top-trunk-4
      - the stacks above M3 as wide as the row
-     - see below
+     - the same: 70.0 um below M5 on ``clock_trunk_centre_net``
+   * - top-trunk-5
+     - M2 to M4 blocked along each row, but for 1.5 um round every trunk pin
+     - 0 violations after four passes (266 after the first); the centre net kept 6.4 um below
+       M5, all of it pin access inside the clearances, and the check then allowed 5 um a net
+   * - top-trunk-6
+     - as top-trunk-5, the check at 3 um a pin; the trunk stage of run top-1.1-1
+     - 0 violations after four passes, 1,241.5 um: M6 carries 97.9 to 134.2 um on each
+       centre-line net, M7 42 to 69 um on each vertical one, and no net has more than 6.4 um
+       below M5
 
-The cause of the M2 legs is the supply: the centre line lies on a pair of M6 straps (``VSS`` at
-99.729 to 100.017 um and ``VDD`` at 100.113 to 100.401 um), and the three trunk buffers whose
-output pins sit at y = 100.2 um had a via stack one gcell wide, under the straps. The router
-found no way up to M6 within the guides and took M2, outside them. The nets whose drivers sit
-half a micron off the line went up to M6. The stage now stops when a trunk net has more than
-5 um below M5.
+The centre line lies on a pair of M6 supply straps (``VSS`` at 99.729 to 100.017 um and ``VDD``
+at 100.113 to 100.401 um), and the three trunk buffers whose output pins sit at y = 100.2 um
+are boxed in by them and by an M7 strap's via stack next to the centre buffer. Routed alone
+(a trial with only ``clock_trunk_centre_net`` guided), the net went up to M6 east of its
+driver and ran on M2 west of it, 65 um outside its guides: the router counts a via as dearer
+than the same length of wire on a layer in the same direction, so M2 wins a tie with M6 when
+the way up is crowded. The nets whose drivers sit half a micron off the line went up to M6.
+Blocking M2 to M4 along the rows, but round the pins, settles it (top-trunk-5). The stage
+stops when a trunk net has more wire below M5 than 3 um a pin.

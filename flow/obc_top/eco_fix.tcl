@@ -20,29 +20,23 @@ proc report_slack {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
 
-proc extracted {label} {
-  global build_dir corners platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/5_3_fix.spef
+# A saved stage's parasitics, extracted in a session of its own: extract_parasitics reorders
+# every wire and drops the router's patches, and the kept wires of release 1.0's incremental
+# ECO routes met hundreds of thousands of violations after an in-session extraction.
+proc extracted {stage label} {
+  global build_dir corners level_dir thread_count
+  set ::env(EXTRACT_STAGE) $stage
+  set ::env(EXTRACT_SPEF) $build_dir/$stage.extracted.spef
+  exec openroad -no_init -exit -threads $thread_count $level_dir/extract.tcl >@ stdout 2>@ stderr
   foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_3_fix.spef
+    read_spef -corner $corner $build_dir/$stage.extracted.spef
   }
-  file delete $build_dir/5_3_fix.spef
+  file delete $build_dir/$stage.extracted.spef
   report_slack $label
 }
 
-# A '/' in a name outside the module instances reads as a hierarchy divider in SPEF.
 set block [ord::get_db_block]
-set module_names [lmap module [$block getModInsts] {$module getName}]
-set renamed 0
-foreach object [concat [$block getInsts] [$block getNets]] {
-  set name [$object getName]
-  if {![regexp {^((?:[^/\\]|\\.)*)/} $name -> first] || $first in $module_names} continue
-  $object rename [regsub -all {(^|[^\\])/} $name {\1_}]
-  incr renamed
-}
-utl::info FLW 115 "$renamed cell and net names with a '/' outside the module instances renamed."
-extracted "routed, extracted"
+extracted 5_2_route "routed, extracted"
 
 # the clock as routed, against the balance at global route
 set tiles {}
@@ -89,6 +83,19 @@ foreach net [$block getNets] {
 }
 utl::info FLW 163 "[llength $fixed] trunk nets with fixed wires."
 remove_fillers
+
+# every net's guides as routed: the nets that the ECO leaves alone get them back after the
+# global route that gives the changed nets theirs
+set saved_guides [dict create]
+foreach net [$block getNets] {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+      [$box yMax] [$guide isCongested]]
+  }
+  dict set saved_guides [$net getName] $guides
+}
 
 # Repair rules (the specification's closure section): data slew to 280 ps, the aim of 290 ps
 # less 10 ps for the changed nets' new wires; setup to 15 ps and hold to 10 ps, the aims of
@@ -299,7 +306,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the changed nets: every net of a new, resized or moved cell
+# the changed nets: every net of a new, resized or moved cell, and every net that the repair made
 set nets [dict create]
 foreach inst $changed {
   foreach term [$inst getITerms] {
@@ -309,9 +316,46 @@ foreach inst $changed {
     }
   }
 }
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $saved_guides [$net getName]]} {
+    dict set nets [$net getName] $net
+  }
+}
 foreach name $fixed {
   if {[dict exists $nets $name]} {
     utl::error FLW 158 "the ECO changed trunk net $name"
+  }
+}
+
+# A kept wire keeps a zero extension where an earlier route cut it at a worker's edge. The
+# router's first pass cuts the die every 7 gcells from the grid's origin, and when such an end
+# lies on one of those edges the worker on the near side can take in a pin whose access points
+# all lie beyond it: the route then stops with DRT-1231. Such nets are routed again.
+set grid [$block getGCellGrid]
+set edges_x [dict create]
+set edges_y [dict create]
+foreach axis {x y} list [list [$grid getGridX] [$grid getGridY]] {
+  set index 0
+  foreach coord $list {
+    if {$index % 7 == 0} {
+      dict set edges_$axis $coord 1
+    }
+    incr index
+  }
+}
+set edge_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $fixed || [dict exists $nets [$net getName]]} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != 12} {
+    if {$op != 5} continue
+    lassign [$decoder getPoint] x y
+    if {[dict exists $edges_x $x] || [dict exists $edges_y $y]} {
+      dict set nets [$net getName] $net
+      incr edge_nets
+      break
+    }
   }
 }
 set wires 0
@@ -322,12 +366,23 @@ dict for {name net} $nets {
     incr wires
   }
 }
-utl::info FLW 159 "ECO: [llength $changed] cells new, resized or moved; [dict size $nets] nets changed, $wires of them lose their wires."
+utl::info FLW 159 "ECO: [llength $changed] cells new, resized or moved; [dict size $nets] nets changed ($edge_nets of them for a cut end on a first-pass edge), $wires of them lose their wires."
 
-# guides for the changed nets from an incremental global route; the kept nets keep theirs
+# guides for the changed nets from a global route of the top; every other net gets its saved
+# guides back
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_fix_congestion.rpt
+global_route -congestion_report_file $build_dir/reports/5_3_fix_congestion.rpt
+set restored 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $nets [$net getName]] || ![dict exists $saved_guides [$net getName]]} continue
+  $net clearGuides
+  foreach guide [dict get $saved_guides [$net getName]] {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+  incr restored
+}
+utl::info FLW 168 "$restored kept nets have their guides back."
 if {$eco_route eq "guided"} {
   # fallback: every wire but the trunk's goes, and every net is routed again on its guides
   set wires 0
@@ -341,15 +396,31 @@ if {$eco_route eq "guided"} {
   }
   utl::info FLW 160 "ECO_ROUTE=guided: $wires more nets lose their wires and are routed again on their guides."
 }
+
+# Read back from the database, a kept clock wire's tapered pin access is checked against its
+# rule's double spacing: on release-1's last ECO database the first pass counted 288 such
+# markers, and only the fourth cleared them, by routing most of the kept clock nets again. Kept
+# nets route without their rule; the changed clock nets keep theirs.
+set kept_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend kept_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 detailed_route -output_drc $build_dir/reports/5_3_fix_drc.rpt -verbose 1
+foreach {net rule} $kept_rules {
+  $net setNonDefaultRule $rule
+}
 global_connect
 check_top_stage
 save_stage 5_3_fix
 
-extracted "after the ECO, extracted"
+extracted 5_3_fix "after the ECO, extracted"
 lassign [clock_register_spread] count first low median high last
 utl::info FLW 161 [format "after the ECO, extracted: %d top register clock pins, %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f ps" \
   $count $first $low $median $high $last]

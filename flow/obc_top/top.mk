@@ -200,8 +200,9 @@ $(TOP)/5_8_eco.odb: $(TOP)/5_8_eco_unrouted.odb
 	ECO_RESUME=1 ECO_FROM=5_7_eco ECO_TO=5_8_eco $(TOP_OPENROAD) $(TOP)/logs/5_8_eco.log flow/obc_top/eco_last.tcl
 
 # Release 1.1's closure flow, with TOP_FLOW = 1.1: the clock trunk routed and fixed ahead of every
-# other net (4_2_trunk), the leaf trees balanced and the design repaired at global route on the
-# trunk's extraction (5_1_repair), one detailed route (5_2_route) and one ECO stage (5_3_fix).
+# other net (4_2_trunk), the leaf trees balanced at global route on the trunk's extraction
+# (5_1_balanced), repair on the estimate with the trunk annotated (5_1_repair), one detailed
+# route (5_2_route) and one ECO stage (5_3_fix).
 TOP_FLOW ?= 1.0
 
 $(TOP)/trunk.md5: $(TOP)/4_cts.odb flow/obc_top/trunk.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
@@ -211,8 +212,17 @@ $(TOP)/trunk.md5: $(TOP)/4_cts.odb flow/obc_top/trunk.tcl flow/obc_top/checks.tc
 $(TOP)/4_2_trunk.odb: $(TOP)/trunk.md5
 	$(TOP_OPENROAD) $(TOP)/logs/4_2_trunk.log flow/obc_top/trunk.tcl
 
-$(TOP)/repair.md5: $(TOP)/4_2_trunk.odb flow/obc_top/repair.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
-  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl flow/lib/spef_merge.py $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+$(TOP)/balance.md5: $(TOP)/4_2_trunk.odb flow/obc_top/balance.tcl flow/obc_top/measure.tcl flow/obc_top/extract.tcl \
+  flow/obc_top/checks.tcl flow/obc_top/clock.tcl flow/obc_top/clock_eco.tcl flow/lib/clock.tcl flow/lib/spef_merge.py \
+  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/5_1_balanced.odb: $(TOP)/balance.md5
+	$(TOP_OPENROAD) $(TOP)/logs/5_1_balanced.log flow/obc_top/balance.tcl
+
+$(TOP)/repair.md5: $(TOP)/5_1_balanced.odb flow/obc_top/repair.tcl flow/obc_top/measure.tcl flow/obc_top/checks.tcl \
+  flow/obc_top/clock.tcl flow/obc_top/clock_eco.tcl flow/lib/clock.tcl flow/lib/spef_merge.py $(FLOW_SESSION) \
+  $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/5_1_repair.odb: $(TOP)/repair.md5
@@ -227,15 +237,16 @@ $(TOP)/5_2_route.odb: $(TOP)/route_once.md5
 
 # ECO_ROUTE = guided routes every net but the trunk again on its guides, the fallback when the
 # changed nets alone do not route.
-$(TOP)/eco_fix.md5: $(TOP)/5_2_route.odb flow/obc_top/eco_fix.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
-  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+$(TOP)/eco_fix.md5: $(TOP)/5_2_route.odb flow/obc_top/eco_fix.tcl flow/obc_top/extract.tcl flow/obc_top/checks.tcl \
+  flow/obc_top/clock.tcl flow/obc_top/clock_eco.tcl flow/lib/clock.tcl $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/5_3_fix.odb: $(TOP)/eco_fix.md5
 	$(TOP_OPENROAD) $(TOP)/logs/5_3_fix.log flow/obc_top/eco_fix.tcl
 
-.PHONY: top-trunk top-repair top-route-once top-eco-fix
+.PHONY: top-trunk top-balance top-repair top-route-once top-eco-fix
 top-trunk: $(TOP)/4_2_trunk.odb
+top-balance: $(TOP)/5_1_balanced.odb
 top-repair: $(TOP)/5_1_repair.odb
 top-route-once: $(TOP)/5_2_route.odb
 top-eco-fix: $(TOP)/5_3_fix.odb

@@ -11,6 +11,19 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
+# A cell that the resizer copied inside a feeder's module has a top-level name with a '/' in it
+# (clone_1_u_feeder3/_504_), which a SPEF reader takes for a hierarchy divider. Such names take
+# '_' here, ahead of every extraction and merged SPEF of the later stages.
+set module_names [lmap module [$block getModInsts] {$module getName}]
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {![regexp {^((?:[^/\\]|\\.)*)/} $name -> first] || $first in $module_names} continue
+  $object rename [regsub -all {(^|[^\\])/} $name {\1_}]
+  incr renamed
+}
+utl::info FLW 115 "$renamed cell and net names with a '/' outside the module instances renamed."
+
 # trunk nets: from the clk port through the trunk's buffers, down to the tiles' clock pins and
 # the branch roots' inputs
 set trunk {}
@@ -380,14 +393,15 @@ foreach net $trunk {
   fix_wire $net
   set ops [lindex [wire_ops $net] 0]
   set length [expr {$length + [ops_length $ops]}]
-  # Only pin access may use the layers below M5.
+  # Only pin access may use the layers below M5, within the clearance either side of each pin.
   set low 0
   dict for {layer part} [ops_layer_lengths $ops] {
     if {$layer in {M1 M2 M3 M4}} {
       incr low $part
     }
   }
-  if {$low > 5 * $dbu} {
+  set pin_count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$low > 2 * $clearance * $pin_count} {
     utl::error FLW 147 [format "trunk net %s has %.1f um of wire below M5" [$net getName] [expr {double($low) / $dbu}]]
   }
   utl::info FLW 148 "trunk net [$net getName]: [dict map {layer part} [ops_layer_lengths $ops] {format %.1f [expr {double($part) / $dbu}]}]"
