@@ -41,9 +41,12 @@ read_spef $build_dir/6_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
+# A copy keeps its source's time, which make would then read as older than the views' stamp
+# and build every view again at each call, so each copy is dated now.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  file copy -force $build_dir/6_final.v $view_dir/$design.v
-  file copy -force $build_dir/6_final.spef $view_dir/$design.spef
-  file copy -force $build_dir/6_final.sdc $view_dir/$design.sdc
+  foreach suffix {v spef sdc} {
+    file copy -force $build_dir/6_final.$suffix $view_dir/$design.$suffix
+    file mtime $view_dir/$design.$suffix [clock seconds]
+  }
 }

@@ -87,6 +87,12 @@ utl::info FLW 135 [format "clock rules: step %.1f ps (%d delay cells), move abov
 # inserted in incremental mode is legalized at once, and with the placer not yet set up that
 # stopped the session (SIGFPE in dpl::Opendp::pointOffMacro).
 detailed_placement
+# The trunk's wires are fixed, and the incremental router would take them out of a net that
+# gains a pin: no unit moves onto a trunk net.
+set clock_eco_exclude [dict create]
+foreach name $trunk {
+  dict set clock_eco_exclude $name 1
+}
 global_route -start_incremental
 clock_report_slews 10
 clock_eco_repair_slew 45.0 BUFx12f_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
@@ -182,6 +188,12 @@ foreach corner $corners {
   }
   puts $handle ")"
   close $handle
+}
+
+foreach name $trunk {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    utl::error FLW 169 "trunk net $name lost its wires in the balance"
+  }
 }
 
 # the tile pins as measured, for the repair session's check of its annotation

@@ -129,6 +129,8 @@ proc clock_eco_candidates {root} {
     set name [[[$net getFirstOutput] getInst] getName]
     if {[string match clock_delay_* $name] || [string match clock_eco_delay_* $name]
         || [string match clock_tap_buffer* $name]} continue
+    # a stage that keeps some nets' wires names them in ::clock_eco_exclude
+    if {[info exists ::clock_eco_exclude] && [dict exists $::clock_eco_exclude [$net getName]]} continue
     set macro 0
     foreach term [$net getITerms] {
       set master [[[$term getInst] getMaster] getName]
