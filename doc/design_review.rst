@@ -197,3 +197,61 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        limit, and count as sinks in the skew.
      - sign-off hold at FF and setup at SS on the SRAM inputs, and the project's skew check
      - fixed: the ECO rounds put the SRAM clocks 22 ps ahead of the registers' target. On top-clock-eco-2 hold still missed by 8.8 ps at FF into the queue SRAM's data inputs; the third round's hold repair with a delay cell at each endpoint left, and its balance, closed it: sign-off hold at FF is +0.2 ps and the project's flat timing +3.1 ps at FF (run top-clock-eco-3). After the fifth round sign-off hold is +9.3 ps at FF and flat timing +3.5 ps at FF (run top-clock-eco-5). On the release run sign-off hold is +8.5 ps at FF and flat timing +3.5 ps at FF (run release-1). The queue SRAM hangs from the west branch behind a 100 um trunk wire whose delay barely changes between corners, so at FF it is clocked late against the registers; that is why FF was the corner that missed
+   * - F1
+     - A trunk whose wires are fixed gets no route from the global router, and the global-route
+       estimate clears every parasitic and annotates only what it routed. A column node would be
+       timed without about 300 um of wire (about 90 ps), and a trunk SPEF read afterwards would
+       replace every other net's estimate.
+     - high
+     - Every measurement of the balance reads one SPEF a corner: the estimate of every other
+       net, made again each time, with the trunk's extraction merged in. The trunk is extracted
+       from its saved stage in a session of its own. The resizer runs only in a session that has
+       read no SPEF, on the estimate, with the trunk's measured delays annotated from an SDF and
+       its wire capacitance as a load, and the stage checks that the tile pins then read as on
+       the merged SPEF.
+     - tile pins and every unit's arrival at the balance against the final extraction, in the
+       record of the first 1.1 run
+     - open: on run top-1.1-1 the annotation reads the tile pins within 0.0 ps of the merged
+       SPEF (210.0 to 220.4 ps at SS); the comparison with the final extraction waits for its
+       route
+   * - F2
+     - Hold on the global-route estimate lost 13 to 16 ps to extraction in the 1.0 runs, so a
+       10 ps margin lands at -3 to -6 ps against the aim of +5 ps, and data slew grew from
+       0.32 to 0.486 ns.
+     - high
+     - Hold is repaired to 22 ps at FF at global route, and data slew to 40% under the limit
+       (0.19 ns), both derived in the specification from those gaps. The one ECO stage is a
+       normal stage of every run.
+     - hold and data slew at sign-off, with the figures after repair and after extraction side
+       by side in the run record
+     - open until a 1.1 run reaches sign-off
+   * - F3
+     - Every changed-net route after an ECO edit met 446,407 to 1,126,353 violations and was
+       stopped, so each round routed every net again, and a six-hour run would not fit.
+     - medium
+     - The cause was found on a saved database: extraction in the routing session drops every
+       router patch from the kept wires. Extraction now runs in a session of its own, kept nets
+       with a cut end on a first-pass worker edge are routed again, and kept nets route without
+       their non-default rule. The route of every net on kept guides stays as the fallback.
+     - the 1.1 run's wall time, stage by stage
+     - fixed on a test: the same 60-cell edit on release-1's last ECO database routed its
+       changed nets to 0 violations in four passes and 21.5 min on 8 threads, with 33,796 of
+       33,799 kept nets unchanged (top-eco-route-3); the stage has not yet run in a whole flow
+   * - F4
+     - ``func`` holds ``scan_en`` and ``test_mode`` constant, so ``repair_design`` left their nets
+       alone (0.45 ns at a load), and register cloning put a clone on a ``scan_en`` bin net 255 um
+       away (0.370 ns at its pin).
+     - medium
+     - Their case analysis is lifted while ``repair_design`` runs at global route and in the ECO
+       stage, and gate cloning is off in every repair of the 1.1 flow.
+     - data slew at sign-off in both modes
+     - open until a 1.1 run reaches sign-off
+   * - F5
+     - The 1.0 trunk ended at the column nodes' inputs. Each node's net ran about 48 um to the
+       tile pins between the bank columns, routed later, and its estimate was 19 to 31 ps off the
+       extraction.
+     - medium
+     - The fixed, extracted trunk runs on to the eight tile clock pins and the branch roots'
+       inputs, and no balance move lands on a trunk net.
+     - tile pins at the balance and after the final route, within 5 ps
+     - open: 210.0 to 220.4 ps at the balance of run top-1.1-1, the route's figures to come

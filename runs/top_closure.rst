@@ -75,3 +75,73 @@ than the same length of wire on a layer in the same direction, so M2 wins a tie 
 the way up is crowded. The nets whose drivers sit half a micron off the line went up to M6.
 Blocking M2 to M4 along the rows, but round the pins, settles it (top-trunk-5). The stage
 stops when a trunk net has more wire below M5 than 3 um a pin.
+
+The changed-net route (top-eco-route-1 to top-eco-route-3)
+----------------------------------------------------------
+
+Every release 1.0 route of only the changed nets met hundreds of thousands of violations in its
+first pass (446,407 to 1,126,353), and every ECO round therefore routed every net again on kept
+guides, about 1 h 45 min each. The cause was looked for on a copy of release-1's last ECO
+database (``5_8_eco``) with a small scripted edit, the same in every trial: the 40 worst hold
+endpoints on standard cells each get an ``HB1xp67``, and the drivers of the 20 worst setup
+endpoints go one size up (60 cells, 142 changed nets), legalized alone, the changed nets' wires
+taken out and given guides by a global route while every other net keeps its wires and its old
+guides. Each trial ran on 8 threads.
+
+The cause is the extraction at the start of each round. ``extract_parasitics`` writes every
+net's wire again in path order and drops every patch that the router added for minimum area:
+on ``5_8_eco``, 53,996 patches on 20,548 nets before it and none after, with segments and vias
+unchanged. A route that keeps those wires cannot rip them up in its first passes and counts
+each missing patch against them. The final stage already wrote its database and DEF ahead of
+its extraction for the same reason, but the ECO rounds extracted in the session that then
+routed. With the edit and the database the same, the extraction alone decides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - extraction
+     - first pass
+     - passes to 0
+     - route time
+     - kept nets routed again
+   * - top-eco-route-1
+     - in the routing session, as in release 1.0
+     - 489,899 at 20%, 1,366,123 at its end; the router then found 4,368 kept nets with pins not
+       reached and stopped
+     - none
+     - 16 min 34 s for the pass
+     - not reached
+   * - top-eco-route-2
+     - in a session of its own
+     - 460 (after a first try stopped with ``DRT-1231`` at a pin of ``scan_en_bin_net10483``)
+     - 5 (460, 305, 298, 3, 0)
+     - 2,424 s
+     - 291 (140 clock, 151 signal)
+   * - top-eco-route-3
+     - in a session of its own, kept nets without their non-default rule
+     - 173
+     - 4 (173, 15, 12, 0)
+     - 1,291 s, peak 21.8 GB
+     - 3 of 33,799
+
+Two smaller causes showed once the extraction was out. A kept wire keeps a zero extension where
+an earlier route cut it at a worker's edge, and where such an end lies on a first-pass worker
+edge (every 7 gcells) and on a pin, the near worker takes the pin in while all its access
+points lie across the edge, and the route stops with ``DRT-1231``: such nets (2 on
+``5_8_eco``) lose their wires too. Kept clock wires read back from the database have their pin
+access checked against their rule's double spacing, which cost 288 markers and the rerouting
+of 140 kept clock nets in top-eco-route-2, so kept nets route without their rule, and get it
+back after the route. Their shapes do not change, since every rule of this design has default
+widths, but the wires are written back without the rule's label. In top-eco-route-3, 33,618
+kept nets have the same wire text as before, 178 clock nets the same segments, vias and patches,
+and 3 signal nets were routed again, one of them in a short with a net that had lost its wire
+for its cut end. The routed result of these trials had no sign-off DRC or timing check beyond
+the router's own count.
+
+The ECO stage of release 1.1 (``flow/obc_top/eco_fix.tcl``) takes all three: it reads the routed
+stage's SPEF from ``flow/obc_top/extract.tcl``, run as a session of its own, takes the wires of
+the kept nets with a cut end on a first-pass edge, and routes without the kept nets' rules. The
+balance stage extracts the trunk the same way, since the first version extracted it in the
+session that then saved it. ``ECO_ROUTE=guided`` keeps the route of every net on kept guides as
+the fallback.
