@@ -322,6 +322,44 @@ standard-cell areas without taps.
      - 32,546 final
      - 5,030.9 (sign-off's cell area)
      - `Release`_
+   * - top-grt-repeat
+     - ``obc_top``
+     - 3
+     - release-1's route stage to ``5_1_grt``, twice from release-1's tree stage, 4 threads each
+     - -100.7 (global-route estimate)
+     - -325.2
+     - -8.2
+     - not printed
+     - not run
+     - as release-1
+     - not printed
+     - `Closure flow`_
+   * - top-trunk-1 to top-trunk-6
+     - ``obc_top``
+     - 3
+     - the trunk alone routed on its own guides from release-1's tree stage (1 to 5) and from
+       top-1.1-1's (6), then fixed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 in each; 201 um on M2 in 1 and 2, 70 um in 3 and 4, none past pin access in 5 and 6
+     - 22 trunk nets
+     - not printed
+     - `Closure flow`_
+   * - top-eco-route-1 to top-eco-route-3
+     - ``obc_top``
+     - 3
+     - a 60-cell edit on release-1's last ECO database, only the changed nets routed
+     - not timed
+     - not timed
+     - not timed
+     - not printed
+     - 1,366,123 after the first pass with in-session extraction (1); 0 after five and four
+       passes without it (2, 3)
+     - as release-1, plus 40 hold cells
+     - not printed
+     - `Closure flow`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
 placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4
@@ -335,3 +373,4 @@ The choice of interval is recorded in `box_ii_choice.rst`_.
 .. _Top clock tree and routing: top_route.rst
 .. _Clock revision: top_clock.rst
 .. _Release: release.rst
+.. _Closure flow: top_closure.rst

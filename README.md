@@ -62,8 +62,11 @@ Release 1.0's known weaknesses are these:
   ECO holds those pins under 288 ps at SS on its own extraction, which is not a sign-off figure.
 - The tile clock pins arrive at 259.1 to 275.8 ps at SS (release-1), over the plan's 240 ps and 16.7
   ps apart against 10 (*Design review*, C3).
-- Routing only the changed nets after an ECO met about half a million router violations in three
-  tries, for a cause not found, so every round routes every net again on kept guides.
+- Release 1.0's ECO rounds route every net again, since a route of only the changed nets met
+  about half a million violations. The cause is now known: each round extracted parasitics in
+  the session that then routed, and extraction drops every router patch from the kept wires
+  (*Closure flow for release 1.1*, section The changed-net route). Release 1.1's ECO stage
+  extracts in a session of its own.
 - The ECO's measure of port registers at FF did not reproduce sign-off's on top-clock-eco-2 (28.9
   against 45.8 ps), for a reason not found. Sign-off's own figure passes on release-1 (20.2 ps).
 - The four-state simulation (`make xcheck`) runs on the RTL, not on a run's netlists.
@@ -106,8 +109,8 @@ from its last finished stage. Its parts also run on their own:
 
 The ECO rounds are `make top-eco` to `make top-eco6`, and `TOP_ECO` picks the round that the final
 stage takes (default 6). *Clock revision*, section The six rounds in brief, says what each round
-does. With `TOP_FLOW=1.1`, `make top-trunk top-repair top-route-once` build release 1.1's trunk,
-repair and route stages.
+does. With `TOP_FLOW=1.1`, `make top-trunk top-balance top-repair top-route-once top-eco-fix`
+build release 1.1's stages in turn, and `make top-final` then takes the ECO stage's database.
 
 ## Tools the project needs
 
