@@ -283,17 +283,55 @@ eco_hold_cells $hold_margin [expr {2.0 * $setup_margin}] HB1xp67_ASAP7_75t_R HB2
 set_dont_use $hold_cells
 report_slack "repaired, before the route"
 
-# Only new and changed cells move in legalization.
+# The first rows beside each tile's edge, at 0.81 and 1.08 um from it, share a weakly fed VDD
+# rail: sign-off's drop map of the first routed top read 2.04% there (limit 2%) and at most
+# 9 mV anywhere else. The cells on those rows move off them, under a blockage that lasts for
+# the legalization.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set rail_bands {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "obc_tile"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]} {
+    lappend rail_bands [list [expr {[$box yMin] - round(1.35 * $dbu)}] [expr {[$box yMin] - round(0.81 * $dbu)}]]
+  } else {
+    lappend rail_bands [list [expr {[$box yMax] + round(0.81 * $dbu)}] [expr {[$box yMax] + round(1.35 * $dbu)}]]
+  }
+}
+set rail_bands [lsort -unique $rail_bands]
+set rail_blockages {}
+foreach band $rail_bands {
+  lappend rail_blockages [odb::dbBlockage_create $block [$core xMin] [lindex $band 0] [$core xMax] [lindex $band 1]]
+}
+proc on_rail_band {inst} {
+  set box [$inst getBBox]
+  foreach band $::rail_bands {
+    if {[$box yMin] < [lindex $band 1] && [$box yMax] > [lindex $band 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Only new and changed cells, and those on the weak rows, move in legalization.
 set changed {}
+set off_rail 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [on_rail_band $inst]} {
+    incr off_rail
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+utl::info FLW 170 "[llength $rail_bands] weak rail bands, $off_rail cells moved off them."
 detailed_placement
+foreach blockage $rail_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus PLACED

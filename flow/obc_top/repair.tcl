@@ -82,7 +82,9 @@ unset_case_analysis $mode_ports
 repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 $mode_ports
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
-detailed_placement
+# A repeater that repair_design puts on a long wire over a tile can lie 63 um from the nearest
+# row outside it, past the placer's default reach (500 sites, 100 rows): one did (DPL-0036).
+detailed_placement -max_displacement {70 30}
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 trunk_annotation
 report_slack "repaired, trunk annotated"
