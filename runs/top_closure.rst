@@ -145,3 +145,48 @@ the kept nets with a cut end on a first-pass edge, and routes without the kept n
 balance stage extracts the trunk the same way, since the first version extracted it in the
 session that then saved it. ``ECO_ROUTE=guided`` keeps the route of every net on kept guides as
 the fallback.
+
+First whole run of the 1.1 stages (top-1.1-1)
+---------------------------------------------
+
+``make top-final TOP_FLOW=1.1 TOP_THREADS=8`` in the working build, whose tile and top stages
+up to placement came from the release run: the top's placement stages ran again at 8 threads
+(the level setup changed) and came out byte-identical to release-1's, and its tree stage gave
+the same figures (tile pins 250.8 to 259.0 ps, top registers 423.6 to 519.7 ps at SS on
+placement estimates). Three stops on the way were fixed before the stages below ran to their
+end: a buffer inserted in incremental mode before the placer was set up stopped the session
+with ``SIGFPE`` in ``dpl::Opendp::pointOffMacro`` (the balance now legalizes once first); a
+unit moved onto a column node's net, whose fixed wire the incremental global route then took
+out (trunk nets are no longer candidates); and ``repair_design`` stopped with ``EST-0104`` in
+the session that had read the merged SPEF (the repair now runs in a session of its own).
+
+The balance, on the merged SPEF at SS::
+
+    [INFO FLW-0149] leaf wire fit on 6205 register pins: -0.01 ps + 0.308 ps/um + 0.0017 ps/um2
+    [INFO FLW-0135] clock rules: step 27.9 ps (54 delay cells), move above 20.9 ps, reach 60 um, target 406.4 ps, registers within 368.9 to 443.9 ps, port registers within 35.0 ps
+    [INFO FLW-0133] global route: 6189 top register clock pins, 383.8, 1% 387.3, median 423.2, 99% 505.8, max 533.9 ps
+    [INFO FLW-0133] balance pass 1: 6189 top register clock pins, 344.8, 1% 376.4, median 427.7, 99% 442.0, max 452.2 ps
+    [INFO FLW-0133] balance pass 2: 6189 top register clock pins, 373.8, 1% 377.7, median 427.5, 99% 438.6, max 442.6 ps
+    [INFO FLW-0132] balance pass 2: tile pins at 210.0 to 220.4 ps.
+
+The first pass splits 21 slow leaf nets and moves 39 units; the second moves 6 late leaf nets
+and delays 13 early registers. Every top register then lies in the window, and the tile pins
+arrive by 220.4 ps, inside the plan's 240 ps, but 10.4 ps apart against 10: the upper tiles'
+pins share their split buffer with the column's branch root and come about 3 ps after the
+lower ones, and column 1 comes last. The wire figure that the stage fits on its own leaf nets,
+0.308 ps/um, is the one that release 1.0's rounds had taken as a constant.
+
+The repair, on the global-route estimate with the trunk annotated (a new global route in its
+own session)::
+
+    [INFO FLW-0139] Trunk annotated on the estimate: tile pins within 0.0 ps of the merged SPEF.
+    [INFO FLW-0070] global route, trunk annotated: setup WNS -200.9 TNS -17792.9, hold WNS -54.0 TNS -1422.3 ps
+    [INFO RSZ-0038] Inserted 914 buffers in 490 nets.
+    [INFO RSZ-0032] Inserted 2168 hold buffers.
+    [INFO FLW-0070] repaired, trunk annotated: setup WNS -54.7 TNS -102.1, hold WNS 8.7 TNS 0.0 ps
+    [INFO FLW-0070] repaired, trunk extracted: setup WNS -52.8 TNS -75.7, hold WNS 8.2 TNS 0.0 ps
+
+Setup repair stopped at -54.7 ps (``RSZ-0062``). Hold repair ended at +22.0 ps as asked
+(2,168 buffers), and the second slew and setup repair after it brought the worst hold back to
++8.7 ps. The 40% slew margin put 914 buffers on 490 nets, against 187 on 103 nets in
+release-1's route stage with no margin.
