@@ -190,3 +190,13 @@ Setup repair stopped at -54.7 ps (``RSZ-0062``). Hold repair ended at +22.0 ps a
 (2,168 buffers), and the second slew and setup repair after it brought the worst hold back to
 +8.7 ps. The 40% slew margin put 914 buffers on 490 nets, against 187 on 103 nets in
 release-1's route stage with no margin.
+
+The route of every net round the fixed trunk (``5_2_route``, 8 threads) met 19,619 violations
+after its first pass, which took 26 min, against release-1's 29 min on 4 threads, and then
+2,241, 1,317, 382, 267, 226, 185, 185, 175, 174, 93, 89, 84, 61 and 41 after the next fourteen
+passes. From the seventh pass on, each pass works on a few tiles only and runs on one thread
+for 4 to 6 minutes, so the route had taken about 1 h 40 min when this record was written, and
+it had not yet ended. Its first pass, with the trunk fixed, left many more violations than
+release-1's (8,741 after the first pass of its first guided ECO route), and the passes that
+follow clear them slowly. Which nets the late passes work on was not read. The ECO stage, the
+final stage and the sign-off of this run were not reached in this session.
