@@ -196,7 +196,8 @@ after its first pass, which took 26 min, against release-1's 29 min on 4 threads
 2,241, 1,317, 382, 267, 226, 185, 185, 175, 174, 93, 89, 84, 61 and 41 after the next fourteen
 passes. From the seventh pass on, each pass works on a few tiles only and runs on one thread
 for 4 to 6 minutes, so the route had taken about 1 h 40 min when this record was written, and
-it had not yet ended. Its first pass, with the trunk fixed, left many more violations than
-release-1's (8,741 after the first pass of its first guided ECO route), and the passes that
-follow clear them slowly. Which nets the late passes work on was not read. The ECO stage, the
+it had not yet ended. Release-1's route stage, with the trunk routed among the other nets,
+met 12,556, 1,769, 1,429, 139, 1, 1 and 0 in seven passes. With the trunk fixed the first pass
+leaves more and the late passes clear them slowly, since no pass may move a trunk wire. Which
+nets the late passes work on was not read. The ECO stage, the
 final stage and the sign-off of this run were not reached in this session.
