@@ -38,7 +38,8 @@ proc extracted {stage label} {
 set block [ord::get_db_block]
 extracted 5_2_route "routed, extracted"
 
-# the clock as routed, against the balance at global route
+# the clock as routed, against the balance at global route; the SRAMs lead by 22 ps, as there
+set clock_macro_lead {default 22.0 obc_tile 0.0}
 set tiles {}
 foreach inst [clock_macros] {
   if {[[$inst getMaster] getName] eq "obc_tile"} {
