@@ -201,3 +201,68 @@ met 12,556, 1,769, 1,429, 139, 1, 1 and 0 in seven passes. With the trunk fixed 
 leaves more and the late passes clear them slowly, since no pass may move a trunk wire. Which
 nets the late passes work on was not read. The ECO stage, the
 final stage and the sign-off of this run were not reached in this session.
+
+The route ended with 0 violations after 22 passes (19,619, 2,241, 1,317, 382, 267, 226, 185, 185,
+175, 174, 93, 89, 84, 61, 41, 40, 40, 185, 3, 1, 1, 0), 1 h 56 min on 8 threads, 9 h 26 min of
+CPU time, and left every trunk wire as it was::
+
+    [INFO FLW-0071] 0 antenna violations after detailed route
+    [INFO FLW-0145] 22 trunk nets, 0 changed by the detailed route.
+
+On the routed top's extraction, read by the ECO stage::
+
+    [INFO FLW-0090] routed, extracted: setup WNS -48.5 TNS -141.1, hold WNS 3.0 TNS 0.0 ps
+    [INFO FLW-0151] routed, extracted: tile pins at 214.9 to 227.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile clock pin, late at SS
+     - u_tile0
+     - u_tile1
+     - u_tile2
+     - u_tile3
+     - u_tile4
+     - u_tile5
+     - u_tile6
+     - u_tile7
+   * - at the balance (merged SPEF)
+     - 216.5
+     - 213.4
+     - 220.4
+     - 217.5
+     - 213.1
+     - 210.1
+     - 212.6
+     - 210.0
+   * - routed, extracted
+     - 226.4
+     - 222.7
+     - 227.5
+     - 223.7
+     - 222.8
+     - 219.4
+     - 217.8
+     - 214.9
+   * - change (ps)
+     - +9.9
+     - +9.3
+     - +7.1
+     - +6.2
+     - +9.7
+     - +9.3
+     - +5.2
+     - +4.9
+
+Every pin moved later, by 4.9 to 9.9 ps, although no trunk wire moved: the trunk was extracted
+when it was the only routed net, so its SPEF has no coupling to the wires that the route later
+laid beside it. That misses F5's 5 ps at six of the eight pins, and the pins end 12.6 ps apart
+against 10. The trunk's extraction at the balance needs its neighbours, or the balance a
+margin for them, derived from this run's change.
+
+The ECO stage, before its route::
+
+    [INFO FLW-0157] 16 pins over 280.0 ps: 0 group buffers and 48 repeaters added, 0 left.
+    [INFO FLW-0090] repaired, before the route: setup WNS 5.5 TNS 0.0, hold WNS 8.6 TNS 0.0 ps
+    [INFO FLW-0170] 2 weak rail bands, 115 cells moved off them.
+    [INFO FLW-0159] ECO: 201 cells new, resized or moved; 398 nets changed (1 of them for a cut end on a first-pass edge), 338 of them lose their wires.
