@@ -212,8 +212,9 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
      - tile pins and every unit's arrival at the balance against the final extraction, in the
        record of the first 1.1 run
      - open: on run top-1.1-1 the annotation reads the tile pins within 0.0 ps of the merged
-       SPEF (210.0 to 220.4 ps at SS); the comparison with the final extraction waits for its
-       route
+       SPEF (210.0 to 220.4 ps at SS). On the routed top's extraction the 80 units moved by
+       -6.7 to +23.6 ps from the balance (median +6.6), most of it the trunk's coupling to
+       the wires routed beside it, which its extraction at the balance could not see
    * - F2
      - Hold on the global-route estimate lost 13 to 16 ps to extraction in the 1.0 runs, so a
        10 ps margin lands at -3 to -6 ps against the aim of +5 ps, and data slew grew from
@@ -254,4 +255,7 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
      - The fixed, extracted trunk runs on to the eight tile clock pins and the branch roots'
        inputs, and no balance move lands on a trunk net.
      - tile pins at the balance and after the final route, within 5 ps
-     - open: 210.0 to 220.4 ps at the balance of run top-1.1-1, the route's figures to come
+     - open: on run top-1.1-1 the trunk's wires stayed exactly as routed, but the tile pins
+       moved from 210.0 to 220.4 ps at the balance to 214.9 to 227.5 ps after the route, by
+       4.9 to 9.9 ps, since the trunk was extracted with no neighbour wires; six of the eight
+       pins miss the 5 ps

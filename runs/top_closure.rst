@@ -266,3 +266,8 @@ The ECO stage, before its route::
     [INFO FLW-0090] repaired, before the route: setup WNS 5.5 TNS 0.0, hold WNS 8.6 TNS 0.0 ps
     [INFO FLW-0170] 2 weak rail bands, 115 cells moved off them.
     [INFO FLW-0159] ECO: 201 cells new, resized or moved; 398 nets changed (1 of them for a cut end on a first-pass edge), 338 of them lose their wires.
+
+The 80 clock units (branch roots, clock gates and SRAM pins) against the balance, mean late
+arrival at SS: -6.7 to +23.6 ps, median +6.6 ps, most of it the trunk's own change above. The
+SRAMs moved by -3.5 to +18.0 ps, the most at ``u_bank0`` (+18.0) and the queue SRAM (+15.1),
+whose taps hang from the west end's long wires.
