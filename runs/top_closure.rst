@@ -271,3 +271,31 @@ The 80 clock units (branch roots, clock gates and SRAM pins) against the balance
 arrival at SS: -6.7 to +23.6 ps, median +6.6 ps, most of it the trunk's own change above. The
 SRAMs moved by -3.5 to +18.0 ps, the most at ``u_bank0`` (+18.0) and the queue SRAM (+15.1),
 whose taps hang from the west end's long wires.
+
+The ECO stage (``5_3_fix``), which ran from 17:44 to 18:10 in all, routed only its 398 changed
+nets: 2,251 violations after the first pass, then 130, 103, 4, 1, 1 and 0, in 19 min on 8
+threads. On its own extraction, read in a session of its own after the route::
+
+    [INFO FLW-0090] after the ECO, extracted: setup WNS 5.2 TNS 0.0, hold WNS 8.7 TNS 0.0 ps
+    [INFO FLW-0161] after the ECO, extracted: 6189 top register clock pins, 371.5, 1% 376.3, median 433.5, 99% 449.9, max 457.7 ps
+    [INFO FLW-0162] after the ECO, extracted: 0 pins over 280.0 ps of data slew.
+
+So the run's one route and one ECO stage end with setup and hold met on the flow's extraction,
+at +5.2 ps against the aim of +10 ps for setup. The final stage, the project's checks and the
+sign-off of this run had not run when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of top-1.1-1, 8 threads
+     - wall time
+   * - trunk (``4_2_trunk``)
+     - about 10 min
+   * - balance (``5_1_balanced``), two passes
+     - about 15 min
+   * - repair at global route (``5_1_repair``)
+     - about 9 min
+   * - detailed route (``5_2_route``)
+     - about 2 h, 1 h 56 min of it in the router
+   * - ECO stage (``5_3_fix``)
+     - 26 min
