@@ -299,3 +299,37 @@ sign-off of this run had not run when this record was written.
      - about 2 h, 1 h 56 min of it in the router
    * - ECO stage (``5_3_fix``)
      - 26 min
+
+The final stage took the ECO stage's database (``FLW-0080 extracted: setup WNS 5.2 TNS 0.0,
+hold WNS 8.7 TNS 0.0 ps``, 33,921 cells, SLVT 5.7%). Sign-off then ran on it without ``drc``
+and the RTL-level items (``signoff run signoff/obc_top.toml --only`` all the others, ``-j
+10``), and did not sign it off::
+
+    FAIL  parasitics   0 of 3 items passed, 74 s
+            fail SS: 2 of 35278 loaded nets have no or partial parasitics (unrouted or open?): net7744, net16836
+    FAIL  equiv        5 of 6 items passed, 142 s
+            fail registers: 42 of 6374 registers' next states differ from the synthesised netlist: u_feeder0.tile_ray[0]_reg, u_feeder0.tile_ray[11]_reg, u_feeder0.tile_ray[16]_reg, u_feeder0.tile_ray[33]_reg, u_feeder0.tile_ray[36]_reg and 37 more
+    FAIL  lvs          6 of 7 items passed, 208 s
+            fail opens: 2 of 35438 nets open: net7744 (_32182_/B on M1 at 165.051 140.013 um does not reach place7745/Y), net16836 (_32182_/A on M1 at 164.997 139.983 um does not reach _32365_/A)
+    FAIL  clocks       14 of 16 items passed, 234 s
+            fail slew/func/TT: 132.45 ps (at most 60), issue_ray[49]_reg/CLK; 28 of 6374 pins over
+    FAIL  ir           1 of 2 items passed, 301 s
+            fail drop/VDD: 2.1263 % (at most 2), 14.9 mV at clock_leaf_split_buffer11437 (93.906, 53.19)
+    FAIL  routing      5 of 6 items passed, 333 s
+            fail opens: 2 of 35436 signal nets open: net7744 (_32182_/B on M1 at 165.051 140.013 um does not reach place7745/Y), net16836 (_32182_/A on M1 at 164.997 139.983 um does not reach _32365_/A)
+    figures: ... cell_area_um2=5198.5 wire_length_um=5.5743e+05 ... setup_slack_ns=0.011658 hold_slack_ns=0.000748 ...
+    SIGNOFF FAIL obc_top (not signed off): 15 passed; failed: equiv, rtl, routing, ir, lvs, parasitics, clocks; not run: bench, coverage, mutants, gatesim, frozen, antenna, drc, rebuilt, levels, goals, faults, record
+
+Setup (+11.7 ps) and data slew pass; hold passes at +0.7 ps, under the aim of +5 ps. The misses,
+as read from these lines and not yet traced further:
+
+- Two nets are open at the M1 pins of one cell, ``_32182_``. The equivalence and RTL checks then
+  see different next states at the 42 and 66 registers behind it, all ``u_feeder0``'s
+  ``tile_ray`` copies and their neighbours. Which route left them open (the main route, or the
+  ECO stage's changed-net route) was not looked up.
+- Clock slew at TT reaches 132 ps on 28 pins, ``issue_ray`` registers among them: the balance
+  moved single late registers to leaf nets up to 59 um away, and the ECO stage repairs no clock
+  slew.
+- The VDD drop of 2.13% sits at a trunk split buffer on the weak rail row above the lower
+  tiles (y = 53.19 um). The trunk's cells are held in place from the trunk stage on, so the ECO
+  stage's move off those rows skips them.
