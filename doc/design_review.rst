@@ -225,7 +225,9 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        normal stage of every run.
      - hold and data slew at sign-off, with the figures after repair and after extraction side
        by side in the run record
-     - open until a 1.1 run reaches sign-off
+     - open: on run top-1.1-1 hold read +8.7 ps after repair at global route (+22.0 before the
+       last setup repair) and +3.0 ps on the routed extraction; after the ECO stage sign-off read
+       +0.7 ps, under the aim of +5 ps. Data slew passed sign-off
    * - F3
      - Every changed-net route after an ECO edit met 446,407 to 1,126,353 violations and was
        stopped, so each round routed every net again, and a six-hour run would not fit.
@@ -246,7 +248,8 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
      - Their case analysis is lifted while ``repair_design`` runs at global route and in the ECO
        stage, and gate cloning is off in every repair of the 1.1 flow.
      - data slew at sign-off in both modes
-     - open until a 1.1 run reaches sign-off
+     - open: sign-off's electrical items, slew in both modes among them, passed on run
+       top-1.1-1, a run that sign-off did not pass as a whole
    * - F5
      - The 1.0 trunk ended at the column nodes' inputs. Each node's net ran about 48 um to the
        tile pins between the bank columns, routed later, and its estimate was 19 to 31 ps off the
