@@ -30,16 +30,7 @@ report_spread "global route"
 # a balance step is one delay cell of the tree stage's chains as it stands here at SS; a unit
 # moves to an earlier net only when it is three quarters of a step late, since a move's arrival
 # is an estimate; reach is twice the leaf clusters' diameter.
-set delays {}
-foreach inst [$block getInsts] {
-  if {[string match clock_delay_* [$inst getName]]} {
-    lappend delays [expr {[clock_late_arrival [$inst getName]/Y] - [clock_late_arrival [$inst getName]/A]}]
-  }
-}
-if {[llength $delays] == 0} {
-  utl::error FLW 134 "no delay cell of the tree stage to measure a balance step on"
-}
-set clock_eco_step [clock_mean $delays]
+lassign [clock_eco_measure_step] clock_eco_step delay_count
 set clock_eco_move_above [expr {0.75 * $clock_eco_step}]
 set clock_reach 60.0
 set clock_delay_buffer BUFx8_ASAP7_75t_L
@@ -81,7 +72,7 @@ set guard 5.0
 set ceiling [expr {$clock_target + $skew_aim / 2.0 - $guard}]
 set floor [expr {$clock_target - $skew_aim / 2.0 + $guard}]
 utl::info FLW 135 [format "clock rules: step %.1f ps (%d delay cells), move above %.1f ps, reach %.0f um, target %.1f ps, registers within %.1f to %.1f ps, port registers within %.1f ps" \
-  $clock_eco_step [llength $delays] $clock_eco_move_above $clock_reach $clock_target $floor $ceiling [expr {$port_aim - $guard}]]
+  $clock_eco_step $delay_count $clock_eco_move_above $clock_reach $clock_target $floor $ceiling [expr {$port_aim - $guard}]]
 
 # the balance, each changed net routed again incrementally. The placer is set up first: a buffer
 # inserted in incremental mode is legalized at once, and with the placer not yet set up that

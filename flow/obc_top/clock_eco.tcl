@@ -709,3 +709,59 @@ proc clock_eco_port_skew_corner {clock corner limit ss_limit reach} {
   }
   utl::info FLW 107 "Port registers of $clock at $corner: $moved beyond $limit ps of their mean."
 }
+
+# A balance step: the mean delay at SS of the tree stage's delay cells (clock_delay_*) as they
+# stand in this session.
+proc clock_eco_measure_step {} {
+  set delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_delay_* [$inst getName]]} {
+      lappend delays [expr {[clock_late_arrival [$inst getName]/Y] - [clock_late_arrival [$inst getName]/A]}]
+    }
+  }
+  if {[llength $delays] == 0} {
+    utl::error FLW 134 "no delay cell of the tree stage to measure a balance step on"
+  }
+  return [list [clock_mean $delays] [llength $delays]]
+}
+
+# Port registers earlier than limit ps before their mean at SS each get delay cells of their own,
+# as many steps as bring them nearest the mean, where that keeps them within the limit. Late ones
+# are reported and left: moving a clock pin to another net needs a new route of that net.
+proc clock_eco_early_port_registers {clock limit step cell} {
+  set pins [clock_eco_port_registers $clock ss]
+  if {[llength $pins] == 0} {
+    utl::error FLW 82 "no port registers of $clock found"
+  }
+  set times [clock_eco_port_arrivals $pins]
+  set mean [clock_mean $times]
+  utl::info FLW 174 [format "%d port registers of %s, clock at %.1f to %.1f ps, mean %.1f ps, limit %.1f ps" \
+    [llength $pins] $clock [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $limit]
+  set delayed 0
+  set left 0
+  foreach pin $pins time $times {
+    set error [expr {$time - $mean}]
+    if {abs($error) <= $limit} continue
+    if {$error > 0} {
+      utl::info FLW 175 [format "port register %s at %.1f ps, %.1f ps after the mean: left" $pin $time $error]
+      incr left
+      continue
+    }
+    set cells [expr {max(1, int(floor(-$error / $step + 0.5)))}]
+    while {$cells > 1 && $time + $cells * $step > $mean + $limit} {
+      incr cells -1
+    }
+    if {$time + $cells * $step > $mean + $limit} {
+      utl::info FLW 175 [format "port register %s at %.1f ps, %.1f ps before the mean: left, one step would pass the limit" \
+        $pin $time [expr {-$error}]]
+      incr left
+      continue
+    }
+    clock_delay_in_front $pin $cells $cell clock_eco_delay
+    incr delayed
+    utl::info FLW 176 [format "port register %s at %.1f ps, %.1f ps before the mean: %d delay cells in front" \
+      $pin $time [expr {-$error}] $cells]
+  }
+  utl::info FLW 177 "Port registers of $clock: $delayed delayed, $left left beyond $limit ps of their mean."
+}
+

@@ -5,6 +5,7 @@ source $level_dir/checks.tcl
 source $level_dir/clock.tcl
 source $flow_lib/clock.tcl
 source $level_dir/clock_eco.tcl
+source $level_dir/rails.tcl
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
 if {$eco_route ni {changed guided}} {
   utl::error FLW 150 "ECO_ROUTE is $eco_route: changed or guided"
@@ -71,6 +72,25 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# every net's pins: repair_timing swaps the inputs of commutative gates in place, and on
+# top-1.1-1 a swap on an AND2 that was neither resized nor moved left both of its nets' kept
+# wires ending on the other pin (two opens at sign-off)
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 # the trunk: every net whose wire is FIXED
 set fixed {}
 foreach net [$block getNets] {
@@ -106,6 +126,28 @@ set slew_limit 280.0
 set setup_margin 15.0
 set hold_margin 10.0
 set mode_ports [get_ports {scan_en test_mode}]
+
+# The clock first, since its changes move setup and hold. Clock pins over 55 ps at SS: sign-off
+# limits clock slew to 60 ps at TT. A slew that the wire sets reads the same at both corners
+# (134.1 ps at SS, 132.5 ps at TT at one register of top-1.1-1, behind a leaf net that the router
+# took 37 um out of its way), and one that a cell sets reads higher at SS, so the limit read at
+# SS is on the safe side; 5 ps are kept for the new wires. The drivers are sized up to the
+# strongest tree cells, and a net still slow is split in two by position, each half behind a
+# buffer of its own at its centre.
+set clock_slew_limit 55.0
+clock_report_slews 5
+clock_eco_repair_slew $clock_slew_limit BUFx12f_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+lassign [clock_worst_slew] worst_clock_slew worst_clock_pin
+utl::info FLW 178 [format "clock slew repaired: worst clock pin %.1f ps at %s, the new nets not yet routed" \
+  $worst_clock_slew $worst_clock_pin]
+
+# Port registers: sign-off limits their spread about their mean to 44.45 ps, and the aim is
+# 40 ps. Early ones get delay cells to within the aim less 3 ps for the new wires. A step is one
+# delay cell of the tree stage, measured here.
+lassign [clock_eco_measure_step] clock_step delay_count
+utl::info FLW 179 [format "balance step %.1f ps (%d delay cells)" $clock_step $delay_count]
+clock_eco_early_port_registers clk 37.0 $clock_step BUFx8_ASAP7_75t_L
+report_slack "clock repaired"
 
 # slow load pins: a buffer for each group of nearby pins, and repeaters on the wire to it
 proc eco_pin_groups {pins width} {
@@ -241,11 +283,12 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 
 # Hold endpoints that repair leaves get a delay cell of their own in front of the pin, where
 # setup has room for it.
-proc eco_hold_cells {margin setup_room small_cell big_cell passes} {
+proc eco_hold_cells {margin setup_room small_cell big_cell passes {from {}}} {
   set added 0
   set skipped {}
+  set from_args [expr {[llength $from] ? [list -from $from] : {}}]
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set ends [find_timing_paths -path_delay min -slack_max [sta::time_ui_sta $margin] \
+    set ends [find_timing_paths {*}$from_args -path_delay min -slack_max [sta::time_ui_sta $margin] \
       -group_path_count 5000 -endpoint_path_count 1]
     set names {}
     set slacks {}
@@ -281,39 +324,62 @@ proc eco_hold_cells {margin setup_room small_cell big_cell passes} {
 }
 unset_dont_use $hold_cells
 eco_hold_cells $hold_margin [expr {2.0 * $setup_margin}] HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R 4
+
+# Input ports' budgets count from one register's clock, the SDC's reference pin: the register
+# nearest the mean arrival over the session's corners, here SS and FF. Sign-off times one corner
+# a session, so its reference is the register nearest that corner's mean. On top-1.1-1 the
+# flow's reference came 8.0 ps later at FF than sign-off's, and an input's hold slack of 8.7 ps
+# here read 0.7 ps at sign-off. The offset is measured here as sign-off would choose, and input
+# ports' hold endpoints get it on top of the margin.
+proc port_reference_offsets {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set flow_pin ""
+  foreach key [array names ::clock_arrival::chosen $clock,*] {
+    set name [sta::get_full_name $::clock_arrival::chosen($key)]
+    if {$flow_pin ne "" && $flow_pin ne $name} {
+      utl::error FLW 180 "two reference pins of $clock in this session: $flow_pin and $name"
+    }
+    set flow_pin $name
+  }
+  if {$flow_pin eq ""} {
+    utl::error FLW 181 "the SDC named no reference pin of $clock"
+  }
+  set offsets {}
+  foreach corner {ss ff} property {arrival_max_rise arrival_min_rise} {
+    set mean [dict get $means $corner]
+    set best ""
+    set best_off 1.0
+    dict for {pin times} $pins {
+      if {![dict exists $times $corner]} continue
+      set off [expr {abs([dict get $times $corner] - $mean)}]
+      if {$off < $best_off} {
+        set best_off $off
+        set best [sta::get_full_name $pin]
+      }
+    }
+    set flow_time [get_property [get_pins $flow_pin] $property]
+    set signoff_time [get_property [get_pins $best] $property]
+    lappend offsets [expr {$flow_time - $signoff_time}]
+    utl::info FLW 182 [format "%s reference of %s: the flow's %s at %.1f ps, the one-corner choice %s at %.1f ps" \
+      $corner $clock $flow_pin $flow_time $best $signoff_time]
+  }
+  return $offsets
+}
+lassign [port_reference_offsets clk] ss_offset ff_offset
+set input_hold_margin [expr {$hold_margin + max(0.0, $ff_offset)}]
+utl::info FLW 183 [format "input ports' hold margin %.1f ps (reference %.1f ps later at FF than sign-off's); setup reference %.1f ps later at SS" \
+  $input_hold_margin $ff_offset $ss_offset]
+set data_inputs [get_ports -filter "direction == input"]
+set data_inputs [lsearch -all -inline -not -regexp [lmap port $data_inputs {get_full_name $port}] {^(clk|pclk|rst_n|presetn|scan_en|test_mode)$}]
+eco_hold_cells $input_hold_margin [expr {2.0 * $setup_margin}] HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R 4 \
+  [get_ports $data_inputs]
 set_dont_use $hold_cells
 report_slack "repaired, before the route"
 
-# The first rows beside each tile's edge, at 0.81 and 1.08 um from it, share a weakly fed VDD
-# rail: sign-off's drop map of the first routed top read 2.04% there (limit 2%) and at most
-# 9 mV anywhere else. The cells on those rows move off them, under a blockage that lasts for
+# The weak supply rows (rails.tcl): the cells on them move off, under a blockage that lasts for
 # the legalization.
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set rail_bands {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "obc_tile"} continue
-  set box [$inst getBBox]
-  if {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]} {
-    lappend rail_bands [list [expr {[$box yMin] - round(1.35 * $dbu)}] [expr {[$box yMin] - round(0.81 * $dbu)}]]
-  } else {
-    lappend rail_bands [list [expr {[$box yMax] + round(0.81 * $dbu)}] [expr {[$box yMax] + round(1.35 * $dbu)}]]
-  }
-}
-set rail_bands [lsort -unique $rail_bands]
-set rail_blockages {}
-foreach band $rail_bands {
-  lappend rail_blockages [odb::dbBlockage_create $block [$core xMin] [lindex $band 0] [$core xMax] [lindex $band 1]]
-}
-proc on_rail_band {inst} {
-  set box [$inst getBBox]
-  foreach band $::rail_bands {
-    if {[$box yMin] < [lindex $band 1] && [$box yMax] > [lindex $band 0]} {
-      return 1
-    }
-  }
-  return 0
-}
+set rail_bands [rail_bands $block]
+set rail_blockages [rail_blockages $block $rail_bands]
 
 # Only new and changed cells, and those on the weak rows, move in legalization.
 set changed {}
@@ -322,7 +388,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED" && [on_rail_band $inst]} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [on_rail_band $inst $rail_bands]} {
     incr off_rail
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -355,11 +421,19 @@ foreach inst $changed {
     }
   }
 }
+set rewired 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $saved_guides [$net getName]]} {
+  if {[$net isSpecial]} continue
+  if {![dict exists $saved_guides [$net getName]]} {
+    dict set nets [$net getName] $net
+  } elseif {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    if {![dict exists $nets [$net getName]]} {
+      incr rewired
+    }
     dict set nets [$net getName] $net
   }
 }
+utl::info FLW 173 "$rewired nets of unchanged cells have other pins than before (pin swaps)."
 foreach name $fixed {
   if {[dict exists $nets $name]} {
     utl::error FLW 158 "the ECO changed trunk net $name"

@@ -82,6 +82,12 @@ unset_case_analysis $mode_ports
 repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 $mode_ports
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+# The later slew and setup repairs took hold from 22.0 back to 8.7 ps on top-1.1-1: a last hold
+# pass restores the margin, with the same setup guard.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin 20 -max_buffer_percent 40 -skip_gate_cloning -verbose
+set_dont_use $hold_cells
+report_slack "repaired, last hold pass"
 # A repeater that repair_design puts on a long wire over a tile can lie 63 um from the nearest
 # row outside it, past the placer's default reach (500 sites, 100 rows): one did (DPL-0036).
 detailed_placement -max_displacement {70 30}

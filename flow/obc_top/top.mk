@@ -205,7 +205,7 @@ $(TOP)/5_8_eco.odb: $(TOP)/5_8_eco_unrouted.odb
 # route (5_2_route) and one ECO stage (5_3_fix).
 TOP_FLOW ?= 1.0
 
-$(TOP)/trunk.md5: $(TOP)/4_cts.odb flow/obc_top/trunk.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
+$(TOP)/trunk.md5: $(TOP)/4_cts.odb flow/obc_top/trunk.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl flow/obc_top/rails.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 
@@ -238,7 +238,8 @@ $(TOP)/5_2_route.odb: $(TOP)/route_once.md5
 # ECO_ROUTE = guided routes every net but the trunk again on its guides, the fallback when the
 # changed nets alone do not route.
 $(TOP)/eco_fix.md5: $(TOP)/5_2_route.odb flow/obc_top/eco_fix.tcl flow/obc_top/extract.tcl flow/obc_top/checks.tcl \
-  flow/obc_top/clock.tcl flow/obc_top/clock_eco.tcl flow/lib/clock.tcl $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+  flow/obc_top/clock.tcl flow/obc_top/clock_eco.tcl flow/obc_top/rails.tcl flow/lib/clock.tcl $(FLOW_SESSION) $(TOP_SETUP) \
+  $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/5_3_fix.odb: $(TOP)/eco_fix.md5

@@ -44,6 +44,37 @@ while {[llength $queue]} {
   }
 }
 
+# The trunk's cells leave the weak supply rows first, since they stay where they are from here
+# on. Every other cell on those rows leaves them too in the same legalization.
+source $level_dir/rails.tcl
+set bands [rail_bands $block]
+set on_band {}
+foreach net $trunk {
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$inst isBlock] && [on_rail_band $inst $bands] && [$inst getName] ni $on_band} {
+      lappend on_band [$inst getName]
+    }
+  }
+}
+set band_cells 0
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [$inst getPlacementStatus] eq "PLACED" && [on_rail_band $inst $bands]} {
+    incr band_cells
+  }
+}
+set blockages [rail_blockages $block $bands]
+detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+utl::info FLW 171 "[llength $bands] weak rail bands: $band_cells cells moved off them, [llength $on_band] of them on the trunk ([join $on_band {, }])."
+foreach name $on_band {
+  if {[on_rail_band [$block findInst $name] $bands]} {
+    utl::error FLW 172 "trunk cell $name is still on a weak rail band"
+  }
+}
+
 # Every cell on the trunk stays where it is from here on, so that its wires stay connected.
 set cells {}
 foreach net $trunk {
