@@ -797,8 +797,10 @@ that uses it:
   route, but for 1.5 um round each trunk pin, because the centre line lies on a pair of M6
   supply straps and the router otherwise took three legs to M2 beside their via stacks. The
   wires are then written again as ``FIXED``, so that no later route moves them, and the
-  trunk's cells are held in place. The stage stops when a trunk net has more wire below M5 than
-  3 um a pin, the clearance either side of each pin.
+  trunk's cells are held in place. Before that, the trunk's cells leave the weak supply rows
+  beside the tiles' inner edges (see *ECO stage*), since they cannot move later. The stage
+  stops when a trunk net has more wire below M5 than 3 um a pin, the clearance either side of
+  each pin, or when a trunk cell is still on a weak row.
 - *Measurements at global route.* Every clock measurement reads one SPEF a corner, made again
   each time: the global-route estimate of every other net, with the trunk's extracted nets
   merged in (``flow/lib/spef_merge.py``). The estimate alone leaves the trunk without wires,
@@ -827,12 +829,33 @@ that uses it:
   that 0.19 ns at global route stays under the aim of 0.29 ns. Gate cloning stays off: a
   clone of a clock gate landed on a ``scan_en`` bin net 255 um from the bin. ``scan_en`` and
   ``test_mode`` are held constant in ``func``, so their case analysis is lifted while
-  ``repair_design`` runs.
+  ``repair_design`` runs. After the last setup repair a last hold pass restores the 22 ps,
+  since the later slew and setup repairs took hold back to 8.7 ps on top-1.1-1.
 - *ECO stage.* On the routed top's extraction, which read the same slack as sign-off's on
-  release-1's final top, load pins over 280 ps of data slew get a buffer for each group of
-  nearby pins and repeaters every 70 um (a ``BUFx8`` at SS, 0.81 ps/fF, driving 70 um of signal
-  wire, about 12 fF), setup is repaired to 15 ps and hold to 10 ps, the aims plus 5 ps for the
-  changed nets' new wires, and only the changed nets are routed again.
+  release-1's final top, the clock is repaired first, since its changes move setup and hold:
+
+  - Clock pins over 55 ps of slew at SS. The limit is 60 ps at TT; a slew that the wire sets
+    reads the same at SS and TT (134.1 and 132.5 ps at one register of top-1.1-1), and one that
+    a cell sets reads higher at SS, so the TT limit read at SS is on the safe side, less 5 ps
+    for the new wires. Their drivers take the strongest tree cells (``BUFx12f``, ``ICGx4``),
+    and a net still slow is split in two by position, each half behind a buffer at its centre.
+  - Port registers more than 37 ps before their mean at SS (the aim of 40 ps less 3 ps for the
+    new wires) get as many delay cells as bring them nearest the mean, where that keeps them
+    within 37 ps after it. A step is measured again here as at the balance.
+
+  Then load pins over 280 ps of data slew get a buffer for each group of nearby pins and
+  repeaters every 70 um (a ``BUFx8`` at SS, 0.81 ps/fF, driving 70 um of signal wire, about
+  12 fF), setup is repaired to 15 ps and hold to 10 ps, the aims plus 5 ps for the changed
+  nets' new wires. Hold endpoints of data inputs get, on top of the 10 ps, the distance at FF
+  between the SDC's reference register in this session and the one sign-off takes: the input
+  budgets count from the register nearest the mean clock arrival over the session's corners,
+  here SS and FF, while sign-off times one corner a session and takes the register nearest
+  that corner's mean. On top-1.1-1 the flow's reference was 8.0 ps later at FF, and an input's
+  hold slack of 8.7 ps in the flow read 0.7 ps at sign-off. The cells on the weak supply rows,
+  the first rows beside each tile's inner edge, move off them. Only the changed nets are
+  routed again: those of new, resized or moved cells, and every net whose pins differ from
+  before, since ``repair_timing`` swaps the inputs of commutative gates in place (on
+  top-1.1-1 such a swap left two nets open at sign-off).
 
 *Root clock gate.* One gate (wrapper ``obc_clock_gate``, cell ``ICGx1_ASAP7_75t_L``, test
 enable on ``scan_en``) drives every tile register except its enable register ``gate_en_q``.

@@ -288,7 +288,9 @@ proc eco_hold_cells {margin setup_room small_cell big_cell passes {from {}}} {
   set skipped {}
   set from_args [expr {[llength $from] ? [list -from $from] : {}}]
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set ends [find_timing_paths {*}$from_args -path_delay min -slack_max [sta::time_ui_sta $margin] \
+    # -slack_max is in the session's time unit: find_timing_paths converts it itself, and a
+    # value converted here found only negative slack on top-1.1-1
+    set ends [find_timing_paths {*}$from_args -path_delay min -slack_max $margin \
       -group_path_count 5000 -endpoint_path_count 1]
     set names {}
     set slacks {}
