@@ -38,8 +38,30 @@ for layer in view.each_layer():
         layer.frame_color, layer.dither_pattern = style[name]
         layer.fill_color = layer.frame_color
 
-# the trunk's wires, copied to a layer of their own
-trunk = re.compile(r"^(clk|clk_root_net.*|clock_trunk_.*|clock_branch_.*)$")
+# The trunk's wires, copied to a layer of their own. Release 1.1's trunk is every net whose
+# wires the DEF gives as FIXED; release 1.0's flow fixes none, and its trunk goes by name.
+fixed = set()
+with open(def_file) as handle:
+    in_nets = False
+    name = None
+    for line in handle:
+        if line.startswith("NETS "):
+            in_nets = True
+        elif line.startswith("END NETS"):
+            break
+        elif in_nets:
+            words = line.split()
+            if len(words) > 1 and words[0] == "-":
+                name = words[1]
+            elif name and "+ FIXED" in line:
+                fixed.add(name)
+name_pattern = re.compile(r"^(clk|clk_root_net.*|clock_trunk_.*|clock_branch_.*)$")
+
+
+def on_trunk(net):
+    return net in fixed if fixed else bool(name_pattern.match(net))
+
+
 layout = view.active_cellview().layout()
 top = view.active_cellview().cell
 trunk_layer = layout.layer(pya.LayerInfo(1000, 0, "TRUNK"))
@@ -53,7 +75,7 @@ if "routed" in globals():
                 continue
             net = layout.properties(shape.prop_id)
             names = [str(value) for key, value in net if str(key) == "net"]
-            if names and trunk.match(names[0]):
+            if names and on_trunk(names[0]):
                 top.shapes(trunk_layer).insert(shape.polygon)
                 trunk_shapes += 1
     if trunk_shapes == 0:
