@@ -180,85 +180,10 @@ clock_report_latest 10
 if {[info exists ::env(ECO_CLOCK_ONLY)] && $::env(ECO_CLOCK_ONLY) eq "1"} {
   exit
 }
-# Clock gate enables with a far driver. Sign-off read -57.5 ps at SS on top-clock-eco-3 from
-# fill_valid into clock gate _32510_'s enable: the enable's AND gate stands 130 um west of the
-# clock gate, next to its other loads, and the routed wire back east reached the enable with
-# 0.18 ns of slew. repair_timing cannot buffer that net (RSZ-0075), and for the nets that it
-# changes it has no estimate beside the extracted ones (EST-0027): top-clock-eco-4 read the miss
-# as -6.7 ps before its route and -53.9 ps after it. The driver gets a copy next to the clock
-# gate, which then drives only the enable. Each input of the copy takes, from the input's net
-# and the nets in front of it through single buffers, the one whose driver lies nearest the
-# clock gate. Only endpoints under the setup margin, on the extracted parasitics, are taken.
-proc eco_copy_enable_drivers {margin distance} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set ends [find_timing_paths -path_delay max -slack_max [sta::time_ui_sta $margin] \
-    -group_path_count 1000 -endpoint_path_count 1]
-  # the names first: a timing query frees the path ends
-  set names {}
-  foreach end $ends {
-    lappend names [get_full_name [$end pin]]
-  }
-  set copies 0
-  foreach name $names {
-    set pin [sta::sta_to_db_pin [get_pins $name]]
-    set gate [$pin getInst]
-    if {[[$pin getMTerm] getName] ne "ENA" || ![string match ICG* [[$gate getMaster] getName]]} continue
-    set net [$pin getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set source [$driver getInst]
-    if {[clock_eco_load_count $net] < 2 || [[$source getMaster] isSequential]} continue
-    lassign [$gate getLocation] gx gy
-    lassign [$source getLocation] sx sy
-    set away [expr {(abs($gx - $sx) + abs($gy - $sy)) / double($dbu)}]
-    if {$away < $distance} continue
-    incr copies
-    while {[$block findInst eco_enable_copy_$copies] ne "NULL"} {
-      incr copies
-    }
-    set copy [odb::dbInst_create $block [$source getMaster] eco_enable_copy_$copies]
-    $copy setLocation $gx $gy
-    $copy setPlacementStatus PLACED
-    set taken {}
-    foreach term [$source getITerms] {
-      if {![$term isInputSignal]} continue
-      set input [$term getNet]
-      # the nearest net along single buffers in front of the input
-      set best $input
-      set best_away 1e30
-      set here $input
-      for {set depth 0} {$depth < 8} {incr depth} {
-        set front [$here getFirstOutput]
-        if {$front eq "NULL"} break
-        set buffer [$front getInst]
-        lassign [$buffer getLocation] bx by
-        set buffer_away [expr {abs($gx - $bx) + abs($gy - $by)}]
-        if {$buffer_away < $best_away} {
-          set best $here
-          set best_away $buffer_away
-        }
-        set master [[$buffer getMaster] getName]
-        if {![string match BUF* $master] || [$buffer findITerm A] eq "NULL"} break
-        set here [[$buffer findITerm A] getNet]
-        if {$here eq "NULL"} break
-      }
-      [$copy findITerm [[$term getMTerm] getName]] connect $best
-      clock_eco_touch $best
-      lappend taken "[[$term getMTerm] getName]=[$best getName]"
-    }
-    set output [odb::dbNet_create $block eco_enable_copy_${copies}_net]
-    $pin disconnect
-    $pin connect $output
-    [$copy findITerm [[$driver getMTerm] getName]] connect $output
-    clock_eco_touch $net
-    clock_eco_touch $output
-    utl::info FLW 110 [format "enable %s: driver %s %.1f um away, copied as %s with %s." \
-      $name [$source getName] $away [$copy getName] [join $taken {, }]]
-  }
-  return $copies
-}
-eco_copy_enable_drivers 15.0 40.0
+# Clock gate enables with a far driver (clock_eco.tcl). Release 1.0 passed the margin converted
+# to seconds, which find_timing_paths converts again, so only negative slack was taken; the call
+# stays so, and release 1.0 builds as it was released.
+eco_copy_enable_drivers [sta::time_ui_sta 15.0] 40.0
 report_slack "enable drivers copied"
 
 # Data slew: sign-off read up to 0.486 ns at SS on routed wires of top-clock-route-1 (limit

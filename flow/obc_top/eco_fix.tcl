@@ -149,6 +149,12 @@ utl::info FLW 179 [format "balance step %.1f ps (%d delay cells)" $clock_step $d
 clock_eco_early_port_registers clk 37.0 $clock_step BUFx8_ASAP7_75t_L
 report_slack "clock repaired"
 
+# Clock gate enables whose driver lies 40 um or more away and whose slack is under the setup
+# margin: the driver gets a copy beside the gate (clock_eco.tcl). On top-1.1-1 the enable of
+# the fill unit's gate read -48.5 ps after the route, from an AND gate 130 um west of it.
+utl::info FLW 184 "[eco_copy_enable_drivers $setup_margin 40.0] enable drivers copied beside their clock gates."
+report_slack "enable drivers copied"
+
 # slow load pins: a buffer for each group of nearby pins, and repeaters on the wire to it
 proc eco_pin_groups {pins width} {
   set xs {}
@@ -274,12 +280,16 @@ repair_design -slew_margin [expr {100.0 * (1.0 - $slew_limit / 320.0)}] -cap_mar
 set_case_analysis 0 $mode_ports
 report_slack "slew repaired"
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+# No pin swaps here: the swapped pins' nets keep their extracted parasitics under the old pin
+# names, so a swap reads as a gain that the route does not keep. In the ECO stage one
+# swap and 19 resizes read a -48.5 ps enable path as +5.5 ps before the route and -53.0 ps after
+# (top-1.1-1-eco-2, the ECO stage run again on top-1.1-1's route).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 set_dont_use $hold_cells
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 
 # Hold endpoints that repair leaves get a delay cell of their own in front of the pin, where
 # setup has room for it.

@@ -73,6 +73,11 @@ global_route -start_incremental
 unset_case_analysis $mode_ports
 repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 $mode_ports
+# Clock gate enables whose driver lies 40 um or more away get a copy of it beside the gate
+# (clock_eco.tcl), here ahead of the route: on top-1.1-1 the fill unit's gate enable, driven by
+# an AND gate 130 um west of it, read -28 ps after repair at global route and -48.5 ps after the
+# route. The margin is the ECO stage's setup margin.
+utl::info FLW 185 "[eco_copy_enable_drivers 15.0 40.0] enable drivers copied beside their clock gates."
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
