@@ -326,7 +326,7 @@ proc eco_hold_cells {margin setup_room small_cell big_cell passes {from {}}} {
       incr done
     }
     incr added $done
-    utl::info FLW 102 "hold cells, pass $pass: [llength $names] endpoints under $margin ps, $done cells added."
+    utl::info FLW 102 [format "hold cells, pass %d: %d endpoints under %.1f ps, %d cells added." $pass [llength $names] $margin $done]
     if {$done == 0} break
   }
   dict for {name setup} $skipped {
