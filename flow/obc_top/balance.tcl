@@ -85,6 +85,7 @@ foreach name $trunk {
   dict set clock_eco_exclude $name 1
 }
 global_route -start_incremental
+set register_gates [clock_eco_register_gates]
 clock_report_slews 10
 clock_eco_repair_slew 45.0 BUFx12f_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
 set clock_eco_leaf_limit 2
@@ -109,6 +110,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   if {$pass == 2 || ($last <= $ceiling && $first >= $floor)} break
   global_route -start_incremental
 }
+clock_eco_check_gates $register_gates "balance"
 clock_report_arrivals $build_dir/reports/5_1_repair.clock.rpt
 report_units $build_dir/reports/5_1_repair.units.rpt
 

@@ -292,7 +292,7 @@ proc clock_eco_move {pin_name error candidates reach} {
     set wanted [expr {$arrival - $error}]
     lassign [clock_pin_xy $term_name] x y
     set below {}
-    if {[string match clock_root_* [[$term getInst] getName]]} {
+    if {[regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
       foreach pair [clock_tree_nets [[[$term getInst] findITerm Y] getNet]] {
         dict set below [[lindex $pair 0] getName] 1
       }
@@ -468,13 +468,23 @@ proc clock_eco_late_leaves {clock ceiling target reach} {
     set net [[sta::sta_to_db_pin $pin] getNet]
     dict lappend by_net [$net getName] [get_property $pin arrival_max_rise]
   }
-  set candidates [clock_eco_candidates [[[ord::get_db_block] findBTerm $clock] getNet]]
+  set ungated [clock_eco_candidates [[[ord::get_db_block] findBTerm $clock] getNet]]
   set moved 0
   dict for {name times} $by_net {
     set mean [clock_mean $times]
     if {$mean <= $ceiling} continue
     set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
+    # A leaf below a clock gate moves only to a net below the same gate: on top-1.1-1 such leaves
+    # went to nets of the ungated tree, and 42 registers lost their gate (sign-off's equivalence
+    # check read their next states as different).
+    set unit [clock_unit_of [[$driver getInst] findITerm A]]
+    if {[lindex $unit 0] eq "gate"} {
+      set gate [[sta::sta_to_db_pin [get_pins [lindex $unit 1]]] getInst]
+      set candidates [clock_eco_candidates [[$gate getFirstOutput] getNet]]
+    } else {
+      set candidates $ungated
+    }
     set done [clock_eco_move [[$driver getInst] getName]/A [expr {$mean - $target}] $candidates $reach]
     if {[llength $done]} {
       incr moved
@@ -844,3 +854,45 @@ proc eco_copy_enable_drivers {margin distance} {
   }
   return $copies
 }
+
+# Each register's clock gate: the first clock gate above its clock pin through buffers, or none.
+# No balance or ECO move may take a register out from under its gate or put it under another,
+# since that changes what the register stores; a stage compares the map before and after.
+proc clock_eco_register_gates {} {
+  set gates [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock] || ![[$inst getMaster] isSequential]} continue
+    set clock_term [$inst findITerm CLK]
+    if {$clock_term eq "NULL"} continue
+    set gate none
+    set net [$clock_term getNet]
+    for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate [[$driver getInst] getName]
+        break
+      }
+      if {![regexp {^(BUF|HB)} $master]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    dict set gates [$inst getName] $gate
+  }
+  return $gates
+}
+
+proc clock_eco_check_gates {before label} {
+  set after [clock_eco_register_gates]
+  set changed {}
+  dict for {name gate} $before {
+    if {[dict exists $after $name] && [dict get $after $name] ne $gate} {
+      lappend changed "$name ($gate to [dict get $after $name])"
+    }
+  }
+  utl::info FLW 186 "$label: [llength $changed] of [dict size $before] registers under another clock gate than before."
+  if {[llength $changed]} {
+    utl::error FLW 187 "$label: registers moved across clock gates: [join [lrange $changed 0 4] {, }]"
+  }
+}
+

@@ -135,6 +135,7 @@ set mode_ports [get_ports {scan_en test_mode}]
 # strongest tree cells, and a net still slow is split in two by position, each half behind a
 # buffer of its own at its centre.
 set clock_slew_limit 55.0
+set register_gates [clock_eco_register_gates]
 clock_report_slews 5
 clock_eco_repair_slew $clock_slew_limit BUFx12f_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
 lassign [clock_worst_slew] worst_clock_slew worst_clock_pin
@@ -147,6 +148,7 @@ utl::info FLW 178 [format "clock slew repaired: worst clock pin %.1f ps at %s, t
 lassign [clock_eco_measure_step] clock_step delay_count
 utl::info FLW 179 [format "balance step %.1f ps (%d delay cells)" $clock_step $delay_count]
 clock_eco_early_port_registers clk 37.0 $clock_step BUFx8_ASAP7_75t_L
+clock_eco_check_gates $register_gates "ECO clock repair"
 report_slack "clock repaired"
 
 # Clock gate enables whose driver lies 40 um or more away and whose slack is under the setup
