@@ -360,6 +360,32 @@ standard-cell areas without taps.
      - as release-1, plus 40 hold cells
      - not printed
      - `Closure flow`_
+   * - top-1.1-1
+     - ``obc_top``
+     - 3
+     - the 1.1 stages from release-1's tree stage: trunk, balance, repair, one route, ECO stage,
+       final stage, sign-off without ``drc`` and the RTL-level items (8 threads, working build)
+     - -54.7 at global route, -48.5 routed, +5.2 after the ECO stage, +11.7 (sign-off)
+     - 0 after the ECO stage
+     - +8.7 at global route, +3.0 routed, +8.7 after the ECO stage, +0.7 at FF (sign-off)
+     - not printed
+     - 0 after 22 passes; 2 open nets at sign-off
+     - 33,921 final
+     - 5,198.5 (sign-off's cell area)
+     - `Closure flow`_
+   * - top-1.1-1-eco-2, top-1.1-1-eco-3
+     - ``obc_top``
+     - 3
+     - the ECO stage run again on top-1.1-1's route with its new steps, final stage, sign-off
+       without ``drc`` and the RTL-level items (3 only; 6 threads)
+     - -53.0 (2), +16.9 (3) after the ECO stage; +16.9 (3, sign-off)
+     - 0 (3)
+     - +0.8 after the ECO stage, +0.2 at FF (3, sign-off)
+     - not printed
+     - 0 after 7 and 8 passes of the changed nets; no open net at sign-off (3)
+     - 34,013 final (3)
+     - 5,207.1 (3, sign-off's cell area)
+     - `Closure flow`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
 placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4

@@ -333,3 +333,103 @@ as read from these lines and not yet traced further:
 - The VDD drop of 2.13% sits at a trunk split buffer on the weak rail row above the lower
   tiles (y = 53.19 um). The trunk's cells are held in place from the trunk stage on, so the ECO
   stage's move off those rows skips them.
+
+The causes of top-1.1-1's misses
+--------------------------------
+
+Each miss was traced on top-1.1-1's databases in the working build, with read-only OpenROAD
+sessions on the stage databases.
+
+- *Open nets.* In ``5_2_route.odb`` the AND gate ``_32182_`` had ``net7744`` on ``A`` and
+  ``net16836`` on ``B``; in the ECO stage's database the two were the other way round.
+  ``repair_timing`` had swapped the gate's commutative inputs in place, and the ECO stage took as
+  changed only the nets of new, resized or moved cells, so both kept wires ended on the other
+  pin. The ECO stage now compares every net's pins before and after its repairs and routes each
+  net whose pins differ.
+- *Equivalence and RTL checks.* Not the opens: the same 42 registers differ with the opens
+  mended (top-1.1-1-eco-3 below). The clock pin of ``u_feeder0/tile_ray[0]_reg`` hangs below
+  the feeder's clock gate in ``4_2_trunk.odb`` and on the ungated tree in ``5_1_balanced.odb``:
+  the balance's late-leaf step moved leaf buffers below clock gates to nets of the ungated tree,
+  which takes their registers out from under the gate. A gated leaf now moves only to a net below
+  its own gate, and the balance and the ECO stage stop (``FLW-0187``) when any register's clock
+  gate differs from the start of the stage. On top-1.1-1's databases that check reads::
+
+    [INFO FLW-0186] probe: 42 of 6440 registers under another clock gate than before.
+    [ERROR FLW-0187] probe: registers moved across clock gates: u_feeder0/tile_ray\[0\]_reg (u_feeder0/_503_ to none), ...
+
+- *Clock slew.* The 11 ``issue_ray`` registers at 134 ps sit on one leaf net whose
+  ``BUFx12f`` driver lies 26 to 29 um away (47 um for one) and puts out 12 ps. The net carries
+  18.9 fF of wire: its route climbs 37 um north, past the farthest register, and back, and the
+  wire adds 44 ps of delay and the slew. Slew set by the wire reads the same at SS and TT
+  (134.1 and 132.5 ps). The ECO stage now repairs clock pins over 55 ps at SS.
+- *Hold at sign-off.* The worst hold, +0.7 ps at FF, is an input path (``res_ready``). The
+  input budgets count from the SDC's reference register, the one nearest the mean clock arrival
+  over the loaded corners. The flow's sessions load SS and FF and take
+  ``u_sort.error0_q_reg`` (256.4 ps early at FF); sign-off times FF alone and takes
+  ``u_issue.leaf_q[15][14]_reg`` (248.4 ps), the register nearest the FF mean. The flow's
+  8.7 ps is sign-off's 0.7 ps. The ECO stage now measures that offset and adds it to the hold
+  margin of data inputs. A second cause: the ECO stage's hold cells passed the margin to
+  ``find_timing_paths -slack_max`` already converted to seconds, which the command converts
+  again, so only negative slack was found. Release 1.0's rounds share that; their call is left
+  as it was, so that release 1.0 builds as released.
+- *IR drop.* ``clock_leaf_split_buffer11437`` sits at y = 53.19 um, on the weak rail row above
+  the lower tiles, and is a trunk cell, held in place from the trunk stage on. The trunk stage
+  now moves its cells off those rows before it routes (``FLW-0171``: 3 trunk cells and 62 others
+  on the next run).
+
+ECO stage trials on top-1.1-1's route (top-1.1-1-eco-2, top-1.1-1-eco-3)
+-------------------------------------------------------------------------
+
+The ECO stage was run again on top-1.1-1's ``5_2_route.odb`` in a separate checkout, followed by
+the final stage and the GDS, to judge its new steps without a new route of the whole top (6
+threads, beside the next whole run).
+
+top-1.1-1-eco-2 (pin-swap nets, clock slew, port registers, input hold margin)::
+
+    [INFO FLW-0093] 7 clock leaf drivers over 55.0 ps of slew on extracted parasitics, 0 sized up, 7 split.
+    [INFO FLW-0176] port register u_feeder3/tile_ray[117]_reg/CLK at 378.4 ps, 38.5 ps before the mean: 1 delay cells in front
+    [INFO FLW-0183] input ports' hold margin 17.9 ps (reference 7.9 ps later at FF than sign-off's); setup reference 8.2 ps later at SS
+    [INFO FLW-0090] repaired, before the route: setup WNS 5.5 TNS 0.0, hold WNS 8.6 TNS 0.0 ps
+    [INFO FLW-0173] 2 nets of unchanged cells have other pins than before (pin swaps).
+    [INFO FLW-0090] after the ECO, extracted: setup WNS -53.0 TNS -53.0, hold WNS 0.8 TNS 0.0 ps
+
+The input hold cells found no endpoint (the unit error above). Setup fell from +5.5 ps before
+the route to -53.0 ps after it, at the enable of the fill unit's clock gate ``_32510_``. The
+path runs from ``fill_valid`` (x = 300 um) 130 um west to the AND gate ``_32182_`` beside its
+other loads and 130 um back east to the gate. It read -48.5 ps on the routed extraction;
+``repair_timing`` swapped the AND gate's inputs and resized 19 cells and read +5.5 ps, but the
+swapped pins' nets kept their extracted parasitics under the old pin names, so the gain was not
+real. Release 1.0 had met the same path in its third round and copied the AND gate next to the
+clock gate (``eco_enable_copy_1``). That step now runs at repair and in the ECO stage, and the
+ECO stage's setup repair swaps no pins.
+
+top-1.1-1-eco-3 (with those changes)::
+
+    [INFO FLW-0110] enable _32510_/ENA: driver _32182_ 150.6 um away, copied as eco_enable_copy_1 with A=net7744, B=net2627.
+    [INFO FLW-0090] enable drivers copied: setup WNS -14.5 TNS -92.6, hold WNS 3.0 TNS 0.0 ps
+    [INFO FLW-0104] 70 hold cells added, 0 endpoints left for setup.
+    [INFO FLW-0090] repaired, before the route: setup WNS 15.2 TNS 0.0, hold WNS 11.1 TNS 0.0 ps
+    [INFO FLW-0173] 1 nets of unchanged cells have other pins than before (pin swaps).
+    [INFO FLW-0159] ECO: 303 cells new, resized or moved; 588 nets changed (1 of them for a cut end on a first-pass edge), 436 of them lose their wires.
+    [INFO FLW-0090] after the ECO, extracted: setup WNS 16.9 TNS 0.0, hold WNS 0.8 TNS 0.0 ps
+
+The one net of unchanged cells is the clock gate's old enable net, which lost its load to the
+copy. The changed-net route took 8 passes (2,918 violations after the first, 0 after the last),
+29 min on 6 threads; the stage took 36 min. Sign-off without ``drc`` and the RTL-level items,
+on that database::
+
+    FAIL  equiv        5 of 6 items passed, 129 s
+            fail registers: 42 of 6374 registers' next states differ from the synthesised netlist: u_feeder0.tile_ray[0]_reg, ...
+    FAIL  rtl          5 of 6 items passed, 308 s
+    FAIL  ir           1 of 2 items passed, 352 s
+            fail drop/VDD: 2.1237 % (at most 2), 14.9 mV at clock_leaf_split_buffer11437 (93.906, 53.19)
+    figures: ... setup_slack_ns=0.016911 hold_slack_ns=0.000196 ...
+    SIGNOFF FAIL obc_top (not signed off): 19 passed; failed: equiv, rtl, ir; not applicable: antenna; not run: bench, coverage, mutants, gatesim, frozen, drc, rebuilt, levels, goals, faults, record
+
+Routing, LVS, parasitics and clocks now pass: no open net, clock slew within 60 ps at TT. The
+equivalence and RTL misses are the balance's, and the drop is the trunk cell's; both come from
+stages before this route and are fixed for the next whole run. Setup is +16.9 ps. Hold is
++0.2 ps: the worst is the scan path from ``issue_ray[40]_reg`` to ``issue_ray[45]_reg``'s
+``SI`` at FF, where the launch register now hangs on one of the split leaf nets (251.0 ps) and
+the capture register does not (296.9 ps). The hold repair before the route reads the split nets
+without wires; that gap is open.

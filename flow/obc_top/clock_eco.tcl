@@ -475,17 +475,18 @@ proc clock_eco_late_leaves {clock ceiling target reach} {
     if {$mean <= $ceiling} continue
     set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
-    # A leaf below a clock gate moves only to a net below the same gate: on top-1.1-1 such leaves
-    # went to nets of the ungated tree, and 42 registers lost their gate (sign-off's equivalence
-    # check read their next states as different).
+    # A leaf below a clock gate stays where it is: on top-1.1-1 such leaves went to nets of the
+    # ungated tree, and 42 registers lost their gate (sign-off's equivalence check read their
+    # next states as different). Moved to nets below their own gate instead, they loaded the
+    # gate's few nets with long wires, and the 99th percentile of the top registers went from
+    # 454 to 482 ps (top-1.1-balance-2). The unit balance moves the gate as a whole.
     set unit [clock_unit_of [[$driver getInst] findITerm A]]
     if {[lindex $unit 0] eq "gate"} {
-      set gate [[sta::sta_to_db_pin [get_pins [lindex $unit 1]]] getInst]
-      set candidates [clock_eco_candidates [[$gate getFirstOutput] getNet]]
-    } else {
-      set candidates $ungated
+      utl::info FLW 165 [format "late leaf %s, %d registers at %.1f ps for %.1f: left, below clock gate %s" \
+        $name [llength $times] $mean $target [lindex $unit 1]]
+      continue
     }
-    set done [clock_eco_move [[$driver getInst] getName]/A [expr {$mean - $target}] $candidates $reach]
+    set done [clock_eco_move [[$driver getInst] getName]/A [expr {$mean - $target}] $ungated $reach]
     if {[llength $done]} {
       incr moved
     }
