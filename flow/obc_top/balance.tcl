@@ -86,10 +86,11 @@ foreach name $trunk {
 }
 global_route -start_incremental
 set register_gates [clock_eco_register_gates]
-clock_report_slews 10
-clock_eco_repair_slew 45.0 BUFx12f_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
 set clock_eco_leaf_limit 2
 for {set pass 1} {$pass <= 2} {incr pass} {
+  # clock slew first in each pass, since the first pass's moves add wire to leaf nets
+  clock_report_slews 10
+  clock_eco_repair_slew 45.0 BUFx12f_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
   # The units move in each pass, measured again: with late leaves below a clock gate left in
   # place, whole gated units still lay 38 to 40 ps late after the first pass (top-1.1-balance-3).
   clock_eco_balance clk $clock_target $clock_reach
