@@ -817,8 +817,14 @@ that uses it:
   target, the tiles' mean pin arrival plus the tile's mean insertion delay. The 5 ps is the
   tile pins' allowed change from the balance to the final route. Port registers aim at 35 ps
   about their mean, the aim of 40 ps less the same 5 ps. Early registers go behind one delay
-  cell a leaf net, late leaf nets move their driver, and late registers move to an earlier
-  leaf net.
+  cell a leaf net, late leaf nets of the ungated tree move their driver, and late registers
+  move to an earlier leaf net of their own unit. The balance runs two passes, each measured
+  again; each pass first repairs clock slew over 45 ps at SS and then moves the units. A leaf
+  below a clock gate never moves its driver: moved to the ungated tree it takes its registers
+  out from under the gate, which changes what they store (42 registers on top-1.1-1), and moved
+  within its gate it loads the gate's few nets with long wires. The balance and the ECO stage
+  map each register to the first clock gate above it at their start and stop when any register
+  maps to another gate at their end.
 - *Repair at global route.* The resizer never runs with a SPEF loaded. It works on the
   global-route estimate, and the trunk gets its measured pin-to-pin delays and its cells'
   delays from an SDF a corner, divided by the SDC's derates, with its extracted wire
