@@ -819,7 +819,8 @@ that uses it:
   about their mean, the aim of 40 ps less the same 5 ps. Early registers go behind one delay
   cell a leaf net, late leaf nets of the ungated tree move their driver, and late registers
   move to an earlier leaf net of their own unit. The balance runs two passes, each measured
-  again; each pass first repairs clock slew over 45 ps at SS and then moves the units. A leaf
+  again; each pass first repairs clock slew over 45 ps at SS, and the first also moves the
+  units. A leaf
   below a clock gate never moves its driver: moved to the ungated tree it takes its registers
   out from under the gate, which changes what they store (42 registers on top-1.1-1), and moved
   within its gate it loads the gate's few nets with long wires. The balance and the ECO stage

@@ -91,9 +91,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   # clock slew first in each pass, since the first pass's moves add wire to leaf nets
   clock_report_slews 10
   clock_eco_repair_slew 45.0 BUFx12f_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
-  # The units move in each pass, measured again: with late leaves below a clock gate left in
-  # place, whole gated units still lay 38 to 40 ps late after the first pass (top-1.1-balance-3).
-  clock_eco_balance clk $clock_target $clock_reach
+  # The units move in the first pass only: moved again in the second, on top-1.1-balance-4, the
+  # top registers' 99th percentile went from 448.8 to 457.6 ps and the latest to 476.7 ps.
+  if {$pass == 1} {
+    clock_eco_balance clk $clock_target $clock_reach
+  }
   clock_eco_late_leaves clk $ceiling $clock_target $clock_reach
   clock_eco_late_registers clk $ceiling $clock_target $clock_reach
   clock_eco_early_registers clk $floor $clock_delay_buffer
