@@ -98,7 +98,15 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   clock_eco_late_leaves clk $ceiling $clock_target $clock_reach
   clock_eco_late_registers clk $ceiling $clock_target $clock_reach
-  clock_eco_early_registers clk $floor $clock_delay_buffer
+  # When the late end stays over the ceiling (whole gated units with no earlier net within
+  # reach), the early end follows it, so that the spread keeps to the skew aim less both guards.
+  set early_floor $floor
+  if {$pass > 1 && $last > $ceiling} {
+    set early_floor [expr {max($floor, $last - ($skew_aim - 2.0 * $guard))}]
+    utl::info FLW 188 [format "latest top register at %.1f ps, over the ceiling: early registers under %.1f ps get a delay cell" \
+      $last $early_floor]
+  }
+  clock_eco_early_registers clk $early_floor $clock_delay_buffer
   clock_eco_port_skew clk ss [expr {$port_aim - $guard}] $clock_reach
   utl::info FLW 136 "[clock_eco_drop_idle_buffers] buffers that drive nothing taken out."
   detailed_placement
