@@ -433,3 +433,29 @@ stages before this route and are fixed for the next whole run. Setup is +16.9 ps
 ``SI`` at FF, where the launch register now hangs on one of the split leaf nets (251.0 ps) and
 the capture register does not (296.9 ps). The hold repair before the route reads the split nets
 without wires; that gap is open.
+
+Balance without crossing clock gates (top-1.1-balance-2 to top-1.1-balance-6)
+------------------------------------------------------------------------------
+
+With the gate rule, the balance was run alone, in a separate checkout and build folder, on the
+trunk stage's database of the second whole run (top-1.1-2, below), 4 threads each, about 10 min
+each. Top register clock pins at SS on the merged SPEF after the second pass (target 408.1 ps,
+window 370.6 to 445.6 ps)::
+
+    balance-2  gated leaves moved to nets below their own gate   376.0, 1% 381.2, median 423.7, 99% 482.2, max 487.5 ps
+    balance-3  gated leaves left in place                         376.3, 1% 381.2, median 421.7, 99% 448.7, max 465.5 ps
+    balance-4  as 3, the units moved in both passes               384.4, 1% 388.1, median 415.4, 99% 457.6, max 476.7 ps
+    balance-5  as 3, clock slew repaired in each pass             376.3, 1% 381.2, median 421.7, 99% 448.7, max 465.5 ps
+    balance-6  as 5, the early end follows the late end           377.6, 1% 389.9, median 421.7, 99% 448.7, max 465.5 ps
+
+Each of them reads ``FLW-0186 balance: 0 of 6440 registers under another clock gate than
+before``. Moved within their own gate (2), late leaves hang long wires on the gate's few nets
+and slow its whole subtree. Left in place (3), whole gated units stay 38 to 40 ps late: the unit
+step finds no earlier net of the ungated tree within 60 um for the gates ``_32482_`` (121
+registers late), ``_32508_`` (100), ``_32490_`` (95), ``_32488_`` (85) and others. Moving the
+units again in the second pass (4) spread the late end further, and the second pass's slew
+repair (5) found nothing. In 6, the early registers follow the late end: under 390.5 ps
+(``FLW-0188``, the latest at 465.5 ps less the skew aim of 85 ps less both 5 ps guards), 411
+registers on 44 leaf nets take a delay cell. The flow keeps 6. The late gated units are open:
+the balance's top registers spread over 87.9 ps at global route against 72.0 ps on top-1.1-1,
+whose balance reached them only by taking registers out from under their gates.
