@@ -457,5 +457,5 @@ units again in the second pass (4) spread the late end further, and the second p
 repair (5) found nothing. In 6, the early registers follow the late end: under 390.5 ps
 (``FLW-0188``, the latest at 465.5 ps less the skew aim of 85 ps less both 5 ps guards), 411
 registers on 44 leaf nets take a delay cell. The flow keeps 6. The late gated units are open:
-the balance's top registers spread over 87.9 ps at global route against 72.0 ps on top-1.1-1,
+the balance's top registers spread over 87.9 ps at global route against 68.8 ps on top-1.1-1,
 whose balance reached them only by taking registers out from under their gates.
