@@ -798,6 +798,8 @@ proc eco_copy_enable_drivers {margin distance} {
   }
   set copies 0
   foreach name $names {
+    # an output port's endpoint is no pin of a cell
+    if {[llength [get_pins -quiet $name]] == 0} continue
     set pin [sta::sta_to_db_pin [get_pins $name]]
     set gate [$pin getInst]
     if {[[$pin getMTerm] getName] ne "ENA" || ![string match ICG* [[$gate getMaster] getName]]} continue
