@@ -846,9 +846,11 @@ that uses it:
     a cell sets reads higher at SS, so the TT limit read at SS is on the safe side, less 5 ps
     for the new wires. Their drivers take the strongest tree cells (``BUFx12f``, ``ICGx4``),
     and a net still slow is split in two by position, each half behind a buffer at its centre.
-  - Port registers more than 37 ps before their mean at SS (the aim of 40 ps less 3 ps for the
-    new wires) get as many delay cells as bring them nearest the mean, where that keeps them
-    within 37 ps after it. A step is measured again here as at the balance.
+  - Port registers more than 27 ps before their mean at SS get as many delay cells as bring
+    them nearest the mean, where that keeps them within 27 ps after it: the aim of 40 ps, less
+    3 ps for the new wires and 10 ps for the gap between the flow's reading and sign-off's (the
+    earliest port register read 7.6 ps on top-1.1-1 and 10.5 ps on top-1.1-2 further from the
+    mean at sign-off). A step is measured again here as at the balance.
 
   Then load pins over 280 ps of data slew get a buffer for each group of nearby pins and
   repeaters every 70 um (a ``BUFx8`` at SS, 0.81 ps/fF, driving 70 um of signal wire, about

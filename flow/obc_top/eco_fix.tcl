@@ -143,11 +143,13 @@ utl::info FLW 178 [format "clock slew repaired: worst clock pin %.1f ps at %s, t
   $worst_clock_slew $worst_clock_pin]
 
 # Port registers: sign-off limits their spread about their mean to 44.45 ps, and the aim is
-# 40 ps. Early ones get delay cells to within the aim less 3 ps for the new wires. A step is one
-# delay cell of the tree stage, measured here.
+# 40 ps. Early ones get delay cells to within the aim less 3 ps for the new wires, less 10 ps
+# for the gap between this stage's reading and sign-off's: the earliest port register read
+# 7.6 ps (top-1.1-1) and 10.5 ps (top-1.1-2) further from the mean at sign-off than here. A
+# step is one delay cell of the tree stage, measured here.
 lassign [clock_eco_measure_step] clock_step delay_count
 utl::info FLW 179 [format "balance step %.1f ps (%d delay cells)" $clock_step $delay_count]
-clock_eco_early_port_registers clk 37.0 $clock_step BUFx8_ASAP7_75t_L
+clock_eco_early_port_registers clk 27.0 $clock_step BUFx8_ASAP7_75t_L
 clock_eco_check_gates $register_gates "ECO clock repair"
 report_slack "clock repaired"
 
