@@ -459,3 +459,73 @@ repair (5) found nothing. In 6, the early registers follow the late end: under 3
 registers on 44 leaf nets take a delay cell. The flow keeps 6. The late gated units are open:
 the balance's top registers spread over 87.9 ps at global route against 68.8 ps on top-1.1-1,
 whose balance reached them only by taking registers out from under their gates.
+
+Second whole run (top-1.1-2)
+----------------------------
+
+``make top-final TOP_FLOW=1.1 TOP_THREADS=8`` in the working build from top-1.1-1's tree stage,
+started at commit 43ad252 (trunk cells off the weak rows, the ECO stage's pin-swap nets, clock
+slew, port registers and input hold margin, and the last hold pass at repair). The ECO stage
+began after the route and read the ECO stage script as it stood then: with the hold-cell unit
+fix, the enable-driver copies, no pin swaps and the clock-gate check, and with the port limit
+still at 37 ps. The balance still moved gated leaves out from under their gates; its fix came
+during the route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of top-1.1-2, 8 threads
+     - wall time (database times)
+   * - trunk (``4_2_trunk``)
+     - 7 min
+   * - balance (``5_1_balanced``)
+     - 4 min
+   * - repair at global route (``5_1_repair``)
+     - 8 min
+   * - detailed route (``5_2_route``)
+     - 1 h 49 min (22 passes; 18,235 violations after the first)
+   * - ECO stage (``5_3_fix``)
+     - 23 min (5 passes of the changed nets; 2,489 violations after the first)
+   * - final stage and GDS
+     - 2 min
+
+The tool's lines::
+
+    [INFO FLW-0171] 2 weak rail bands: 65 cells moved off them, 3 of them on the trunk (clock_leaf_split_buffer11441, clock_leaf_split_buffer11439, clock_leaf_split_buffer11437).
+    [INFO FLW-0133] balance pass 2: 6189 top register clock pins, 376.0, 1% 381.2, median 418.9, 99% 449.0, max 451.3 ps
+    [INFO FLW-0070] repaired, last hold pass: setup WNS -28.2 TNS -28.2, hold WNS 22.0 TNS 0.0 ps
+    [INFO FLW-0070] repaired, trunk annotated: setup WNS -80.5 TNS -125.2, hold WNS 3.6 TNS 0.0 ps
+    [INFO FLW-0145] 22 trunk nets, 0 changed by the detailed route.
+    [INFO FLW-0090] routed, extracted: setup WNS -57.1 TNS -259.6, hold WNS 4.9 TNS 0.0 ps
+    [INFO FLW-0151] routed, extracted: tile pins at 216.8 to 232.3 ps.
+    [INFO FLW-0152] routed, extracted: 6189 top register clock pins, 372.6, 1% 376.8, median 428.1, 99% 459.4, max 474.2 ps
+    [INFO FLW-0093] 10 clock leaf drivers over 55.0 ps of slew on extracted parasitics, 0 sized up, 10 split.
+    [INFO FLW-0186] ECO clock repair: 0 of 6440 registers under another clock gate than before.
+    [INFO FLW-0110] enable _32510_/ENA: driver _32182_ 150.6 um away, copied as eco_enable_copy_1 with A=net7744, B=net2627.
+    [INFO FLW-0183] input ports' hold margin 12.0 ps (reference 2.0 ps later at FF than sign-off's); setup reference 2.7 ps later at SS
+    [INFO FLW-0090] repaired, before the route: setup WNS 15.1 TNS 0.0, hold WNS 10.1 TNS 0.0 ps
+    [INFO FLW-0090] after the ECO, extracted: setup WNS 15.7 TNS 0.0, hold WNS 11.5 TNS 0.0 ps
+    [INFO FLW-0033] 34289 cells: LVT 33.0% RVT 61.4% SLVT 5.6%
+
+The last hold pass at repair reached 22.0 ps, but the legalization and the end of the
+incremental global route after it took hold to 3.6 ps and setup to -80.5 ps: the margin is not
+kept through them. Sign-off without ``drc`` and the RTL-level items::
+
+    FAIL  equiv        5 of 6 items passed, 148 s
+            fail registers: 466 of 6374 registers' next states differ from the synthesised netlist: issue_ray[125]_reg, ...
+    FAIL  clocks       15 of 16 items passed, 350 s
+            fail port_skew/func/SS/clk: 0.045696 ns (at most 0.04445), u_feeder3/tile_ray[117]_reg/CLK at 0.3538, mean 0.3995; 1 of 496 port registers over
+    ERROR power        0 of 1 items passed, 168 s
+            error run: the workload test=workload fails on the final netlist: BENCH FAIL requests.hex line 1 accepted at cycle 2506: ...
+    ERROR ir           0 of 1 items passed, 168 s
+    figures: ... cell_area_um2=5238.1 wire_length_um=5.5846e+05 ... setup_slack_ns=0.015734 hold_slack_ns=0.011799 ...
+    SIGNOFF FAIL obc_top (not signed off): 17 passed; failed: equiv, rtl, power, ir, clocks; not applicable: antenna; not run: bench, coverage, mutants, gatesim, frozen, drc, rebuilt, levels, goals, faults, record
+
+Setup +15.7 ps and hold +11.8 ps at FF meet their aims; clock slew is 48.4 ps at TT; routing,
+LVS and parasitics pass. The balance's gate crossing took 466 registers out from under their
+gates this time, so the workload fails on the netlist, and power and IR drop could not be
+judged. Sign-off's clock figures: skew 96.0 ps over every ``clk`` sink (aim 85, limit 100),
+insertion 399.5 ps. The port-register miss is the register that top-1.1-1 also had earliest:
+the ECO stage read it 36.5 ps before the mean in its own terms (within its 37 ps), sign-off
+45.7 ps. The ECO stage's port limit is now 27 ps. The tile pins spread 15.5 ps after the route,
+against 10.5 ps at the balance.
