@@ -386,6 +386,32 @@ standard-cell areas without taps.
      - 34,013 final (3)
      - 5,207.1 (3, sign-off's cell area)
      - `Closure flow`_
+   * - top-1.1-2
+     - ``obc_top``
+     - 3
+     - the 1.1 stages from top-1.1-1's tree stage, trunk cells off the weak rows, final stage,
+       sign-off without ``drc`` and the RTL-level items (8 threads, working build)
+     - -80.5 at global route, -57.1 routed, +15.7 after the ECO stage, +15.7 (sign-off)
+     - 0 after the ECO stage
+     - +3.6 at global route, +4.9 routed, +11.5 after the ECO stage, +11.8 at FF (sign-off)
+     - not printed
+     - 0 after 22 passes, 0 after 5 passes of the changed nets; no open net at sign-off
+     - 34,289 final
+     - 5,238.1 (sign-off's cell area)
+     - `Closure flow`_
+   * - top-1.1-balance-2 to top-1.1-balance-6
+     - ``obc_top``
+     - 3
+     - the balance alone on top-1.1-2's trunk stage, gated leaves kept below their gates (4
+       threads, separate build folder)
+     - -129.2 to -131.6 (merged SPEF)
+     - not printed
+     - not repaired
+     - not printed
+     - not run
+     - not printed
+     - not printed
+     - `Closure flow`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
 placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4
