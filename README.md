@@ -50,6 +50,12 @@ passing) and on `obc_top` (30), and `signoff/pending` is empty.
 Release 1.1's closure flow (the clock trunk routed and fixed first, the leaf trees balanced and the
 design repaired at global route, one detailed route and one ECO stage) is being built. It is reached
 with `TOP_FLOW=1.1` and is not yet signed off. `make signoff` builds release 1.0's flow by default.
+Its two whole runs so far (top-1.1-1, top-1.1-2 in `runs/top_closure.rst`) failed sign-off; their
+causes (a pin swap left two nets open, the balance took gated registers out from under their clock
+gates, a detoured leaf net, a trunk cell on a weak supply row, a port register) are fixed in the
+flow, and the balance and ECO stages now stop when a register changes clock gate. Open in the 1.1
+flow: the top registers' clock spread (sign-off skew 96.0 ps on top-1.1-2, aim 85, limit 100) and
+the tile pins' spread after the route (15.5 ps, aim 10).
 Release 1.0's known weaknesses are these:
 
 - The top closed only after six ECO rounds, since each round missed wires whose routed delay no
@@ -69,6 +75,9 @@ Release 1.0's known weaknesses are these:
   extracts in a session of its own.
 - The ECO's measure of port registers at FF did not reproduce sign-off's on top-clock-eco-2 (28.9
   against 45.8 ps), for a reason not found. Sign-off's own figure passes on release-1 (20.2 ps).
+- The ECO rounds' hold-cell and enable-copy steps took only endpoints with negative slack: they
+  passed their margin to `find_timing_paths -slack_max` already converted to seconds. The calls
+  stay so, so that release 1.0 builds as released; release 1.1's stages pass it in ps.
 - The four-state simulation (`make xcheck`) runs on the RTL, not on a run's netlists.
 - The shift SDC leaves hold between `clk` and `pclk` untimed and treats the resets as asynchronous,
   as `func` does.
