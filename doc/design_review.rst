@@ -211,10 +211,12 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        the merged SPEF.
      - tile pins and every unit's arrival at the balance against the final extraction, in the
        record of the first 1.1 run
-     - open: on run top-1.1-1 the annotation reads the tile pins within 0.0 ps of the merged
-       SPEF (210.0 to 220.4 ps at SS). On the routed top's extraction the 80 units moved by
-       -6.7 to +23.6 ps from the balance (median +6.6), most of it the trunk's coupling to
-       the wires routed beside it, which its extraction at the balance could not see
+     - open: on runs top-1.1-1 and top-1.1-2 the annotation reads the tile pins within 0.0 ps
+       of the merged SPEF. On top-1.1-1's routed extraction the 80 units moved by -6.7 to
+       +23.6 ps from the balance (median +6.6), most of it the trunk's coupling to the wires
+       routed beside it, which its extraction at the balance could not see. The top registers'
+       late end moved from 451.3 to 474.2 ps at SS on top-1.1-2, and sign-off read a skew of
+       96.0 ps (aim 85, limit 100)
    * - F2
      - Hold on the global-route estimate lost 13 to 16 ps to extraction in the 1.0 runs, so a
        10 ps margin lands at -3 to -6 ps against the aim of +5 ps, and data slew grew from
@@ -225,9 +227,13 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        normal stage of every run.
      - hold and data slew at sign-off, with the figures after repair and after extraction side
        by side in the run record
-     - open: on run top-1.1-1 hold read +8.7 ps after repair at global route (+22.0 before the
-       last setup repair) and +3.0 ps on the routed extraction; after the ECO stage sign-off read
-       +0.7 ps, under the aim of +5 ps. Data slew passed sign-off
+     - open: on run top-1.1-1 sign-off read +0.7 ps, at an input whose budget counts from
+       another reference register in the flow's two-corner sessions than in sign-off's
+       one-corner ones (8.0 ps apart); the ECO stage now adds that offset to the inputs' hold
+       margin. On top-1.1-2 sign-off read hold +11.8 ps and setup +15.7 ps, and data slew
+       passed. Repair's margin is not kept through its legalization and incremental global
+       route (22.0 ps before them, 3.6 ps after on top-1.1-2; 18.1 ps on top-1.1-balance-6's
+       repair with the enable-driver copy)
    * - F3
      - Every changed-net route after an ECO edit met 446,407 to 1,126,353 violations and was
        stopped, so each round routed every net again, and a six-hour run would not fit.
@@ -237,9 +243,12 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        with a cut end on a first-pass worker edge are routed again, and kept nets route without
        their non-default rule. The route of every net on kept guides stays as the fallback.
      - the 1.1 run's wall time, stage by stage
-     - fixed on a test: the same 60-cell edit on release-1's last ECO database routed its
-       changed nets to 0 violations in four passes and 21.5 min on 8 threads, with 33,796 of
-       33,799 kept nets unchanged (top-eco-route-3); the stage has not yet run in a whole flow
+     - fixed: the same 60-cell edit on release-1's last ECO database routed its changed nets
+       to 0 violations in four passes and 21.5 min on 8 threads (top-eco-route-3). In whole
+       runs the ECO stage routed its changed nets to 0 violations in 5 to 8 passes, 19 to 29
+       min (top-1.1-1, top-1.1-1-eco-2 and -eco-3, top-1.1-2). A pin swap that changed no
+       cell left two nets open on top-1.1-1; every net whose pins differ is now routed again,
+       and the ECO stage's setup repair swaps no pins
    * - F4
      - ``func`` holds ``scan_en`` and ``test_mode`` constant, so ``repair_design`` left their nets
        alone (0.45 ns at a load), and register cloning put a clone on a ``scan_en`` bin net 255 um
@@ -248,8 +257,9 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
      - Their case analysis is lifted while ``repair_design`` runs at global route and in the ECO
        stage, and gate cloning is off in every repair of the 1.1 flow.
      - data slew at sign-off in both modes
-     - open: sign-off's electrical items, slew in both modes among them, passed on run
-       top-1.1-1, a run that sign-off did not pass as a whole
+     - open: sign-off's electrical items, slew in both modes among them, passed on runs
+       top-1.1-1, top-1.1-1-eco-3 and top-1.1-2 (0.277 ns at worst), none of which sign-off
+       passed as a whole
    * - F5
      - The 1.0 trunk ended at the column nodes' inputs. Each node's net ran about 48 um to the
        tile pins between the bank columns, routed later, and its estimate was 19 to 31 ps off the
@@ -261,4 +271,5 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
      - open: on run top-1.1-1 the trunk's wires stayed exactly as routed, but the tile pins
        moved from 210.0 to 220.4 ps at the balance to 214.9 to 227.5 ps after the route, by
        4.9 to 9.9 ps, since the trunk was extracted with no neighbour wires; six of the eight
-       pins miss the 5 ps
+       pins miss the 5 ps. On top-1.1-2 they moved from 211.4 to 221.9 ps to 216.8 to
+       232.3 ps, 15.5 ps apart
