@@ -142,6 +142,17 @@ lassign [clock_worst_slew] worst_clock_slew worst_clock_pin
 utl::info FLW 178 [format "clock slew repaired: worst clock pin %.1f ps at %s, the new nets not yet routed" \
   $worst_clock_slew $worst_clock_pin]
 
+# Skew: the route moves the top registers' late end (from 451.3 to 474.2 ps at SS on
+# top-1.1-2), and nothing after the route can make a whole gated unit earlier. As at the
+# balance, the early end follows: registers more than the skew aim (85 ps) less both 5 ps
+# guards before the routed late end, port registers aside, go behind a delay cell a leaf net.
+# The late end is the one read on the routed extraction above, before any change here.
+set routed_last $last
+set skew_floor [expr {$routed_last - (85.0 - 2.0 * 5.0)}]
+utl::info FLW 189 [format "latest top register at %.1f ps after the route: early registers under %.1f ps get a delay cell" \
+  $routed_last $skew_floor]
+clock_eco_early_registers clk $skew_floor BUFx8_ASAP7_75t_L
+
 # Port registers: sign-off limits their spread about their mean to 44.45 ps, and the aim is
 # 40 ps. Early ones get delay cells to within the aim less 3 ps for the new wires, less 10 ps
 # for the gap between this stage's reading and sign-off's: the earliest port register read
@@ -391,6 +402,13 @@ eco_hold_cells $input_hold_margin [expr {2.0 * $setup_margin}] HB1xp67_ASAP7_75t
   [get_ports $data_inputs]
 set_dont_use $hold_cells
 report_slack "repaired, before the route"
+# ECO_STOP=before_route ends the stage here, without a database, to judge its repairs alone
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "before_route"} {
+  lassign [clock_register_spread] count first low median high last
+  utl::info FLW 190 [format "before the route, new wires unrouted: %d top register clock pins, %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f ps" \
+    $count $first $low $median $high $last]
+  exit
+}
 
 # The weak supply rows (rails.tcl): the cells on them move off, under a blockage that lasts for
 # the legalization.
