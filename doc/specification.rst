@@ -846,6 +846,10 @@ that uses it:
     a cell sets reads higher at SS, so the TT limit read at SS is on the safe side, less 5 ps
     for the new wires. Their drivers take the strongest tree cells (``BUFx12f``, ``ICGx4``),
     and a net still slow is split in two by position, each half behind a buffer at its centre.
+  - Registers more than 75 ps before the routed late end at SS (the skew aim of 85 ps less
+    both 5 ps guards), port registers aside, go behind a delay cell a leaf net: the route moves
+    the late end (from 451.3 to 474.2 ps on top-1.1-2), and nothing after it can make a whole
+    gated unit earlier, so the early end follows, as at the balance.
   - Port registers more than 27 ps before their mean at SS get as many delay cells as bring
     them nearest the mean, where that keeps them within 27 ps after it: the aim of 40 ps, less
     3 ps for the new wires and 10 ps for the gap between the flow's reading and sign-off's (the
