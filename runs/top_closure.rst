@@ -529,3 +529,21 @@ insertion 399.5 ps. The port-register miss is the register that top-1.1-1 also h
 the ECO stage read it 36.5 ps before the mean in its own terms (within its 37 ps), sign-off
 45.7 ps. The ECO stage's port limit is now 27 ps. The tile pins spread 15.5 ps after the route,
 against 10.5 ps at the balance.
+
+The ECO stage's early registers (top-1.1-2-eco-2)
+-------------------------------------------------
+
+The ECO stage with the early-register step and the 27 ps port limit, run on top-1.1-2's route in
+a separate build folder up to its route (``ECO_STOP=before_route``, 4 threads)::
+
+    [INFO FLW-0189] latest top register at 474.2 ps after the route: early registers under 399.2 ps get a delay cell
+    [INFO FLW-0143] Early registers of clk: 334 under 399.173492 ps, on 48 leaf nets.
+    [INFO FLW-0176] port register u_feeder3/tile_ray[117]_reg/CLK at 377.8 ps, 38.7 ps before the mean: 1 delay cells in front
+    [INFO FLW-0177] Port registers of clk: 1 delayed, 22 left beyond 27.0 ps of their mean.
+    [INFO FLW-0186] ECO clock repair: 0 of 6440 registers under another clock gate than before.
+    [INFO FLW-0090] repaired, before the route: setup WNS 15.1 TNS 0.0, hold WNS 10.1 TNS 0.0 ps
+    [INFO FLW-0190] before the route, new wires unrouted: 6189 top register clock pins, 396.2, 1% 398.4, median 425.9, 99% 459.4, max 474.2 ps
+
+The top registers' spread falls from 101.6 to 78.0 ps at SS before the route; the 22 port
+registers left lie 32.6 to 35.9 ps after their mean in the flow's terms, inside sign-off's
+44.45 ps. The route of these changes was not run here.
