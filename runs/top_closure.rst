@@ -530,6 +530,15 @@ the ECO stage read it 36.5 ps before the mean in its own terms (within its 37 ps
 45.7 ps. The ECO stage's port limit is now 27 ps. The tile pins spread 15.5 ps after the route,
 against 10.5 ps at the balance.
 
+Sign-off's ``drc`` alone on the same databases (``--only drc -j 6``, 18 min)::
+
+    PASS  drc          3 of 3 items passed, 1087 s
+            note: the deck ran on 240 of the die's 1197 windows; --seed draws others
+            note: 105376 markers lie in 19 rules that stock blocks break too, and are not judged
+
+So the route round the fixed trunk, with the ECO stage's changed-net route on it, passes the
+deck on the windows it read.
+
 The ECO stage's early registers (top-1.1-2-eco-2)
 -------------------------------------------------
 
