@@ -556,3 +556,21 @@ a separate build folder up to its route (``ECO_STOP=before_route``, 4 threads)::
 The top registers' spread falls from 101.6 to 78.0 ps at SS before the route; the 22 port
 registers left lie 32.6 to 35.9 ps after their mean in the flow's terms, inside sign-off's
 44.45 ps. The route of these changes was not run here.
+
+The tile pins after the route (top-1.1-2)
+-----------------------------------------
+
+Each trunk net's total capacitance in the trunk stage's extraction (``5_1_trunk.spef``) against
+the final stage's (``6_final.spef``) of top-1.1-2, read by a short script on the two files: 143.0
+fF before, 175.9 fF after (+23%), almost all of it on the centre line's M6 runs::
+
+    clock_trunk_half_0_net     17.38  27.90  +10.52 fF   (west half: tiles 0 to 3 and the west branch)
+    clock_trunk_west_1_net     10.06  16.26   +6.21
+    clock_trunk_half_1_net     16.10  20.80   +4.70      (east half: tiles 4 to 7)
+    clock_trunk_centre_net     16.34  19.36   +3.01
+    every other trunk net      under +1.6 fF each
+
+The west half gains twice the east half's, which is why tiles 0 to 5 came about 10 ps later and
+tiles 6 and 7 about 5 ps later than at the balance. The balance reads the trunk alone, so it sees
+none of this. Keeping other nets a track or more away from the trunk's M6 and M7 runs through the
+main route would cut that coupling; it has not been tried.
