@@ -570,7 +570,8 @@ fF before, 175.9 fF after (+23%), almost all of it on the centre line's M6 runs:
     clock_trunk_centre_net     16.34  19.36   +3.01
     every other trunk net      under +1.6 fF each
 
-The west half gains twice the east half's, which is why tiles 0 to 5 came about 10 ps later and
-tiles 6 and 7 about 5 ps later than at the balance. The balance reads the trunk alone, so it sees
-none of this. Keeping other nets a track or more away from the trunk's M6 and M7 runs through the
+The west half gains twice the east half's. The tile pins moved by +9.5 to +11.3 ps (tiles 0 to
+5) and +5.1 to +5.3 ps (tiles 6 and 7), so the nets above each tile explain the shifts only in
+part: tiles 4 and 5, on the east half, moved as much as the west ones, and which column nets and
+split nets add the rest was not read. The balance reads the trunk alone, so it sees none of this. Keeping other nets a track or more away from the trunk's M6 and M7 runs through the
 main route would cut that coupling; it has not been tried.
