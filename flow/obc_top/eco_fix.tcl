@@ -142,6 +142,10 @@ lassign [clock_worst_slew] worst_clock_slew worst_clock_pin
 utl::info FLW 178 [format "clock slew repaired: worst clock pin %.1f ps at %s, the new nets not yet routed" \
   $worst_clock_slew $worst_clock_pin]
 
+# A balance step: one delay cell of the tree stage, measured here.
+lassign [clock_eco_measure_step] clock_step delay_count
+utl::info FLW 179 [format "balance step %.1f ps (%d delay cells)" $clock_step $delay_count]
+
 # Skew: the route moves the top registers' late end (from 451.3 to 474.2 ps at SS on
 # top-1.1-2), and nothing after the route can make a whole gated unit earlier. As at the
 # balance, the early end follows: registers more than the skew aim (85 ps) less both 5 ps
@@ -153,13 +157,30 @@ utl::info FLW 189 [format "latest top register at %.1f ps after the route: early
   $routed_last $skew_floor]
 clock_eco_early_registers clk $skew_floor BUFx8_ASAP7_75t_L
 
+# SRAM clock pins: the flat skew check counts each of them, and the balance's long moves can
+# overshoot: u_bank4 to u_bank6 came 38 to 40 ps before their target on top-1.1-2 (a 73.8 um
+# move behind a feed buffer), and that run's flat skew read 133.9 ps at SS from u_bank6. An SRAM
+# more than half a step before its target (the tiles' mean pin plus the tile's insertion delay,
+# less the SRAMs' 22 ps lead, as at the balance) gets as many delay cells as bring it nearest.
+set clock_target [expr {[clock_mean $pin_times] + [clock_insertion obc_tile]}]
+set delayed_srams 0
+foreach unit [clock_eco_units clk $clock_target {macro}] {
+  lassign $unit pin mean unit_target count
+  set error [expr {$mean - $unit_target}]
+  if {$error > -$clock_step / 2.0} continue
+  set cells [expr {int(floor(-$error / $clock_step + 0.5))}]
+  set term [clock_eco_unit_term $pin]
+  clock_delay_in_front [[$term getInst] getName]/[[$term getMTerm] getName] $cells BUFx8_ASAP7_75t_L clock_eco_delay
+  incr delayed_srams
+  utl::info FLW 191 [format "SRAM clock %s at %.1f ps for %.1f: %d delay cells in front of %s" $pin $mean $unit_target \
+    $cells [[$term getInst] getName]]
+}
+utl::info FLW 192 [format "target %.1f ps: %d SRAM clocks delayed" $clock_target $delayed_srams]
+
 # Port registers: sign-off limits their spread about their mean to 44.45 ps, and the aim is
 # 40 ps. Early ones get delay cells to within the aim less 3 ps for the new wires, less 10 ps
 # for the gap between this stage's reading and sign-off's: the earliest port register read
-# 7.6 ps (top-1.1-1) and 10.5 ps (top-1.1-2) further from the mean at sign-off than here. A
-# step is one delay cell of the tree stage, measured here.
-lassign [clock_eco_measure_step] clock_step delay_count
-utl::info FLW 179 [format "balance step %.1f ps (%d delay cells)" $clock_step $delay_count]
+# 7.6 ps (top-1.1-1) and 10.5 ps (top-1.1-2) further from the mean at sign-off than here.
 clock_eco_early_port_registers clk 27.0 $clock_step BUFx8_ASAP7_75t_L
 clock_eco_check_gates $register_gates "ECO clock repair"
 report_slack "clock repaired"
