@@ -539,6 +539,22 @@ Sign-off's ``drc`` alone on the same databases (``--only drc -j 6``, 18 min)::
 So the route round the fixed trunk, with the ECO stage's changed-net route on it, passes the
 deck on the windows it read.
 
+The project's flat clock check (``make check-clock-tree``, SS, on the same databases)::
+
+    info  sram        9 sinks, 319.1 to 389.4 ps
+    info  top      6189 sinks, 337.6 to 453.0 ps
+    info  u_tile0  2384 sinks, 385.6 to 435.5 ps
+    ...
+    info  u_tile7  2384 sinks, 371.8 to 420.8 ps
+    pass  SS insertion delay 453.0 ps (u_resbuf.entry_q[0][171]_reg/CLK), limit 595 ps
+    FAIL  SS skew 133.9 ps (u_bank6.u_macro/clk at 319.1 ps), limit 100 ps
+
+The earliest sink is an SRAM. The balance's unit step moved ``u_bank4`` (431.4 ps for its
+target of 386.1 ps) and ``u_bank6`` (455.4 ps) 73.8 and 67.5 um to earlier nets behind feed
+buffers; the estimate of such a move was about 40 ps late, and the SRAMs came 38 to 40 ps early
+(346.6 to 348.3 ps in the balance's terms), with no later step to measure them again. The ECO
+stage now puts delay cells in front of an SRAM more than half a step before its target.
+
 The ECO stage's early registers (top-1.1-2-eco-2)
 -------------------------------------------------
 
