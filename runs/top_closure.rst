@@ -571,7 +571,12 @@ a separate build folder up to its route (``ECO_STOP=before_route``, 4 threads)::
 
 The top registers' spread falls from 101.6 to 78.0 ps at SS before the route; the 22 port
 registers left lie 32.6 to 35.9 ps after their mean in the flow's terms, inside sign-off's
-44.45 ps. The route of these changes was not run here.
+44.45 ps. Run again with the SRAM step (the other lines unchanged)::
+
+    [INFO FLW-0191] SRAM clock u_bank6.u_macro/clk at 347.3 ps for 395.1: 2 delay cells in front of clock_tap_buffer11465
+    [INFO FLW-0192] target 417.1 ps: 5 SRAM clocks delayed
+
+The route of these changes was not run here.
 
 The tile pins after the route (top-1.1-2)
 -----------------------------------------
