@@ -596,3 +596,22 @@ The west half gains twice the east half's. The tile pins moved by +9.5 to +11.3 
 part: tiles 4 and 5, on the east half, moved as much as the west ones, and which column nets and
 split nets add the rest was not read. The balance reads the trunk alone, so it sees none of this. Keeping other nets a track or more away from the trunk's M6 and M7 runs through the
 main route would cut that coupling; it has not been tried.
+
+Third whole run, started (top-1.1-3)
+------------------------------------
+
+The balance of top-1.1-balance-6 (gate rule, early end following the late end), then repair at
+global route with the enable-driver copy and the last hold pass, and the route, in the separate
+checkout and build folder on top-1.1-2's trunk stage (repair 4 threads, 30 min beside other
+runs; route 8 threads)::
+
+    [INFO FLW-0185] 1 enable drivers copied beside their clock gates.
+    [INFO FLW-0070] repaired, last hold pass: setup WNS 0.1 TNS 0.0, hold WNS 22.0 TNS 0.0 ps
+    [INFO FLW-0070] repaired, trunk annotated: setup WNS -5.8 TNS -17.2, hold WNS 19.3 TNS 0.0 ps
+    [INFO FLW-0070] repaired, trunk extracted: setup WNS 4.9 TNS 0.0, hold WNS 18.1 TNS 0.0 ps
+    [INFO FLW-0133] repaired: 6189 top register clock pins, 376.5, 1% 386.2, median 428.0, 99% 457.9, max 467.6 ps
+
+With the enable driver copied before the route, repair ends at -5.8 ps of setup and +19.3 ps of
+hold on the estimate, against -80.5 and +3.6 ps on top-1.1-2. The route started at 21:49 and had
+60 violations left after 13 passes at 23:41; its ECO stage, final stage and sign-off had not run
+when this record was written.
