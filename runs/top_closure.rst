@@ -612,6 +612,23 @@ runs; route 8 threads)::
     [INFO FLW-0133] repaired: 6189 top register clock pins, 376.5, 1% 386.2, median 428.0, 99% 457.9, max 467.6 ps
 
 With the enable driver copied before the route, repair ends at -5.8 ps of setup and +19.3 ps of
-hold on the estimate, against -80.5 and +3.6 ps on top-1.1-2. The route started at 21:49 and had
-60 violations left after 13 passes at 23:41; its ECO stage, final stage and sign-off had not run
-when this record was written.
+hold on the estimate, against -80.5 and +3.6 ps on top-1.1-2. The route ended with 0
+violations after 20 passes (17,779 after the first), 2 h 07 min on 8 threads beside other runs,
+every trunk wire unchanged. The ECO stage, on the routed extraction::
+
+    [INFO FLW-0090] routed, extracted: setup WNS -25.9 TNS -253.4, hold WNS 1.9 TNS 0.0 ps
+    [INFO FLW-0151] routed, extracted: tile pins at 218.5 to 229.2 ps.
+    [INFO FLW-0152] routed, extracted: 6189 top register clock pins, 376.2, 1% 394.6, median 432.2, 99% 459.1, max 470.6 ps
+    [INFO FLW-0093] 13 clock leaf drivers over 55.0 ps of slew on extracted parasitics, 0 sized up, 12 split.
+    [INFO FLW-0178] clock slew repaired: worst clock pin 63.4 ps at _32514_/CLK, the new nets not yet routed
+    [INFO FLW-0143] Early registers of clk: 68 under 395.615448 ps, on 11 leaf nets.
+    [INFO FLW-0192] target 416.3 ps: 5 SRAM clocks delayed
+    [INFO FLW-0177] Port registers of clk: 1 delayed, 31 left beyond 27.0 ps of their mean.
+    [INFO FLW-0186] ECO clock repair: 0 of 6440 registers under another clock gate than before.
+    [INFO FLW-0183] input ports' hold margin 25.3 ps (reference 15.3 ps later at FF than sign-off's); setup reference 12.3 ps later at SS
+
+The tile pins spread 10.7 ps after this route (15.5 ps on top-1.1-2, on the same trunk). One
+clock leaf driver stays over 55 ps: it drives a single clock gate's pin, and the split step
+needs two loads; a long two-pin clock net needs a repeater instead. The flow's input reference
+register lay 15.3 ps from sign-off's at FF this time. The ECO stage was still running at the
+stop; its route, the final stage and sign-off are left for the next session on this database.
