@@ -399,6 +399,19 @@ standard-cell areas without taps.
      - 34,289 final
      - 5,238.1 (sign-off's cell area)
      - `Closure flow`_
+   * - top-1.1-3
+     - ``obc_top``
+     - 3
+     - balance of top-1.1-balance-6, repair, one route, the ECO stage started (separate build
+       folder; repair 4 threads, route 8); stopped in its ECO stage
+     - -5.8 at global route, -25.9 routed
+     - -17.2 at global route, -253.4 routed
+     - +19.3 at global route, +1.9 routed
+     - not printed
+     - 0 after 20 passes, every trunk wire unchanged
+     - not reached
+     - not reached
+     - `Closure flow`_
    * - top-1.1-balance-2 to top-1.1-balance-6
      - ``obc_top``
      - 3
