@@ -630,5 +630,11 @@ every trunk wire unchanged. The ECO stage, on the routed extraction::
 The tile pins spread 10.7 ps after this route (15.5 ps on top-1.1-2, on the same trunk). One
 clock leaf driver stays over 55 ps: it drives a single clock gate's pin, and the split step
 needs two loads; a long two-pin clock net needs a repeater instead. The flow's input reference
-register lay 15.3 ps from sign-off's at FF this time. The ECO stage was still running at the
-stop; its route, the final stage and sign-off are left for the next session on this database.
+register lay 15.3 ps from sign-off's at FF this time. Before its route the ECO stage read::
+
+    [INFO FLW-0090] repaired, before the route: setup WNS 16.8 TNS 0.0, hold WNS 10.0 TNS 0.0 ps
+    [INFO FLW-0159] ECO: 262 cells new, resized or moved; 494 nets changed (4 of them for a cut end on a first-pass edge), 376 of them lose their wires.
+
+Its route had 2,882 violations after the first pass when the session stopped, which ended it.
+The ECO stage, the final stage and sign-off are left for the next session on the saved route
+database.
