@@ -1,5 +1,5 @@
-# Clock balance of the routed top on extracted parasitics, for the ECO stage (eco.tcl). It needs
-# the procedures of clock.tcl and of flow/lib/clock.tcl.
+# Clock balance of the top on extracted parasitics, for the balance (balance.tcl) and the ECO
+# stage (eco_fix.tcl). It needs the procedures of clock.tcl and of flow/lib/clock.tcl.
 #
 # The tree stage balances on placement estimates, and on the first routed top (top-clock-route-1) those were off by -50 to
 # +60 ps from branch to branch: the top's gated units came at 382 to 515 ps at SS, their mean
@@ -653,72 +653,6 @@ proc clock_eco_port_skew {clock corner limit reach} {
     utl::info FLW 79 [format "port register %s at %.1f ps, mean %.1f: %s" $pin $time $mean [join $done "; "]]
   }
   utl::info FLW 78 "Port registers of $clock: $delayed leaf nets delayed, then $moved single registers beyond $limit ps of their mean."
-}
-
-# A register's clock arrival at one corner: the capture clock delay of the worst setup path into
-# its D pin there. The slow corner's arrivals (clock_late_arrival) do not tell the fast one's: the
-# west branch hangs from a 100 um trunk wire whose delay, about 100 ps, hardly changes between
-# the corners while every cell gets faster, so at FF its registers come late against the rest
-# (top-clock-eco-2: port skew 30.0 ps at SS, 45.8 ps at FF).
-proc clock_eco_corner_arrival {pin corner} {
-  set cell [get_full_name [get_cells -of_objects [get_pins $pin]]]
-  set data [get_pins -quiet $cell/D]
-  if {[llength $data] == 0} {
-    return ""
-  }
-  set ends [find_timing_paths -to $data -path_delay max -corner $corner -group_path_count 1]
-  if {[llength $ends] == 0} {
-    return ""
-  }
-  return [sta::time_sta_ui [[lindex $ends 0] target_clk_delay]]
-}
-
-# Port registers more than limit ps from their mean at another corner than the slow one. A late
-# one moves its clock pin to an earlier net of its unit, and an early one gets a delay cell, each
-# only as far as the slow corner's spread allows (ss_limit about the slow mean).
-proc clock_eco_port_skew_corner {clock corner limit ss_limit reach} {
-  set pins [clock_eco_port_registers $clock ss]
-  set times {}
-  set kept {}
-  set unknown 0
-  foreach pin $pins {
-    set time [clock_eco_corner_arrival $pin $corner]
-    if {$time eq ""} {
-      incr unknown
-      continue
-    }
-    lappend kept $pin
-    lappend times $time
-  }
-  set mean [clock_mean $times]
-  set ss_times [clock_eco_port_arrivals $kept]
-  set ss_mean [clock_mean $ss_times]
-  set scale [expr {$ss_mean / $mean}]
-  utl::info FLW 105 [format "%d port registers of %s at %s (%d without a path to D), clock at %.1f to %.1f ps, mean %.1f ps; slow mean %.1f ps" \
-    [llength $kept] $clock $corner $unknown [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $ss_mean]
-  set moved 0
-  foreach pin $kept time $times ss_time $ss_times {
-    set error [expr {$time - $mean}]
-    if {abs($error) <= $limit} continue
-    if {$error > 0} {
-      set wanted [expr {max($ss_time - ($error - $limit + 3.0) * $scale, $ss_mean - $ss_limit)}]
-      if {$wanted > $ss_time - 3.0} {
-        set done [list "no room at the slow corner ([format %.1f $ss_time] ps, mean [format %.1f $ss_mean])"]
-      } else {
-        set done [clock_eco_register_earlier $pin $ss_time $wanted [expr {$wanted + 5.0}] $reach]
-      }
-    } elseif {$ss_time + $::clock_eco_step <= $ss_mean + $ss_limit} {
-      clock_delay_in_front $pin 1 $::clock_delay_buffer clock_eco_delay
-      clock_eco_touch [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-      set done [list "1 delay cell in"]
-    } else {
-      set done [list "no room at the slow corner ([format %.1f $ss_time] ps, mean [format %.1f $ss_mean])"]
-    }
-    incr moved
-    utl::info FLW 106 [format "port register %s at %.1f ps at %s, mean %.1f (slow %.1f ps): %s" \
-      $pin $time $corner $mean $ss_time [join $done "; "]]
-  }
-  utl::info FLW 107 "Port registers of $clock at $corner: $moved beyond $limit ps of their mean."
 }
 
 # A balance step: the mean delay at SS of the tree stage's delay cells (clock_delay_*) as they

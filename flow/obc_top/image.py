@@ -2,7 +2,6 @@
 # signal wires once it is routed, with the clock trunk (the port's net and the H-tree's nets up to
 # the branch roots) drawn over them in one strong colour
 import os
-import re
 import pya
 
 lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
@@ -38,8 +37,8 @@ for layer in view.each_layer():
         layer.frame_color, layer.dither_pattern = style[name]
         layer.fill_color = layer.frame_color
 
-# The trunk's wires, copied to a layer of their own. Release 1.1's trunk is every net whose
-# wires the DEF gives as FIXED; release 1.0's flow fixes none, and its trunk goes by name.
+# The trunk's wires, copied to a layer of their own: every net whose wires the DEF gives as
+# FIXED, since the trunk stage fixes them.
 fixed = set()
 with open(def_file) as handle:
     in_nets = False
@@ -55,11 +54,10 @@ with open(def_file) as handle:
                 name = words[1]
             elif name and "+ FIXED" in line:
                 fixed.add(name)
-name_pattern = re.compile(r"^(clk|clk_root_net.*|clock_trunk_.*|clock_branch_.*)$")
 
 
 def on_trunk(net):
-    return net in fixed if fixed else bool(name_pattern.match(net))
+    return net in fixed
 
 
 layout = view.active_cellview().layout()

@@ -1,21 +1,20 @@
 # obc_top build, included by the main Makefile
 #
 #   make top-tile-views     the tile's abstract and timing views, from its database
-#   make top-synth top-floorplan top-global-place top-place top-cts top-route top-final
-#   make top-eco            clock and timing ECO on the routed top, then a new route of the whole top
-#   make top-eco2           a second ECO round on the first's result, new guides only for changed nets
-#   make top-eco3           a third round on the second's result, in the same way
-#   make top-eco4 top-eco5  fourth and fifth rounds, without clock edits
-#   make top-eco6           sixth round (eco_last.tcl): slew on nets of any fanout, the skew's
-#                           outlying registers; the final stage takes the round that TOP_ECO
-#                           names (1 to 6), or the route stage (TOP_ECO=0)
+#   make top-synth top-floorplan top-global-place top-place top-cts
+#   make top-trunk          the clock trunk routed on its own and fixed
+#   make top-balance        leaf trees balanced at global route on the trunk's extraction
+#   make top-repair         setup, hold and slew repair on the estimate, the trunk annotated
+#   make top-route          the one detailed route of every net round the fixed trunk
+#   make top-eco            the ECO stage on the route's extraction; routes only the nets it changed
+#   make top-final          final database, netlist, DEF, SPEF and GDS from the ECO stage
 #   make top-ci             synthesis through global placement and the stage checks
 #   make top-image          picture of the routed top in runs/obc_top/routed.png
 #   make top-image-placed   picture of the placed top in runs/obc_top/placed.png
 #   make top-early          early sign-off on the placed database
 
 TOP := $(BUILD)/obc_top
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_ENV := LEVEL=obc_top BUILD_DIR=$(TOP) RTL_DIR=$(RTL_DIR) THREADS=$(TOP_THREADS)
 TOP_RTL = $(filter-out $(RTL_DIR)/obc_tile%,$(wildcard $(RTL_DIR)/obc_*.sv))
 TOP_SETUP := flow/obc_top/setup.tcl
@@ -30,8 +29,8 @@ TOP_VIEWS := $(TOP)/tile/obc_tile.lef $(TOP)/tile/obc_tile_SS.lib $(TOP)/tile/ob
   $(TOP)/tile/obc_tile_FF.lib
 TOP_HANDOFF := $(addprefix $(TOP)/views/obc_top,.lef _SS.lib _TT.lib _FF.lib .v .spef .sdc)
 
-.PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-route \
-  top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-final top-views top-ci top-image top-image-placed top-early top-clean
+.PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-trunk \
+  top-balance top-repair top-route top-eco top-final top-views top-ci top-image top-image-placed top-early top-clean
 
 top-tile-views: $(TOP_VIEWS)
 top-synth: $(TOP)/1_synth.v
@@ -39,13 +38,11 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-global-place: $(TOP)/3_1_place_gp.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
-top-route: $(TOP)/5_route.odb
-top-eco: $(TOP)/5_3_eco.odb
-top-eco2: $(TOP)/5_4_eco.odb
-top-eco3: $(TOP)/5_5_eco.odb
-top-eco4: $(TOP)/5_6_eco.odb
-top-eco5: $(TOP)/5_7_eco.odb
-top-eco6: $(TOP)/5_8_eco.odb
+top-trunk: $(TOP)/4_2_trunk.odb
+top-balance: $(TOP)/5_1_balanced.odb
+top-repair: $(TOP)/5_1_repair.odb
+top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_fix.odb
 top-final: $(TOP)/6_final.gds
 top-views: $(TOP_HANDOFF)
 top-ci: top-global-place
@@ -109,101 +106,10 @@ $(TOP)/cts.md5: $(TOP)/3_place.odb flow/obc_top/cts.tcl flow/obc_top/clock.tcl f
 $(TOP)/4_cts.odb: $(TOP)/cts.md5
 	$(TOP_OPENROAD) $(TOP)/logs/4_cts.log flow/obc_top/cts.tcl
 
-$(TOP)/route.md5: $(TOP)/4_cts.odb flow/obc_top/route.tcl flow/obc_top/checks.tcl \
-  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
-	$(stamp)
-
-$(TOP)/5_route.odb: $(TOP)/route.md5
-	$(TOP_OPENROAD) $(TOP)/logs/5_route.log flow/obc_top/route.tcl
-
-# Each round is two stages, each with its saved database: the repair to the unrouted database
-# (ECO_STOP=unrouted), then the detailed route from it (ECO_RESUME=1), so that a stop in the
-# route, which takes about two hours, does not undo the repair before it.
-#
-# Clock and timing ECO on the routed top (flow/obc_top/eco.tcl), which the final stage takes unless
-# TOP_ECO = 0: the tree stage's balance rests on placement estimates, which routing moved by -50
-# to +60 ps from branch to branch (top-clock-route-1).
-$(TOP)/eco.md5: $(TOP)/5_route.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
-  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
-  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
-	$(stamp)
-
-$(TOP)/5_3_eco_unrouted.odb: $(TOP)/eco.md5
-	ECO_STOP=unrouted ECO_FROM=5_route ECO_TO=5_3_eco ECO_ROUTE=full $(TOP_OPENROAD) $(TOP)/logs/5_3_eco_unrouted.log flow/obc_top/eco.tcl
-
-$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco_unrouted.odb
-	ECO_RESUME=1 ECO_FROM=5_route ECO_TO=5_3_eco ECO_ROUTE=full $(TOP_OPENROAD) $(TOP)/logs/5_3_eco.log flow/obc_top/eco.tcl
-
-# The second round measures the first round's own wires, and keeps the guides of every net that
-# it does not change, so that what it balances is what the final stage times.
-$(TOP)/eco2.md5: $(TOP)/5_3_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
-  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
-  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
-	$(stamp)
-
-$(TOP)/5_4_eco_unrouted.odb: $(TOP)/eco2.md5
-	ECO_STOP=unrouted ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_4_eco_unrouted.log flow/obc_top/eco.tcl
-
-$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco_unrouted.odb
-	ECO_RESUME=1 ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_4_eco.log flow/obc_top/eco.tcl
-
-# The third round, in the same way on the second's result.
-$(TOP)/eco3.md5: $(TOP)/5_4_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
-  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
-  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
-	$(stamp)
-
-$(TOP)/5_5_eco_unrouted.odb: $(TOP)/eco3.md5
-	ECO_STOP=unrouted ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_5_eco_unrouted.log flow/obc_top/eco.tcl
-
-$(TOP)/5_5_eco.odb: $(TOP)/5_5_eco_unrouted.odb
-	ECO_RESUME=1 ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_5_eco.log flow/obc_top/eco.tcl
-
-# The fourth and fifth rounds leave the clock tree alone (ECO_CLOCK=0), once the third had met
-# every clock limit at sign-off (top-clock-eco-3): they repair slew, setup and hold, and copy far
-# drivers of clock gate enables (top-clock-eco-4, top-clock-eco-5).
-$(TOP)/eco4.md5: $(TOP)/5_5_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
-  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
-  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
-	$(stamp)
-
-$(TOP)/5_6_eco_unrouted.odb: $(TOP)/eco4.md5
-	ECO_STOP=unrouted ECO_CLOCK=0 ECO_FROM=5_5_eco ECO_TO=5_6_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_6_eco_unrouted.log flow/obc_top/eco.tcl
-
-$(TOP)/5_6_eco.odb: $(TOP)/5_6_eco_unrouted.odb
-	ECO_RESUME=1 ECO_CLOCK=0 ECO_FROM=5_5_eco ECO_TO=5_6_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_6_eco.log flow/obc_top/eco.tcl
-
-$(TOP)/eco5.md5: $(TOP)/5_6_eco.odb flow/obc_top/eco.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
-  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
-  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
-	$(stamp)
-
-$(TOP)/5_7_eco_unrouted.odb: $(TOP)/eco5.md5
-	ECO_STOP=unrouted ECO_CLOCK=0 ECO_FROM=5_6_eco ECO_TO=5_7_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_7_eco_unrouted.log flow/obc_top/eco.tcl
-
-$(TOP)/5_7_eco.odb: $(TOP)/5_7_eco_unrouted.odb
-	ECO_RESUME=1 ECO_CLOCK=0 ECO_FROM=5_6_eco ECO_TO=5_7_eco ECO_ROUTE=guided $(TOP_OPENROAD) $(TOP)/logs/5_7_eco.log flow/obc_top/eco.tcl
-
-# The sixth round (flow/obc_top/eco_last.tcl) repairs data slew on nets of any fanout, which the
-# rounds of eco.tcl leave to repair_design, and moves the outlying registers of the project's
-# clock skew check: the release run's fifth round left 19 pins over the slew limit at sign-off
-# and 108.2 ps of skew at SS.
-$(TOP)/eco6.md5: $(TOP)/5_7_eco.odb flow/obc_top/eco_last.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
-  flow/obc_top/clock_eco.tcl flow/lib/clock.tcl \
-  $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
-	$(stamp)
-
-$(TOP)/5_8_eco_unrouted.odb: $(TOP)/eco6.md5
-	ECO_STOP=unrouted ECO_FROM=5_7_eco ECO_TO=5_8_eco $(TOP_OPENROAD) $(TOP)/logs/5_8_eco_unrouted.log flow/obc_top/eco_last.tcl
-
-$(TOP)/5_8_eco.odb: $(TOP)/5_8_eco_unrouted.odb
-	ECO_RESUME=1 ECO_FROM=5_7_eco ECO_TO=5_8_eco $(TOP_OPENROAD) $(TOP)/logs/5_8_eco.log flow/obc_top/eco_last.tcl
-
-# Release 1.1's closure flow, with TOP_FLOW = 1.1: the clock trunk routed and fixed ahead of every
-# other net (4_2_trunk), the leaf trees balanced at global route on the trunk's extraction
-# (5_1_balanced), repair on the estimate with the trunk annotated (5_1_repair), one detailed
-# route (5_2_route) and one ECO stage (5_3_fix).
-TOP_FLOW ?= 1.0
+# The closure flow: the clock trunk routed and fixed ahead of every other net (4_2_trunk), the
+# leaf trees balanced at global route on the trunk's extraction (5_1_balanced), repair on the
+# estimate with the trunk annotated (5_1_repair), one detailed route (5_2_route) and one ECO
+# stage on its extraction (5_3_fix), which the final stage takes.
 
 $(TOP)/trunk.md5: $(TOP)/4_cts.odb flow/obc_top/trunk.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl flow/obc_top/rails.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
@@ -245,19 +151,7 @@ $(TOP)/eco_fix.md5: $(TOP)/5_2_route.odb flow/obc_top/eco_fix.tcl flow/obc_top/e
 $(TOP)/5_3_fix.odb: $(TOP)/eco_fix.md5
 	$(TOP_OPENROAD) $(TOP)/logs/5_3_fix.log flow/obc_top/eco_fix.tcl
 
-.PHONY: top-trunk top-balance top-repair top-route-once top-eco-fix
-top-trunk: $(TOP)/4_2_trunk.odb
-top-balance: $(TOP)/5_1_balanced.odb
-top-repair: $(TOP)/5_1_repair.odb
-top-route-once: $(TOP)/5_2_route.odb
-top-eco-fix: $(TOP)/5_3_fix.odb
-
-TOP_ECO ?= 6
-ifeq ($(TOP_FLOW),1.1)
 TOP_FINAL_FROM := 5_3_fix
-else
-TOP_FINAL_FROM := $(if $(filter 0,$(TOP_ECO)),5_route,$(word $(TOP_ECO),5_3_eco 5_4_eco 5_5_eco 5_6_eco 5_7_eco 5_8_eco))
-endif
 
 $(TOP)/final.md5: $(TOP)/$(TOP_FINAL_FROM).odb flow/obc_top/final.tcl flow/obc_top/scan.tcl flow/obc_top/checks.tcl \
   flow/lib/scan.tcl $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE

@@ -48,14 +48,15 @@ Release 1.0 is signed off at both levels. The release run gave SIGNOFF PASS on `
 passing) and on `obc_top` (30), and `signoff/pending` is empty.
 
 Release 1.1's closure flow (the clock trunk routed and fixed first, the leaf trees balanced and the
-design repaired at global route, one detailed route and one ECO stage) is being built. It is reached
-with `TOP_FLOW=1.1` and is not yet signed off. `make signoff` builds release 1.0's flow by default.
-Its two whole runs so far (top-1.1-1, top-1.1-2 in `runs/top_closure.rst`) failed sign-off; their
-causes (a pin swap left two nets open, the balance took gated registers out from under their clock
-gates, a detoured leaf net, a trunk cell on a weak supply row, a port register) are fixed in the
-flow, and the balance and ECO stages now stop when a register changes clock gate. Open in the 1.1
-flow: the top registers' clock spread (sign-off skew 96.0 ps on top-1.1-2, aim 85, limit 100) and
-the tile pins' spread after the route (15.5 ps, aim 10).
+design repaired at global route, one detailed route and one ECO stage) is `make signoff`'s flow from
+this commit on; it is not yet signed off. Release 1.0 is rebuilt from commit e20729a, whose
+`make signoff` runs its six ECO rounds; it was made at `TOP_THREADS=12`. The 1.1 flow's whole runs
+so far (top-1.1-1 to top-1.1-3 in `runs/top_closure.rst`) failed sign-off or were not signed off;
+the causes found (a pin swap left two nets open, the balance took gated registers out from under
+their clock gates, a detoured leaf net, a trunk cell on a weak supply row, a port register) are
+fixed in the flow, and the balance and ECO stages stop when a register changes clock gate. Open in
+the 1.1 flow: the top registers' clock spread (sign-off skew 96.0 ps on top-1.1-2, aim 85, limit
+100) and the tile pins' spread after the route (15.5 ps, aim 10).
 Release 1.0's known weaknesses are these:
 
 - The top closed only after six ECO rounds, since each round missed wires whose routed delay no
@@ -100,11 +101,11 @@ model's tests also run alone (`python3 -m unittest discover -s model`), and
 `python3 model/gen_vectors.py` rewrites the bench vectors in `tests/cases/`.
 
 `make signoff` builds both levels from a clean checkout to GDS and hand-off views, runs
-`signoff run` on each and then the project's own checks (`scripts/signoff.sh`), outside CI. From an
-empty `build/` the top alone has seven detailed routes (the route stage and six ECO rounds), of 1 h
-31 min to 1 h 53 min each in the release run. Each stage saves its database under `build/` and
-reruns only when its inputs' content changes, so `make signoff` started again after a stop continues
-from its last finished stage. Its parts also run on their own:
+`signoff run` on each and then the project's own checks (`scripts/signoff.sh`), outside CI. The top
+is built at `TOP_THREADS := 8` (`flow/obc_top/top.mk`), and its one detailed route takes about two
+hours of the run. Each stage saves its database under `build/` and reruns only when its inputs'
+content changes, so `make signoff` started again after a stop continues from its last finished
+stage. Its parts also run on their own:
 
 | target | what it does |
 |---|---|
@@ -116,10 +117,8 @@ from its last finished stage. Its parts also run on their own:
 | `make scan-shift-tile scan-shift-top xcheck` | scan shift at both levels and four-state simulation (*Verification*) |
 | `make -k checks` | flat timing, skew and insertion delay, idle power, SLVT share, slots, utilization and channels |
 
-The ECO rounds are `make top-eco` to `make top-eco6`, and `TOP_ECO` picks the round that the final
-stage takes (default 6). *Clock revision*, section The six rounds in brief, says what each round
-does. With `TOP_FLOW=1.1`, `make top-trunk top-balance top-repair top-route-once top-eco-fix`
-build release 1.1's stages in turn, and `make top-final` then takes the ECO stage's database.
+The top's closure stages run one at a time as `make top-trunk top-balance top-repair top-route
+top-eco`; `make top-final` then takes the ECO stage's database (`flow/README.rst`, Stages).
 
 ## Tools the project needs
 
