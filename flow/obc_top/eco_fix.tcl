@@ -191,6 +191,54 @@ report_slack "clock repaired"
 utl::info FLW 184 "[eco_copy_enable_drivers $setup_margin 40.0] enable drivers copied beside their clock gates."
 report_slack "enable drivers copied"
 
+# The sinks below the clock cells that this stage added (splits, delay cells): their new clock
+# nets have no wires until the route, so their capture arrival reads early here and hold on
+# paths into them reads too well. On top-1.1-3 the four worst hold endpoints at sign-off were
+# such sinks: u_feeder0/tile_ray[94]_reg behind a split buffer (-2.0 ps at FF, while the whole
+# design read +10.0 ps before the route), u_bank5 behind a delay cell (+6.7 ps), and two feeder
+# registers behind early-register delay cells (+7.1 and +8.1 ps).
+proc eco_new_clock_sinks {before} {
+  set sinks [dict create]
+  set stack {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend stack $inst
+    }
+  }
+  set seen [dict create]
+  while {[llength $stack]} {
+    set inst [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      foreach load [[$out getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        set term [[$load getMTerm] getName]
+        if {[string match BUF* $master] && $term eq "A" || [string match ICG* $master] && $term eq "CLK"} {
+          lappend stack $cell
+        } elseif {$term in {CLK clk} && ![$cell isBlock] || [string match fakeram* $master] && $term eq "clk"} {
+          dict set sinks [$cell getName] $term
+        }
+      }
+    }
+  }
+  return $sinks
+}
+set new_clock_sinks [eco_new_clock_sinks $before]
+set new_clock_data {}
+dict for {name clock_term} $new_clock_sinks {
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne $clock_term} {
+      lappend new_clock_data $pin
+    }
+  }
+}
+utl::info FLW 193 "[dict size $new_clock_sinks] sinks below this stage's new clock cells, [llength $new_clock_data] data pins."
+
 # slow load pins: a buffer for each group of nearby pins, and repeaters on the wire to it
 proc eco_pin_groups {pins width} {
   set xs {}
@@ -329,10 +377,13 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 
 # Hold endpoints that repair leaves get a delay cell of their own in front of the pin, where
 # setup has room for it.
-proc eco_hold_cells {margin setup_room small_cell big_cell passes {from {}}} {
+proc eco_hold_cells {margin setup_room small_cell big_cell passes {from {}} {to {}}} {
   set added 0
   set skipped {}
   set from_args [expr {[llength $from] ? [list -from $from] : {}}]
+  if {[llength $to]} {
+    lappend from_args -to $to
+  }
   for {set pass 1} {$pass <= $passes} {incr pass} {
     # -slack_max is in the session's time unit: find_timing_paths converts it itself, and a
     # value converted here found only negative slack on top-1.1-1
@@ -372,6 +423,20 @@ proc eco_hold_cells {margin setup_room small_cell big_cell passes {from {}}} {
 }
 unset_dont_use $hold_cells
 eco_hold_cells $hold_margin [expr {2.0 * $setup_margin}] HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R 4
+
+# Paths into the sinks below the new clock cells keep 15 ps more: top-1.1-3's worst such
+# endpoint lost at least 12.0 ps from this stage's reading to sign-off's, and the worst hold of
+# top-1.1-1-eco-3 10.9 ps.
+set new_clock_hold_margin [expr {$hold_margin + 15.0}]
+if {[llength $new_clock_data]} {
+  set ends [find_timing_paths -to $new_clock_data -path_delay min -group_path_count 5 -endpoint_path_count 1]
+  foreach end $ends {
+    utl::info FLW 194 [format "hold into a sink below a new clock cell: %s at %.1f ps" \
+      [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
+  }
+  eco_hold_cells $new_clock_hold_margin [expr {2.0 * $setup_margin}] HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R 4 \
+    {} $new_clock_data
+}
 
 # Input ports' budgets count from one register's clock, the SDC's reference pin: the register
 # nearest the mean arrival over the session's corners, here SS and FF. Sign-off times one corner

@@ -14,7 +14,7 @@
 #   make top-early          early sign-off on the placed database
 
 TOP := $(BUILD)/obc_top
-TOP_THREADS := 8
+TOP_THREADS := 12
 TOP_ENV := LEVEL=obc_top BUILD_DIR=$(TOP) RTL_DIR=$(RTL_DIR) THREADS=$(TOP_THREADS)
 TOP_RTL = $(filter-out $(RTL_DIR)/obc_tile%,$(wildcard $(RTL_DIR)/obc_*.sv))
 TOP_SETUP := flow/obc_top/setup.tcl

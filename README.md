@@ -102,7 +102,7 @@ model's tests also run alone (`python3 -m unittest discover -s model`), and
 
 `make signoff` builds both levels from a clean checkout to GDS and hand-off views, runs
 `signoff run` on each and then the project's own checks (`scripts/signoff.sh`), outside CI. The top
-is built at `TOP_THREADS := 8` (`flow/obc_top/top.mk`), and its one detailed route takes about two
+is built at `TOP_THREADS := 12` (`flow/obc_top/top.mk`), and its one detailed route takes about two
 hours of the run. Each stage saves its database under `build/` and reruns only when its inputs'
 content changes, so `make signoff` started again after a stop continues from its last finished
 stage. Its parts also run on their own:
