@@ -850,6 +850,11 @@ that uses it:
     both 5 ps guards), port registers aside, go behind a delay cell a leaf net: the route moves
     the late end (from 451.3 to 474.2 ps on top-1.1-2), and nothing after it can make a whole
     gated unit earlier, so the early end follows, as at the balance.
+  - SRAM clock pins more than half a step before their target, the tiles' mean pin arrival
+    plus the tile's insertion delay less the SRAMs' 22 ps lead, get as many delay cells in
+    front of their tap buffer as bring them nearest it: the flat skew counts every SRAM, and
+    the balance's long moves overshot u_bank4 to u_bank6 by 38 to 40 ps on top-1.1-2, whose
+    flat skew read 133.9 ps at SS from u_bank6.
   - Port registers more than 27 ps before their mean at SS get as many delay cells as bring
     them nearest the mean, where that keeps them within 27 ps after it: the aim of 40 ps, less
     3 ps for the new wires and 10 ps for the gap between the flow's reading and sign-off's (the
@@ -859,7 +864,11 @@ that uses it:
   Then load pins over 280 ps of data slew get a buffer for each group of nearby pins and
   repeaters every 70 um (a ``BUFx8`` at SS, 0.81 ps/fF, driving 70 um of signal wire, about
   12 fF), setup is repaired to 15 ps and hold to 10 ps, the aims plus 5 ps for the changed
-  nets' new wires. Hold endpoints of data inputs get, on top of the 10 ps, the distance at FF
+  nets' new wires. Paths into the sinks below the clock cells that the stage added (its splits
+  and delay cells) keep 25 ps of hold: their new clock nets have no wires before the route, so
+  their capture arrival reads early there, and on top-1.1-3 the four worst hold endpoints at
+  sign-off (-2.0 to +8.1 ps at FF, against +10.0 ps for the whole design before the route)
+  were all such sinks. Hold endpoints of data inputs get, on top of the 10 ps, the distance at FF
   between the SDC's reference register in this session and the one sign-off takes: the input
   budgets count from the register nearest the mean clock arrival over the session's corners,
   here SS and FF, while sign-off times one corner a session and takes the register nearest

@@ -597,8 +597,8 @@ part: tiles 4 and 5, on the east half, moved as much as the west ones, and which
 split nets add the rest was not read. The balance reads the trunk alone, so it sees none of this. Keeping other nets a track or more away from the trunk's M6 and M7 runs through the
 main route would cut that coupling; it has not been tried.
 
-Third whole run, started (top-1.1-3)
-------------------------------------
+Third whole run (top-1.1-3)
+---------------------------
 
 The balance of top-1.1-balance-6 (gate rule, early end following the late end), then repair at
 global route with the enable-driver copy and the last hold pass, and the route, in the separate
@@ -635,6 +635,37 @@ register lay 15.3 ps from sign-off's at FF this time. Before its route the ECO s
     [INFO FLW-0090] repaired, before the route: setup WNS 16.8 TNS 0.0, hold WNS 10.0 TNS 0.0 ps
     [INFO FLW-0159] ECO: 262 cells new, resized or moved; 494 nets changed (4 of them for a cut end on a first-pass edge), 376 of them lose their wires.
 
-Its route had 2,882 violations after the first pass when the session stopped, which ended it.
-The ECO stage, the final stage and sign-off are left for the next session on the saved route
-database.
+Its route had 2,882 violations after the first pass when the run stopped. The ECO stage was
+started again from the saved ``5_2_route.odb`` (8 threads), and every line above came out the
+same. Its route of the changed nets ended with 0 violations after seven passes (2,882, 133, 67,
+8, 6, 6, 0), 25 min of detailed route; the whole stage took 31 min. On its own extraction after
+the route::
+
+    [INFO FLW-0090] after the ECO, extracted: setup WNS 16.8 TNS 0.0, hold WNS -2.0 TNS -2.0 ps
+    [INFO FLW-0161] after the ECO, extracted: 6189 top register clock pins, 395.1, 1% 399.0, median 434.5, 99% 461.6, max 471.4 ps
+    [INFO FLW-0162] after the ECO, extracted: 2 pins over 280.0 ps of data slew.
+
+Sign-off of its final stage, without the RTL-level checks and ``drc`` (``--only``, 6 min)::
+
+    FAIL  slack        40 of 42 items passed, 97 s
+            fail hold/func/FF: -0.001998 ns (at least 0), issue_ray[94]_reg/QN to u_feeder0/tile_ray[94]_reg/D; 1 of 16195 endpoints miss, by 0.001998 ns in all
+            fail hold/shift/FF: -0.001998 ns (at least 0), issue_ray[94]_reg/QN to u_feeder0/tile_ray[94]_reg/D; 1 of 16193 endpoints miss, by 0.001998 ns in all
+    SIGNOFF FAIL obc_top (not signed off): 21 passed; failed: slack; not applicable: antenna; not run: bench, coverage, mutants, gatesim, frozen, drc, rebuilt, levels, goals, faults, record
+
+Every other check that ran passed, among them ``equiv`` and ``rtl`` (the gate rule holds),
+``power`` and ``ir`` (VDD 1.304%, VSS 1.887% at a west clock buffer), ``routing``, ``lvs`` and
+``clocks``: port registers 30.5, 24.5 and 21.2 ps about their mean at SS, TT and FF (limit
+44.45), clock slew 48.8 ps at TT. Setup +16.8 ps at SS.
+
+*The hold miss.* The four worst hold endpoints at FF were all sinks below clock cells that the
+ECO stage itself added: ``u_feeder0/tile_ray[94]_reg`` behind a split buffer
+(``clock_eco_split_buffer19182``, 27.9 ps of delay on 8.9 fF after the route) at -2.0 ps,
+``u_bank5`` behind an SRAM delay cell at +6.7 ps, and ``u_feeder3/recv_entry[5]_reg`` and
+``u_feeder2/tile_ray[59]_reg`` behind early-register delay cells at +7.1 and +8.1 ps. The new
+clock nets have no wires until the stage's route, so before it their sinks' capture arrival
+reads early, and hold into them reads too well: the stage read +10.0 ps for the whole design
+before its route. top-1.1-1-eco-3 lost 10.9 ps the same way. Fix (``FLW-0193``, ``FLW-0194``):
+after its clock steps the ECO stage walks down from every cell that it added through buffers
+and clock gates to the sinks, and paths into their data pins keep a hold margin of 25 ps
+(10 ps and 15 ps for the new wires) in the hold-cell step. Tried on top-1.1-3's route as
+top-1.1-3-eco-2 below.
