@@ -486,6 +486,42 @@ after 548c7fa change the README and this record only. A first try with the whole
 takes ``FLOW_HOME`` from the machine's environment, as the README's section Tools the
 project needs says, and CI keeps it.
 
+Release 1.0's known weaknesses
+------------------------------
+
+As the README listed them at release 1.0:
+
+- The top closed only after six ECO rounds, since each round missed wires whose routed delay no
+  estimate saw. The resizer reads a net that it changes as a wire load model (``EST-0027``).
+- The first five rounds repair data slew only on nets with one driver and one load. The release
+  run's fifth round left 19 pins over 0.32 ns, which the sixth round brought to 0.279 ns.
+- The sixth round's clock thresholds (target - 28 ps and target + 48 ps) were read off the release
+  run's fifth-round database and are not known to fit another.
+- The tile's Liberty views give no ``max_transition``, so sign-off judges no slew at a tile pin. The
+  ECO holds those pins under 288 ps at SS on its own extraction, which is not a sign-off figure.
+- The tile clock pins arrive at 259.1 to 275.8 ps at SS (release-1), over the plan's 240 ps and 16.7
+  ps apart against 10 (*Design review*, C3).
+- Release 1.0's ECO rounds route every net again, since a route of only the changed nets met
+  about half a million violations. The cause is now known: each round extracted parasitics in
+  the session that then routed, and extraction drops every router patch from the kept wires
+  (*Closure flow for release 1.1*, section The changed-net route). Release 1.1's ECO stage
+  extracts in a session of its own.
+- The ECO's measure of port registers at FF did not reproduce sign-off's on top-clock-eco-2 (28.9
+  against 45.8 ps), for a reason not found. Sign-off's own figure passes on release-1 (20.2 ps).
+- The ECO rounds' hold-cell and enable-copy steps took only endpoints with negative slack: they
+  passed their margin to ``find_timing_paths -slack_max`` already converted to seconds. The calls
+  stay so, so that release 1.0 builds as released; release 1.1's stages pass it in ps.
+- The four-state simulation (``make xcheck``) runs on the RTL, not on a run's netlists.
+- The shift SDC leaves hold between ``clk`` and ``pclk`` untimed and treats the resets as asynchronous,
+  as ``func`` does.
+- At the top, a tile's clock gate forced open through its test enable or its ``!rst_n`` term survives
+  the benches, and the sort's ``cross_1_2`` stuck at 0 is equivalent (*Verification*, section
+  Mutants).
+- The top bench does not judge the response to an unaligned APB address, and no bench runs scan with
+  ``scan_en`` high. Counter wrap is checked on the RTL and the reset-to-port delay by static timing.
+- The SRAM views are typical only and the fakeram macros have no layout, so the top's DRC and LVS
+  cannot see inside them and figures that rest on them are estimates.
+
 Thread count
 ------------
 

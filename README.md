@@ -49,36 +49,16 @@ passing) and on `obc_top` (30), and `signoff/pending` is empty.
 
 Release 1.1's closure flow (the clock trunk routed and fixed first, the leaf trees balanced and the
 design repaired at global route, one detailed route and one ECO stage) is `make signoff`'s flow from
-this commit on; it is not yet signed off. Release 1.0 is rebuilt from commit e20729a, whose
-`make signoff` runs its six ECO rounds; it was made at `TOP_THREADS=12`. The 1.1 flow's whole runs
-so far (top-1.1-1 to top-1.1-3 in `runs/top_closure.rst`) failed sign-off or were not signed off;
-the causes found (a pin swap left two nets open, the balance took gated registers out from under
-their clock gates, a detoured leaf net, a trunk cell on a weak supply row, a port register) are
-fixed in the flow, and the balance and ECO stages stop when a register changes clock gate. Open in
-the 1.1 flow: the top registers' clock spread (sign-off skew 96.0 ps on top-1.1-2, aim 85, limit
-100) and the tile pins' spread after the route (15.5 ps, aim 10).
-Release 1.0's known weaknesses are these:
+this commit on; it is not yet signed off. Its third whole run (top-1.1-3 in `runs/top_closure.rst`)
+passed every sign-off check that was run but hold, -2.0 ps at FF into a register below a clock cell
+that the ECO stage added; the ECO stage now keeps 25 ps of hold into such registers. Its flat skew
+read 96.4 ps at SS (aim 85, limit 100). Release 1.0 is rebuilt from commit e20729a, whose `make
+signoff` runs six ECO rounds; its release run was started as `make signoff TOP_THREADS=12`, and its
+top sessions ran at 4 threads (`runs/release.rst`, Thread count).
 
-- The top closed only after six ECO rounds, since each round missed wires whose routed delay no
-  estimate saw. The resizer reads a net that it changes as a wire load model (`EST-0027`).
-- The first five rounds repair data slew only on nets with one driver and one load. The release
-  run's fifth round left 19 pins over 0.32 ns, which the sixth round brought to 0.279 ns.
-- The sixth round's clock thresholds (target - 28 ps and target + 48 ps) were read off the release
-  run's fifth-round database and are not known to fit another.
-- The tile's Liberty views give no `max_transition`, so sign-off judges no slew at a tile pin. The
-  ECO holds those pins under 288 ps at SS on its own extraction, which is not a sign-off figure.
-- The tile clock pins arrive at 259.1 to 275.8 ps at SS (release-1), over the plan's 240 ps and 16.7
-  ps apart against 10 (*Design review*, C3).
-- Release 1.0's ECO rounds route every net again, since a route of only the changed nets met
-  about half a million violations. The cause is now known: each round extracted parasitics in
-  the session that then routed, and extraction drops every router patch from the kept wires
-  (*Closure flow for release 1.1*, section The changed-net route). Release 1.1's ECO stage
-  extracts in a session of its own.
-- The ECO's measure of port registers at FF did not reproduce sign-off's on top-clock-eco-2 (28.9
-  against 45.8 ps), for a reason not found. Sign-off's own figure passes on release-1 (20.2 ps).
-- The ECO rounds' hold-cell and enable-copy steps took only endpoints with negative slack: they
-  passed their margin to `find_timing_paths -slack_max` already converted to seconds. The calls
-  stay so, so that release 1.0 builds as released; release 1.1's stages pass it in ps.
+Open in the design and its checks (details in `runs/release.rst`, Release 1.0's known weaknesses):
+
+- The tile's Liberty views give no `max_transition`, so sign-off judges no slew at a tile pin.
 - The four-state simulation (`make xcheck`) runs on the RTL, not on a run's netlists.
 - The shift SDC leaves hold between `clk` and `pclk` untimed and treats the resets as asynchronous,
   as `func` does.
@@ -86,7 +66,7 @@ Release 1.0's known weaknesses are these:
   the benches, and the sort's `cross_1_2` stuck at 0 is equivalent (*Verification*, section
   Mutants).
 - The top bench does not judge the response to an unaligned APB address, and no bench runs scan with
-  `scan_en` high. Counter wrap is checked on the RTL and the reset-to-port delay by static timing.
+  `scan_en` high.
 - The SRAM views are typical only and the fakeram macros have no layout, so the top's DRC and LVS
   cannot see inside them and figures that rest on them are estimates.
 
@@ -126,17 +106,6 @@ The installed `signoff` command is the project's sign-off and must be on the PAT
 read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform
 of OpenROAD-flow-scripts in `$FLOW_HOME`. Nothing else is installed by the project. Detailed routing
 of the top needs about 23 GB of memory, so only one top route should run at a time.
-
-## Thread count of the release run
-
-Release 1.0's run was started as `make signoff TOP_THREADS=12`, but every top OpenROAD session ran
-at 4 threads, because the top's level setup (`flow/obc_top/setup.tcl`) set 4 threads over the
-`-threads` option. The top's logs show "Using 12 thread(s)" and then "Using 4 thread(s)", and the
-detailed route's CPU time is about four times its wall time. `TOP_THREADS` now reaches the sessions
-(default 4), so plain `make signoff` builds release 1.0 at the thread count it was made at. On this
-machine the top's global route and repair stage (`5_1_grt`) came out bit-identical in two runs from
-the release run's tree stage, and identical to the release run's. A later detailed route was not
-rerun here, so whether the top's detailed routes repeat the release run's exactly is not yet shown.
 
 ## Release 1.0
 
