@@ -402,15 +402,17 @@ standard-cell areas without taps.
    * - top-1.1-3
      - ``obc_top``
      - 3
-     - balance of top-1.1-balance-6, repair, one route, the ECO stage started (separate build
-       folder; repair 4 threads, route 8); stopped in its ECO stage
-     - -5.8 at global route, -25.9 routed
-     - -17.2 at global route, -253.4 routed
-     - +19.3 at global route, +1.9 routed
+     - balance of top-1.1-balance-6, repair, one route, the ECO stage (stopped once in its
+       route, run again from the saved route), final stage and sign-off without the RTL-level
+       checks and ``drc`` (separate build folder; repair 4 threads, route and ECO 8): SIGNOFF
+       FAIL on hold alone
+     - -5.8 at global route, -25.9 routed, +16.8 at sign-off
+     - -17.2 at global route, -253.4 routed, 0.0 at sign-off
+     - +19.3 at global route, +1.9 routed, -2.0 at sign-off (FF)
      - not printed
-     - 0 after 20 passes, every trunk wire unchanged
-     - not reached
-     - not reached
+     - 0 after 20 passes, every trunk wire unchanged; the ECO's route 0 after 7
+     - not printed
+     - 5,224.2 (sign-off)
      - `Closure flow`_
    * - top-1.1-balance-2 to top-1.1-balance-6
      - ``obc_top``
