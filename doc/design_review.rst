@@ -216,7 +216,10 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        +23.6 ps from the balance (median +6.6), most of it the trunk's coupling to the wires
        routed beside it, which its extraction at the balance could not see. The top registers'
        late end moved from 451.3 to 474.2 ps at SS on top-1.1-2, and sign-off read a skew of
-       96.0 ps (aim 85, limit 100)
+       96.0 ps (aim 85, limit 100). On top-1.1-3 the late end moved from 467.6 ps after repair
+       to 470.6 ps after the route, the ECO stage brought the early end to 395.1 ps, and the
+       project's flat check read 96.4 ps at SS (u_bank2 early at 352.5 ps, the latest top
+       register at 448.9 ps; aim 85, limit 100)
    * - F2
      - Hold on the global-route estimate lost 13 to 16 ps to extraction in the 1.0 runs, so a
        10 ps margin lands at -3 to -6 ps against the aim of +5 ps, and data slew grew from
@@ -233,7 +236,10 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        margin. On top-1.1-2 sign-off read hold +11.8 ps and setup +15.7 ps, and data slew
        passed. Repair's margin is not kept through its legalization and incremental global
        route (22.0 ps before them, 3.6 ps after on top-1.1-2; 18.1 ps on top-1.1-balance-6's
-       repair with the enable-driver copy)
+       repair with the enable-driver copy). On top-1.1-3 sign-off read setup +16.8 ps and hold
+       -2.0 ps at FF, into a register below a clock split that the ECO stage itself added: its
+       new clock nets have no wires before its route. The ECO stage now keeps 25 ps of hold into
+       every sink below its own clock cells
    * - F3
      - Every changed-net route after an ECO edit met 446,407 to 1,126,353 violations and was
        stopped, so each round routed every net again, and a six-hour run would not fit.
@@ -246,7 +252,8 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
      - fixed: the same 60-cell edit on release-1's last ECO database routed its changed nets
        to 0 violations in four passes and 21.5 min on 8 threads (top-eco-route-3). In whole
        runs the ECO stage routed its changed nets to 0 violations in 5 to 8 passes, 19 to 29
-       min (top-1.1-1, top-1.1-1-eco-2 and -eco-3, top-1.1-2). A pin swap that changed no
+       min (top-1.1-1, top-1.1-1-eco-2 and -eco-3, top-1.1-2), and in 7 passes and 25 min on
+       top-1.1-3 (2,882 violations after the first). A pin swap that changed no
        cell left two nets open on top-1.1-1; every net whose pins differ is now routed again,
        and the ECO stage's setup repair swaps no pins
    * - F4
@@ -258,8 +265,8 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        stage, and gate cloning is off in every repair of the 1.1 flow.
      - data slew at sign-off in both modes
      - open: sign-off's electrical items, slew in both modes among them, passed on runs
-       top-1.1-1, top-1.1-1-eco-3 and top-1.1-2 (0.277 ns at worst), none of which sign-off
-       passed as a whole
+       top-1.1-1, top-1.1-1-eco-3, top-1.1-2 and top-1.1-3 (0.277 ns at worst), none of which
+       sign-off passed as a whole
    * - F5
      - The 1.0 trunk ended at the column nodes' inputs. Each node's net ran about 48 um to the
        tile pins between the bank columns, routed later, and its estimate was 19 to 31 ps off the
@@ -272,4 +279,5 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        moved from 210.0 to 220.4 ps at the balance to 214.9 to 227.5 ps after the route, by
        4.9 to 9.9 ps, since the trunk was extracted with no neighbour wires; six of the eight
        pins miss the 5 ps. On top-1.1-2 they moved from 211.4 to 221.9 ps to 216.8 to
-       232.3 ps, 15.5 ps apart
+       232.3 ps, 15.5 ps apart, and on top-1.1-3, on the same trunk, to 218.5 to 229.2 ps,
+       10.7 ps apart (aim 10)
