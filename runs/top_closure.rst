@@ -669,3 +669,49 @@ after its clock steps the ECO stage walks down from every cell that it added thr
 and clock gates to the sinks, and paths into their data pins keep a hold margin of 25 ps
 (10 ps and 15 ps for the new wires) in the hold-cell step. Tried on top-1.1-3's route as
 top-1.1-3-eco-2 below.
+
+The ECO stage with the hold rule on top-1.1-3's route (top-1.1-3-eco-2)
+-------------------------------------------------------------------------
+
+The ECO stage of commit 428298e run again on top-1.1-3's saved ``5_2_route.odb`` (6 threads,
+separate build folder), then the final stage and GDS. Its clock steps came out as before, and
+the new rule read::
+
+    [INFO FLW-0193] 271 sinks below this stage's new clock cells, 1488 data pins.
+    [INFO FLW-0194] hold into a sink below a new clock cell: issue_ray[45]_reg/SI at 12.8 ps
+    [INFO FLW-0194] hold into a sink below a new clock cell: u_feeder3/recv_entry[5]_reg/SI at 13.4 ps
+    [INFO FLW-0194] hold into a sink below a new clock cell: issue_ray[63]_reg/SI at 13.9 ps
+    [INFO FLW-0194] hold into a sink below a new clock cell: u_feeder2/tile_ray[59]_reg/SI at 15.1 ps
+    [INFO FLW-0194] hold into a sink below a new clock cell: u_bank5.u_macro/wd_in[106] at 16.3 ps
+    [INFO FLW-0104] 49 hold cells added, 0 endpoints left for setup.
+    [INFO FLW-0090] repaired, before the route: setup WNS 16.8 TNS 0.0, hold WNS 10.0 TNS 0.0 ps
+    [INFO FLW-0090] after the ECO, extracted: setup WNS 16.8 TNS 0.0, hold WNS 7.9 TNS 0.0 ps
+    [INFO FLW-0161] after the ECO, extracted: 6189 top register clock pins, 397.1, 1% 399.7, median 435.1, 99% 462.1, max 471.9 ps
+
+``u_feeder0/tile_ray[94]_reg/D``, which missed by 2.0 ps on top-1.1-3, is not among the five
+worst before the route, so it read more than 16.3 ps there and lost more than 18 ps to the
+route; the 25 ps margin put a hold cell on it all the same. The route of the changed nets ended
+with 0 violations (25 min 51 s of detailed route). Sign-off without the RTL-level checks and
+``drc`` (``--only``)::
+
+    SIGNOFF PARTIAL obc_top (not signed off): 22 passed; not applicable: antenna; not run: bench, coverage, mutants, gatesim, frozen, drc, rebuilt, levels, goals, faults, record
+
+with setup +16.8 ps at SS (``u_sort.key1_q[147]_reg`` to ``u_sort.key2_q[148]_reg``), hold
++7.9 ps at FF and +25.7 ps at SS in both modes, data slew 0.272 ns at SS, port registers
+30.5, 24.5 and 21.3 ps about their mean at SS, TT and FF, clock slew 48.8 ps at TT, drop
+1.306% (VDD) and 1.887% (VSS, at a clock buffer of the west branch), cell area 5,227.1 um2,
+wire length 556,700 um. ``make check-clock-tree``::
+
+    pass  SS insertion delay 449.3 ps (u_issue.leaf_q[15][8]_reg/CLK), limit 595 ps
+    pass  SS skew 96.4 ps (u_bank2.u_macro/clk at 352.9 ps), limit 100 ps
+    pass  TT skew 78.2 ps (u_bank2.u_macro/clk at 274.5 ps), limit 100 ps
+    pass  FF skew 69.4 ps (u_bank2.u_macro/clk at 232.8 ps), limit 100 ps
+
+The skew misses its aim of 85 ps at SS. The check takes each sink's early arrival for the
+earliest and its late arrival for the latest, without the SDC's derates, and the two differ by
+about 5% at SS (u_bank2: 352.5 and 364.3 ps; the latest top register 428.0 and 448.9 ps). The
+ECO stage measures every register by its late arrival with the SDC's late derate, and its
+early-register floor (the routed late end less 75 ps) does not count that difference: 75 ps
+of late arrivals there is about 90 ps in the check's terms. The earliest sinks are four
+SRAMs (u_bank0, 2, 3 and 7 at 352.5 to 355.1 ps early), which the SRAM step leaves within
+half a step under their target. Open; not changed in this run.
