@@ -66,7 +66,7 @@ Open in the design and its checks (details in `runs/release.rst`, Release 1.0's 
   the benches, and the sort's `cross_1_2` stuck at 0 is equivalent (*Verification*, section
   Mutants).
 - The top bench does not judge the response to an unaligned APB address, and no bench runs scan with
-  `scan_en` high.
+  `scan_en` high. Counter wrap is checked on the RTL and the reset-to-port delay by static timing.
 - The SRAM views are typical only and the fakeram macros have no layout, so the top's DRC and LVS
   cannot see inside them and figures that rest on them are estimates.
 
