@@ -19,16 +19,16 @@ obc_top,bench_idle_latency_cycles,28
 obc_top,bench_idle_start_ns,278
 obc_top,bench_workload_end_ns,6255
 obc_top,bench_workload_start_ns,3054
-obc_top,cell_area_um2,5030.93
+obc_top,cell_area_um2,5227.08
 obc_top,core_area_um2,110170
 obc_top,die_area_um2,113463
 obc_top,excepted_endpoints,552
 obc_top,exceptions,21
-obc_top,hold_slack_ns,0.008492
+obc_top,hold_slack_ns,0.007886
 obc_top,max_delays_ns,27.296
 obc_top,period_ns,0.889
-obc_top,power_mw,146.499
-obc_top,setup_slack_ns,0.013361
+obc_top,power_mw,146.397
+obc_top,setup_slack_ns,0.016769
 obc_top,synth_cells,22143
 obc_top,timed_endpoints,32908
-obc_top,wire_length_um,561859
+obc_top,wire_length_um,556701

@@ -715,3 +715,34 @@ early-register floor (the routed late end less 75 ps) does not count that differ
 of late arrivals there is about 90 ps in the check's terms. The earliest sinks are four
 SRAMs (u_bank0, 2, 3 and 7 at 352.5 to 355.1 ps early), which the SRAM step leaves within
 half a step under their target. Open; not changed in this run.
+
+The whole sign-off of top-1.1-3-eco-2
+-------------------------------------
+
+On the same databases, in the same checkout, ``signoff run signoff/obc_tile.toml`` and then
+``signoff run signoff/obc_top.toml --record`` (2 cores each, beside another run's route; the
+tile is release 1.0's, byte for byte)::
+
+    SIGNOFF PASS obc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS obc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``record`` wrote the top's figures to ``runs/signoff.csv`` (not compared in a recording run):
+cell area 5,030.93 to 5,227.08 um2 (+3.9%, past the record's 2%, so the file is renewed),
+power 146.499 to 146.397 mW, wire length 561,859 to 556,701 um, setup slack 13.361 to
+16.769 ps, hold slack 8.492 to 7.886 ps. The top's ``drc`` ran its 240 of 1,197 windows with
+no judged marker, ``mutants`` caught 28 of 30 (all) and 18 of 20 (control) with the four known
+survivors, and the benches and gate-level simulations passed on the final netlist. The power
+check counts each tile with its own run's 10.03 mW; run with ``--only``, without the tile's
+run, it read 66.1 mW.
+
+The project's own checks that read the final databases (separate checkout)::
+
+    PASS check-flat-timing: func setup SS +11.8 ps, hold SS +26.0 ps, hold FF +3.4 ps; shift hold SS +26.0 ps, FF +3.4 ps
+    PASS check-idle-power: idle standard-cell power 5.145 mW, 3.4% of full load 150.921 mW at TT, limit 15.0%
+    PASS check-slvt: tile 24.6%, top's own cells 5.7% (1936 of 34186 cells), block 22.0%
+    PASS check-slots: 707 slotted registers, 0 beyond 1.0 um of their slots
+    PASS check-floorplan: tile starting utilization 59.1%, channels 9.29 to 9.72 um
+
+Scan shift, hand-off and reports were not run on these databases, since their make targets
+would rebuild stages in that checkout. This is the first database of the 1.1 flow at SIGNOFF
+PASS on both levels; it is not a release run.
