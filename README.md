@@ -49,12 +49,14 @@ passing) and on `obc_top` (30), and `signoff/pending` is empty.
 
 Release 1.1's closure flow (the clock trunk routed and fixed first, the leaf trees balanced and the
 design repaired at global route, one detailed route and one ECO stage) is `make signoff`'s flow from
-this commit on; it is not yet signed off. Its third whole run (top-1.1-3 in `runs/top_closure.rst`)
-passed every sign-off check that was run but hold, -2.0 ps at FF into a register below a clock cell
-that the ECO stage added; the ECO stage now keeps 25 ps of hold into such registers. Its flat skew
-read 96.4 ps at SS (aim 85, limit 100). Release 1.0 is rebuilt from commit e20729a, whose `make
-signoff` runs six ECO rounds; its release run was started as `make signoff TOP_THREADS=12`, and its
-top sessions ran at 4 threads (`runs/release.rst`, Thread count).
+this commit on. Its databases have given SIGNOFF PASS at both levels (run top-1.1-3-eco-2 in
+`runs/top_closure.rst`: tile 28 checks passing, top 29), with setup +16.8 ps at SS, hold +7.9 ps at
+FF, data slew 0.272 ns, port registers within 30.5 ps of their mean and a flat skew of 96.4 ps at
+SS (aim 85, limit 100). Its release run, one `make signoff` from a clean clone, has not been made,
+so release 1.0 stays the released design and the table above gives its figures. Release 1.0 is
+rebuilt from commit e20729a, whose `make signoff` runs six ECO rounds; its release run was started
+as `make signoff TOP_THREADS=12`, and its top sessions ran at 4 threads (`runs/release.rst`,
+Thread count).
 
 Open in the design and its checks (details in `runs/release.rst`, Release 1.0's known weaknesses):
 
