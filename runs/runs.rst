@@ -414,6 +414,46 @@ standard-cell areas without taps.
      - not printed
      - 5,224.2 (sign-off)
      - `Closure flow`_
+   * - top-1.1-3-eco-2
+     - ``obc_top``
+     - 3
+     - the ECO stage with the hold rule for sinks below its own clock cells, on top-1.1-3's
+       route; final stage; whole sign-off of both levels and the own checks that read the
+       databases (separate build folder, 6 threads): SIGNOFF PASS at both levels
+     - +16.8 (sign-off, SS)
+     - 0.0
+     - +7.9 (sign-off, FF)
+     - not printed
+     - the ECO's route 0 after its passes; ``drc`` passed on 240 windows
+     - 34,186 top cells (``make check-slvt``)
+     - 5,227.1 (sign-off)
+     - `Closure flow`_
+   * - release-1.1-trial-1
+     - both
+     - 3
+     - ``make signoff`` in a clean clone of c6e5573; stopped during the top's trunk stage
+       once top-1.1-3 had shown the ECO stage's hold miss
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - `Release`_
+   * - release-1.1-trial-2
+     - both
+     - 3
+     - ``make signoff`` in a clean clone of 428298e (12 threads); databases byte for byte those
+       of top-1.1-3 to the route
+     - see `Release`_
+     - see `Release`_
+     - see `Release`_
+     - not printed
+     - 0 after 20 passes, 1 h 48 min
+     - see `Release`_
+     - see `Release`_
+     - `Release`_
    * - top-1.1-balance-2 to top-1.1-balance-6
      - ``obc_top``
      - 3
