@@ -1,3 +1,76 @@
+Release 1.1
+===========
+
+Status: **not made**. The 1.1 flow is ``make signoff``'s flow from commit c6e5573 on, and its
+databases gave SIGNOFF PASS at both levels on run top-1.1-3-eco-2 (`top_closure.rst`_, The
+whole sign-off of top-1.1-3-eco-2). No ``make signoff`` from a clean clone has yet run to its
+end at a commit whose ``runs/signoff.csv`` holds the 1.1 top's figures, so release 1.0 stays the
+released design.
+
+What the release run is
+-----------------------
+
+The same ``make signoff`` as release 1.0's (section What the release run is, below), with the
+top's closure stages in place of the route stage and the six ECO rounds: trunk, balance,
+repair, one detailed route, one ECO stage, final stage. The top builds at ``TOP_THREADS := 12``
+and the tile at ``THREADS := 8``, the make defaults, so the command takes no variable.
+
+First trial (release-1.1-trial-1)
+---------------------------------
+
+A clean clone of commit c6e5573 (1.1 flow the default, release 1.0's ECO rounds removed, top at
+8 threads), ``make signoff`` started at 00:41:26 on 2026-12-27::
+
+    PASS tile_build (1502 s)
+
+The tile's databases came out byte for byte those of the working build. The run was stopped
+at 01:24, in the top's trunk stage, since top-1.1-3's sign-off had shown the ECO stage's hold
+miss (`top_closure.rst`_, Third whole run), which commit 428298e fixes.
+
+Second trial (release-1.1-trial-2)
+----------------------------------
+
+A clean clone of commit 428298e, ``make signoff`` started at 01:24:57 on 2026-12-27. Stage
+databases, by the times they were written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Saved
+     - Wall time
+   * - tile, synthesis to GDS and views
+     - 01:48:56 (``PASS tile_build (1439 s)``)
+     - 24 min (detailed route 17 min)
+   * - top, synthesis to tree (``4_cts.odb``)
+     - 01:58:04
+     - 9 min
+   * - top, trunk (``4_2_trunk.odb``)
+     - 02:06:00
+     - 8 min
+   * - top, balance (``5_1_balanced.odb``)
+     - 02:09:45
+     - 4 min
+   * - top, repair (``5_1_repair.odb``)
+     - 02:17:59
+     - 8 min
+   * - top, detailed route (``5_2_route.odb``)
+     - 04:08:18
+     - 1 h 50 min (0 violations after 20 passes)
+   * - top, ECO stage (``5_3_fix.odb``)
+     - 04:29:56
+     - 22 min
+
+The top's ``4_2_trunk.odb``, ``5_1_balanced.odb``, ``5_1_repair.odb`` and ``5_2_route.odb`` are
+byte for byte those of top-1.1-3 (``cmp``), whose repair ran at 4 threads and whose route at
+8, so on this machine the detailed route repeats exactly at 8 and 12 threads. The ECO stage
+read what top-1.1-3-eco-2 read (setup +16.8 ps, hold +7.9 ps after its route).
+
+The clone's ``runs/signoff.csv`` is release 1.0's, so the top's ``record`` check in this run
+compares the 1.1 top with release 1.0's figures, and its cell area differs by 3.9%, past the
+record's 2%: this trial cannot give SIGNOFF PASS at the top. Commit d625f19 renews the file
+from top-1.1-3-eco-2's sign-off.
+
 Release 1.0
 ===========
 
@@ -536,3 +609,4 @@ the release run's thread count. On this machine the top's global route and repai
 to the release run's. No detailed route was run again in that check.
 
 .. _runs.rst: runs.rst
+.. _top_closure.rst: top_closure.rst
