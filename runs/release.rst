@@ -71,6 +71,44 @@ compares the 1.1 top with release 1.0's figures, and its cell area differs by 3.
 record's 2%: this trial cannot give SIGNOFF PASS at the top. Commit d625f19 renews the file
 from top-1.1-3-eco-2's sign-off.
 
+The run ended at 05:41:44, 4 h 16 min 47 s after its start, with no stop in between (the
+console's lines)::
+
+    PASS tile_build (1439 s)
+    PASS top_build (9893 s)
+    PASS tile_signoff (250 s)
+    FAIL top_signoff (939 s), last lines of build/signoff_logs/top_signoff.log:
+        FAIL  record       21 of 22 items passed, 0 s
+                fail cell_area_um2: 5227.1, recorded as 5030.9 (within 101)
+        SIGNOFF FAIL obc_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+    PASS scan_shift_tile (10 s)
+    PASS scan_shift_top (205 s)
+    PASS four_state (151 s)
+    PASS flat_timing (568 s)
+    PASS clock_tree (588 s)
+    PASS idle_power (761 s)
+    PASS slvt (2 s)
+    PASS slots (1 s)
+    PASS floorplan (3 s)
+    PASS handoff (39 s)
+    PASS handoff_check (105 s)
+    PASS reports (453 s)
+    failed steps: top_signoff
+    15 passed, 1 failed
+
+The tile's sign-off gave ``SIGNOFF PASS obc_tile: 28 passed``. Every check of the top's sign-off
+but ``record`` passed, ``drc`` on its 240 windows among them. The final stage's ``6_final.odb``,
+``6_final.def`` and ``6_final.v`` are byte for byte those of top-1.1-3-eco-2, and its SPEF
+differs only in its ``*DATE`` line. So the figures of top-1.1-3-eco-2's sign-off hold for this
+run: setup +16.8 ps at SS, hold +7.9 ps at FF, data slew 0.272 ns, port registers 30.5, 24.5 and
+21.3 ps about their mean, clock slew 48.8 ps at TT. The own checks read: flat skew 96.4, 78.2
+and 69.4 ps at SS, TT and FF, insertion delay 449.3 ps at SS; 36 chains and 25,442 flops shift
+end to end at the top.
+
+A release run from a clean clone of a commit that holds d625f19's ``runs/signoff.csv`` and this
+flow is expected to repeat these databases byte for byte, and with them every verdict above,
+``record`` then passing. It has not been run yet.
+
 Release 1.0
 ===========
 

@@ -444,15 +444,16 @@ standard-cell areas without taps.
    * - release-1.1-trial-2
      - both
      - 3
-     - ``make signoff`` in a clean clone of 428298e (12 threads); databases byte for byte those
-       of top-1.1-3 to the route
-     - see `Release`_
-     - see `Release`_
-     - see `Release`_
+     - ``make signoff`` in a clean clone of 428298e (12 threads), 4 h 17 min: 15 steps passed,
+       the top's sign-off failed on ``record`` alone (release 1.0's figures in the clone);
+       final databases byte for byte those of top-1.1-3-eco-2
+     - +16.8 (sign-off, SS)
+     - 0.0
+     - +7.9 (sign-off, FF)
      - not printed
-     - 0 after 20 passes, 1 h 48 min
-     - see `Release`_
-     - see `Release`_
+     - 0 after 20 passes, 1 h 48 min; ``drc`` passed on 240 windows
+     - 34,186 top cells
+     - 5,227.1 (sign-off)
      - `Release`_
    * - top-1.1-balance-2 to top-1.1-balance-6
      - ``obc_top``
