@@ -239,7 +239,8 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        repair with the enable-driver copy). On top-1.1-3 sign-off read setup +16.8 ps and hold
        -2.0 ps at FF, into a register below a clock split that the ECO stage itself added: its
        new clock nets have no wires before its route. The ECO stage now keeps 25 ps of hold into
-       every sink below its own clock cells
+       every sink below its own clock cells: on top-1.1-3-eco-2 and release-1.1-trial-2 sign-off
+       read hold +7.9 ps at FF and setup +16.8 ps, data slew 0.272 ns (aims met)
    * - F3
      - Every changed-net route after an ECO edit met 446,407 to 1,126,353 violations and was
        stopped, so each round routed every net again, and a six-hour run would not fit.
@@ -253,7 +254,9 @@ the model's unit tests at the commit that sets ``BOX_II`` to 3, and later from t
        to 0 violations in four passes and 21.5 min on 8 threads (top-eco-route-3). In whole
        runs the ECO stage routed its changed nets to 0 violations in 5 to 8 passes, 19 to 29
        min (top-1.1-1, top-1.1-1-eco-2 and -eco-3, top-1.1-2), and in 7 passes and 25 min on
-       top-1.1-3 (2,882 violations after the first). A pin swap that changed no
+       top-1.1-3 (2,882 violations after the first). On release-1.1-trial-2, a whole
+       ``make signoff`` from a clean clone: 4 h 17 min, of which the top's route 1 h 50 min and
+       its ECO stage 22 min on 12 threads. A pin swap that changed no
        cell left two nets open on top-1.1-1; every net whose pins differ is now routed again,
        and the ECO stage's setup repair swaps no pins
    * - F4
