@@ -15,6 +15,14 @@ top's closure stages in place of the route stage and the six ECO rounds: trunk, 
 repair, one detailed route, one ECO stage, final stage. The top builds at ``TOP_THREADS := 12``
 and the tile at ``THREADS := 8``, the make defaults, so the command takes no variable.
 
+CI
+--
+
+``bash .ci/run`` on a fresh clone of commit 4e855da (the 1.1 flow the default, the hold rule in)
+with an empty ``HOME``, beside the second trial's route, from 03:13 to 03:28 on 2026-12-27:
+``12 passed, 0 failed``. The commits after it change records, documents and
+``runs/signoff.csv``, which CI does not read.
+
 First trial (release-1.1-trial-1)
 ---------------------------------
 
