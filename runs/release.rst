@@ -19,7 +19,7 @@ CI
 --
 
 ``bash .ci/run`` on a fresh clone of commit 4e855da (the 1.1 flow the default, the hold rule in)
-with an empty ``HOME``, beside the second trial's route, from 03:13 to 03:28 on 2026-12-27:
+with an empty ``HOME``, beside the second trial's route, from 03:13 to 03:27 on 2026-12-27:
 ``12 passed, 0 failed``. The commits after it change records, documents and
 ``runs/signoff.csv``, which CI does not read.
 
