@@ -52,7 +52,10 @@ design repaired at global route, one detailed route and one ECO stage) is `make 
 this commit on. Its databases have given SIGNOFF PASS at both levels (run top-1.1-3-eco-2 in
 `runs/top_closure.rst`: tile 28 checks passing, top 29), with setup +16.8 ps at SS, hold +7.9 ps at
 FF, data slew 0.272 ns, port registers within 30.5 ps of their mean and a flat skew of 96.4 ps at
-SS (aim 85, limit 100). Its release run, one `make signoff` from a clean clone, has not been made,
+SS (aim 85, limit 100). A whole `make signoff` from a clean clone of commit 428298e repeated those
+databases byte for byte in 4 h 17 min and failed only the top's `record` check, since that commit
+still held release 1.0's `runs/signoff.csv` (`runs/release.rst`, Release 1.1). Its release run, one
+`make signoff` from a clean clone of a commit with the 1.1 record, has not been made,
 so release 1.0 stays the released design and the table above gives its figures. Release 1.0 is
 rebuilt from commit e20729a, whose `make signoff` runs six ECO rounds; its release run was started
 as `make signoff TOP_THREADS=12`, and its top sessions ran at 4 threads (`runs/release.rst`,
