@@ -113,11 +113,12 @@ run: setup +16.8 ps at SS, hold +7.9 ps at FF, data slew 0.272 ns, port register
 and 69.4 ps at SS, TT and FF, insertion delay 449.3 ps at SS; 36 chains and 25,442 flops shift
 end to end at the top.
 
-On the same databases the top's ``drc`` check ran with ``--seed 1`` and ``--seed 2`` (each with
-its own ``--out``, 3 cores each): both passed, 240 windows each, 0 judged markers. With the run's
-own draw that makes 691 distinct windows of the die's 1,197 (counted by the windows' clipped GDS
-files, which are the same file for the same window). Seeds 3 and 4 were started later and were
-still running at the stop; they are for the release run.
+On the same databases the top's ``drc`` check ran with ``--seed`` 1, 2, 3 and 4, each with its
+own ``--out`` (3 cores each for seeds 1 and 2, 4 for seeds 3 and 4; 34 to 43 min each): all four
+passed, 240 windows each, 0 judged markers. With the run's own draw that makes 1,171 distinct
+windows of the die's 1,197, counted by the windows' clipped GDS files (the same window gives the
+same file; two windows with the same content would count once, so this is a lower bound). The
+release run is to repeat this on its own databases.
 
 A release run from a clean clone of a commit that holds d625f19's ``runs/signoff.csv`` and this
 flow is expected to repeat these databases byte for byte, and with them every verdict above,
