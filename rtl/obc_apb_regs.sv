@@ -1,6 +1,8 @@
 // APB registers
-// Every access completes without wait states in the APB domain. Read data and the error flag are
-// registered in the setup phase and driven in the access phase. The status and counter copies
+// Every access completes without wait states in the APB domain, except that pready stays low in
+// an APB reset. Read data and the error flag are registered in the setup phase and driven in
+// the access phase. An access whose access phase an APB reset extends registers them again at
+// every edge of the reset, so that it completes with the response of the registers after it. The status and counter copies
 // are loaded only when the snapshot acknowledge has come back equal to the request.
 module obc_apb_regs
   import obc_pkg::*;
@@ -43,7 +45,7 @@ module obc_apb_regs
   logic         mapped;
   logic         writable;
   logic         error;
-  logic         setup;
+  logic         load;
   logic         write;
   logic         complete;
   logic [31:0]  read_value;
@@ -52,7 +54,7 @@ module obc_apb_regs
   assign mapped = (paddr[11:5] == 7'd0) && (paddr[1:0] == 2'd0);
   assign writable = (index == ADDR_CTRL) || (index == ADDR_SNAP);
   assign error = !mapped || (pwrite && !writable);
-  assign setup = psel && !penable;
+  assign load = psel && (!penable || !rst_n);
   assign write = psel && penable && pwrite && mapped && writable;
   assign complete = busy_q && snap_ready && (snap_ack == req_q);
 
@@ -69,18 +71,18 @@ module obc_apb_regs
     endcase
   end
 
-  // read data and error of the coming access phase
+  // read data and error of the coming access phase, or of an access phase held in reset
   always_ff @(posedge pclk) begin
-    if (setup) begin
+    if (load) begin
       prdata_q <= error ? 32'd0 : read_value;
     end
   end
 
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
-      pslverr_q <= 1'b0;
-    end else if (setup) begin
+    if (load) begin
       pslverr_q <= error;
+    end else if (!rst_n) begin
+      pslverr_q <= 1'b0;
     end
   end
 

@@ -2,9 +2,11 @@
 // CTRL bits enter the core through synchronizers. A snapshot is a toggle handshake: the APB side
 // flips its request, and the core, seeing request and acknowledge differ, captures status and
 // counters and sets its acknowledge equal to the request. A core reset holds the acknowledge
-// unequal to the request and clears a ready level, which rises one cycle after the first
-// capture that follows the reset, so a request pending over a core reset completes only with
-// a capture made after it. The captured word has no reset, so a core reset cannot tear it.
+// unequal to the request, clears a ready level and arms a capture for the first cycle after the
+// reset. That capture takes every request pending at the end of the reset, including one whose
+// synchronized request changes at the releasing edge, and the ready level rises one cycle after
+// it, so a request pending over a core reset completes only with a capture made after it. The
+// captured word has no reset, so a core reset cannot tear it.
 module obc_snapshot (
   input  logic         clk,
   input  logic         rst_n,
@@ -27,6 +29,7 @@ module obc_snapshot (
 
   logic         snap_req;
   logic         ack_q;
+  logic         first_q;
   logic         started_q;
   logic         ready_q;
   logic         capture;
@@ -51,14 +54,16 @@ module obc_snapshot (
     .data_out (snap_req)
   );
 
-  // core capture
-  assign capture = (snap_req != ack_q) && rst_n;
+  // core capture: on a request, and always in the first cycle after a core reset
+  assign capture = (first_q || (snap_req != ack_q)) && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_q <= !snap_req;
+      first_q <= 1'b1;
     end else begin
       ack_q <= snap_req;
+      first_q <= 1'b0;
     end
   end
 
@@ -68,7 +73,7 @@ module obc_snapshot (
       started_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      started_q <= 1'b1;
+      started_q <= started_q || capture;
       ready_q <= started_q;
     end
   end
