@@ -12,7 +12,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Scan enable is held high while shifting: scan flops take SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# The constant goes on the scan flops' SE pins, not on the port, because OpenSTA passes no clock
+# edge through an ICG whose SE pin is held at 1 and the registers behind the gates would go
+# unclocked. The gates' SE pins stay free and get clock gating checks from the port's budget.
+# The synthesized netlist has no scan flops yet, and then nothing is held.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops] > 0} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -39,8 +46,8 @@ set result_outputs [get_ports {out_valid out_hit out_entry[*]}]
 set_output_delay {*}$outside -max 300 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
-# scan chains
-set_input_delay {*}$outside -max 2500 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {scan_in[*]}]
+# scan chains and enable
+set_input_delay {*}$outside -max 2500 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$outside -min 20 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$outside -max 2500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -10,8 +10,14 @@ set_clock_uncertainty -setup 27 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # Shift: scan flops take SI, clock gates are held open and the reset pins bypass their
-# synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# synchronizers. The scan_en constant goes on the scan flops' SE pins, not on the port, because
+# OpenSTA passes no clock edge through an ICG whose SE pin is held at 1 and the registers behind
+# the gates would go unclocked. The gates' SE pins stay free and get clock gating checks from
+# the port's budget. The synthesized netlist has no scan flops yet, and then nothing is held.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops] > 0} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -39,7 +45,7 @@ set apb_clock [at_mean_arrival pclk]
 # Chain 3 holds the pclk flops, so its pair goes with the APB ports.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
-set core_inputs [concat [get_ports {req_valid req_data[*] res_ready fill_valid fill_addr[*] fill_data[*]}] $core_scan_inputs]
+set core_inputs [concat [get_ports {req_valid req_data[*] res_ready fill_valid fill_addr[*] fill_data[*] scan_en}] $core_scan_inputs]
 set core_outputs [concat [get_ports {req_ready res_valid res_data[*] fill_ready}] $core_scan_outputs]
 set_input_delay {*}$core_clock -max 2000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs

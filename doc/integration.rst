@@ -375,6 +375,11 @@ In ``shift`` both clock pins carry one tester clock at 10 ns, in phase. The fall
 and ``presetn`` reach the ready and valid ports within one period of their own clock (889 ps and
 5 ns), and the constraints add the port's output budget to that bound.
 
+The ``shift`` SDCs hold ``scan_en`` at 1 on the scan flops' SE pins and give the port the shift
+budget of the other inputs. A constant on the port would reach the clock gates' SE pins, and OpenSTA passes no clock
+edge through a clock gate held open that way, which would leave every register behind a gate
+unclocked. The gates' SE pins are timed as clock gating checks instead.
+
 Power
 =====
 

@@ -3,7 +3,7 @@
 #   make handoff          GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and an SDC for each mode,
 #                         in HANDOFF_DIR/obc_tile and HANDOFF_DIR/obc_top
 #   make handoff-check    each level's views read back, its netlist linked and each SDC read
-#   make handoff-selftest the tile's check on its hand-off and on a copy with a cut SDC
+#   make handoff-selftest the tile's checks on its hand-off and on copies with a bad SDC
 #
 # The views are the files of tile-gds, tile-views, top-final and top-views, so make handoff builds
 # what is missing or stale. HANDOFF_TILE_FROM and HANDOFF_TOP_FROM can point at a copy of a
@@ -86,7 +86,8 @@ $(addprefix handoff-check-,$(HANDOFF_CHECKS)): handoff-check-%:
 	  MODE=$(lastword $(subst -, ,$*)) $(CHECK_OPENROAD) scripts/handoff_check.tcl)
 
 # self-test: the tile's func check passes on the hand-off and fails on a copy whose func SDC is
-# cut in half
+# cut in half, and its shift check fails on a copy whose shift SDC holds scan_en at 1 on the
+# port, which leaves every register behind a clock gate unclocked
 HANDOFF_BAD = $(CHECK_DIR)/handoff_bad
 
 .PHONY: handoff-selftest
@@ -103,3 +104,9 @@ handoff-selftest:
 	@if $(MAKE) --no-print-directory handoff-check-obc_tile-func HANDOFF_DIR=$(HANDOFF_BAD) \
 	  CHECK_DIR=$(HANDOFF_BAD); then echo "FAIL  handoff-check-obc_tile-func passed on a cut SDC"; exit 1; \
 	else echo "pass  handoff-check-obc_tile-func failed on a cut SDC"; fi
+	rm $(HANDOFF_BAD)/obc_tile/obc_tile.shift.sdc
+	{ cat $(HANDOFF_TILE)/obc_tile.shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } \
+	  > $(HANDOFF_BAD)/obc_tile/obc_tile.shift.sdc
+	@if $(MAKE) --no-print-directory handoff-check-obc_tile-shift HANDOFF_DIR=$(HANDOFF_BAD) \
+	  CHECK_DIR=$(HANDOFF_BAD); then echo "FAIL  handoff-check-obc_tile-shift passed with scan_en held on the port"; exit 1; \
+	else echo "pass  handoff-check-obc_tile-shift failed with scan_en held on the port"; fi

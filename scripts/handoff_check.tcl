@@ -169,14 +169,9 @@ if {[llength [all_clocks]] == 0} {
   check_fail "$level.$mode.sdc defines no clock"
 }
 
-# Every port and register constrained. The asynchronous resets have no input delay, since
-# set_max_delay bounds them. In shift OpenSTA passes no rising edge through a clock gate whose
-# SE pin is held at 1, so the registers behind the gates go untimed whatever the SDC says, and
-# unconstrained endpoints are counted in func only.
-set checks {-no_clock -multiple_clock -loops -generated_clocks -no_output_delay}
-if {$mode eq "func"} {
-  lappend checks -unconstrained_endpoints
-}
+# Every port and register constrained, in both modes. The asynchronous resets have no input
+# delay, since set_max_delay bounds them.
+set checks {-no_clock -multiple_clock -loops -generated_clocks -no_output_delay -unconstrained_endpoints}
 read_view "check_setup $level $mode" [list apply {{checks} {
   if {![check_setup -verbose {*}$checks]} {
     error "check_setup found unconstrained or unclocked paths"

@@ -52,6 +52,7 @@ step floorplan make check-floorplan
 # hand-off views of both levels, read back as their users would, and the acceptance reports
 step handoff make handoff
 step handoff_check make handoff-check
+step handoff_selftest make handoff-selftest
 step reports make reports
 
 echo

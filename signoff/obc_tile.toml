@@ -53,8 +53,10 @@ output_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# In shift scan_en is held at 1 on the scan flops only, so the port reaches the clock gates'
+# SE pins and takes the scan inputs' budget.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.02, 2.5]
 output_ns = [0.0, 2.5]
@@ -63,4 +65,10 @@ load_ff = 4.0
 
 [[timing.port]]
 name = ["clk", "scan_en"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["clk"]
+modes = ["shift"]
 driver = "BUFx2_ASAP7_75t_R"

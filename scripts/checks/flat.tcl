@@ -17,7 +17,7 @@ if {![info exists ::env(BUILD_DIR)]} {
 source $project_dir/flow/lib/defaults.tcl
 source $project_dir/flow/obc_top/setup.tcl
 
-proc load_flat {corners sdc {shift 0}} {
+proc load_flat {corners sdc} {
   define_corners {*}$corners
   foreach corner $corners {
     foreach file [concat [liberty_files $corner] $::sram_liberty] {
@@ -46,9 +46,6 @@ proc load_flat {corners sdc {shift 0}} {
 
   # The SDC's port budgets measure the clock tree, so the tree is taken as built.
   set ::clock_tree_built 1
-  if {$shift} {
-    shift_case_analysis
-  }
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   elapsed "[file tail $sdc] read"
@@ -66,24 +63,6 @@ proc read_parasitics {} {
   read_spef $::top_spef
   foreach tile $::tiles {
     read_spef -path [get_full_name $tile] $::tile_spef
-  }
-}
-
-# OpenSTA passes no rising edge through an ICG whose SE pin is held at 1, so in shift every
-# register behind a clock gate would go untimed. The shift constant on scan_en is put on the
-# scan flops' SE pins instead, and the clock gates pass the clock with their gating checks.
-proc shift_case_analysis {} {
-  rename ::set_case_analysis ::sdc_set_case_analysis
-  proc ::set_case_analysis {value objects} {
-    set ports [get_ports -quiet scan_en]
-    if {$value == 1 && [llength $objects] == 1 && [get_full_name $objects] eq "scan_en" && [llength $ports] == 1} {
-      set flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
-      set pins [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
-      puts "info  shift: scan_en held at 1 on [llength $pins] scan flop SE pins, clock gates left free"
-      ::sdc_set_case_analysis 1 $pins
-    } else {
-      ::sdc_set_case_analysis $value $objects
-    }
   }
 }
 

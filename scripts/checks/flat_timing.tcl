@@ -8,7 +8,7 @@ set sdc [require_env SDC]
 require_file $sdc
 file mkdir $out_dir
 
-load_flat {ss ff} $sdc [expr {$mode eq "shift"}]
+load_flat {ss ff} $sdc
 
 foreach {check corner} {setup ss hold ss hold ff} {
   set side [expr {$check eq "setup" ? "max" : "min"}]
