@@ -552,7 +552,7 @@ Top units
      - ``obc_bank_ram`` (``fakeram_256x128``), bank ``t`` feeds tile ``t``
    * - fill
      - ``u_fill``
-     - fill register, bank write in a cycle without a bank read
+     - fill register and write register, bank write in a cycle without a bank read
    * - sort
      - ``u_sort``
      - eight-key network, three stages, at the spine center
@@ -581,8 +581,11 @@ bypasses the SRAM. ``fakeram7_64x256`` ships without a simulation model, so the 
 its own.
 
 *Banks and fill.* A bank is read in the leaf's issue cycle, all eight at the same slot, and
-written by the fill register in any other cycle. At ``BOX_II`` = 2 a bank is free at least
-every second cycle, so a fill is written within two cycles of its handshake. ``rd_out`` of
+written in any other cycle. A fill waits in the fill register until the next cycle has no bank
+read, and then moves to a write register that holds the record on the banks' data pins through
+the write cycle. The fill register is therefore free again at once, and the port takes one fill
+per cycle while no leaf reads the banks. At ``BOX_II`` = 2 a bank is free at least every second
+cycle, so a fill is written within two cycles of its handshake. ``rd_out`` of
 ``fakeram_256x128`` goes straight to the tile's ``in_box``. The macro model drives ``rd_out``
 unknown in the cycle after ``ce_in`` is low, which is harmless because the tile samples it
 only with ``in_valid``.
@@ -597,10 +600,16 @@ The control bits reach the core through two-flop synchronizers. Status and count
 request and acknowledge handshake, both level-based, so a reset of either side alone cannot
 leave it stuck. The core captures status and counters into a snapshot register that has no
 reset, so a core reset cannot tear a capture. A core reset holds the acknowledge unequal to
-the request and clears a ready level, which is synchronized to the APB side beside the
-acknowledge and rises one cycle after the first capture that follows the reset. The APB side
-completes a request only with ready high, so a request made during a core reset waits for it
-to end and then returns a capture made after it. The crossing of the snapshot data is
+the request, clears a ready level and arms a capture for the first cycle after the reset. That
+capture serves every request pending at the release, also one whose synchronized request
+changes at the releasing edge. The ready level is synchronized to the APB side beside the
+acknowledge and rises one cycle after that capture. The APB side completes a request only with
+ready high, so a request made during a core reset waits for it to end and then returns a capture
+made after it.
+
+The APB registers register read data and ``pslverr`` in the setup phase. An APB reset holds
+``pready`` low, and an access phase that waits through the reset registers them again at every
+edge of the reset, so the access completes with the response of the registers after the reset. The crossing of the snapshot data is
 quasi-static under the handshake.
 
 Floorplan
