@@ -1267,6 +1267,84 @@ module obc_top_tb;
     expect_current("burst");
   endtask
 
+  // Fill rate. The fill-race records of four slots are written to slots 0 to 3, which no other
+  // case reads. A result does not depend on the request's slot field, so the requests of those
+  // slots keep their expected results when they are moved with their records.
+  localparam int RATE_SLOTS = 4;
+  localparam int RATE_SOURCE [RATE_SLOTS] = '{249, 252, 254, 255};
+
+  // every fill of a burst must be taken at the first edge that offers it
+  task automatic fill_burst(ref fill_t items [$]);
+    int taken;
+    while (fill_todo.size() != 0 || fill_busy) @(posedge clk);
+    fill_gap_min = 0;
+    fill_gap_max = 0;
+    foreach (items[i]) fill_todo.push_back(items[i]);
+    taken = 0;
+    while (taken < items.size()) begin
+      @(posedge clk);
+      if (fill_valid && fill_ready) taken++;
+      else if (fill_valid) fail($sformatf("fill_ready low at fill %0d of %0d with no leaf reading the banks", taken + 1,
+                                          items.size()));
+      else if (taken > 0) fail("bench error: fill_valid fell inside a burst");
+    end
+  endtask
+
+  task automatic check_fill_rate();
+    fill_t items [$];
+    fill_t item;
+    logic [159:0] request;
+    logic [7:0] hit;
+    logic [127:0] entries;
+    int source;
+    wait_quiet();
+
+    // old records first, so that a lost write leaves a record with another result
+    item.is_new = 1'b0;
+    for (int s = 0; s < RATE_SLOTS; s++)
+      for (int b = 0; b < 8; b++) begin
+        item.addr = 11'(b * 256 + s);
+        item.data = bank_init[b * 256 + RATE_SOURCE[s]];
+        items.push_back(item);
+      end
+    fill_burst(items);
+    wait_cycles(4);
+
+    items.delete();
+    for (int s = 0; s < RATE_SLOTS; s++)
+      for (int b = 0; b < 8; b++) begin
+        item.addr = 11'(b * 256 + s);
+        item.data = rec_data[rec_of_addr[b * 256 + RATE_SOURCE[s]]];
+        items.push_back(item);
+      end
+    items.shuffle();
+    fill_burst(items);
+
+    // every box of these requests tells the two records apart
+    res_ready_pct = 100;
+    req_gap_min = 0;
+    req_gap_max = 1;
+    for (int i = fillreq_base; i < fillreq_base + fillreq_size; i++) begin
+      source = -1;
+      for (int s = 0; s < RATE_SLOTS; s++) if (req_slot(case_req[i]) == RATE_SOURCE[s]) source = s;
+      if (source < 0) continue;
+      request = case_req[i];
+      request[141:134] = 8'(source);
+      for (int b = 0; b < 8; b++) begin
+        hit[b] = case_new[i][17*b + 16];
+        entries[16*b +: 16] = case_new[i][17*b +: 16];
+      end
+      case_req.push_back(request);
+      case_res.push_back(assemble(hit, entries, request[145:142], request[159:146]));
+      case_old.push_back('0);
+      case_new.push_back('0);
+      case_perbox.push_back(1'b0);
+      case_name.push_back($sformatf("%s moved to slot %0d", case_name[i], source));
+      req_todo.push_back(case_req.size() - 1);
+    end
+    wait_quiet();
+  endtask
+
   // New records race with leaves of their slot. Until a fill is accepted, each box may use
   // either record.
   task automatic run_fill_race();
@@ -1281,6 +1359,7 @@ module obc_top_tb;
     load_banks_file();
     load_fill_cases();
     power_up();
+    check_fill_rate();
     race_slots = record_slots();
     load_slots(slots_of(fillreq_base, fillreq_size) | race_slots);
 
