@@ -1050,6 +1050,39 @@ module obc_top_tb;
     presetn = 1'b1;
   endtask
 
+  // presetn falls at a random phase of the cycle after this edge, for its minimum. The access is
+  // already in its access phase then (setup_cycle 0) or is set up in reset cycle setup_cycle.
+  task automatic apb_over_reset(input bit write, input logic [11:0] address, input int setup_cycle,
+                                output logic [31:0] rdata, output bit error);
+    bit in_reset;
+    int phase;
+    phase = $urandom_range(PCLK_PS - 200, 100);
+    @(posedge pclk);
+    fork
+      begin
+        if (setup_cycle == 0) begin
+          #(apb_skew_ps * 1ps);
+        end else begin
+          @(posedge pclk);
+          if (setup_cycle == 1) #((phase + 20) * 1ps);
+          else begin
+            repeat (setup_cycle - 1) @(posedge pclk);
+            #(apb_skew_ps * 1ps);
+          end
+        end
+        apb_transfer(write, address, 32'hFFFF_FFFF, rdata, error, in_reset);
+      end
+      begin
+        @(posedge pclk);
+        #(phase * 1ps);
+        presetn = 1'b0;
+        #(APB_RESET_CYCLES * PCLK_PS * 1ps);
+        presetn = 1'b1;
+      end
+    join
+    if (!in_reset) fail($sformatf("bench error: APB access to %03h missed the reset", address));
+  endtask
+
   function automatic int random_phase();
     return 10 + $urandom_range(period_ps - 20);
   endfunction
@@ -1596,6 +1629,42 @@ module obc_top_tb;
       apb_expect(ADDR_CTRL, 32'h2, "CTRL after a write held over an APB reset");
       apb_write(ADDR_CTRL, 32'h3);
     end
+    // accesses held through an APB reset take the response of the registers after it
+    for (int setup_cycle = 0; setup_cycle < 4; setup_cycle++) begin
+      apb_over_reset(1'b0, 12'hADC, setup_cycle, value, error);
+      if (!error || value != 0)
+        fail($sformatf("read of 0xADC held over an APB reset (setup in cycle %0d): pslverr %0d, prdata %08h",
+                       setup_cycle, error, value));
+
+      snapshot_request();
+      snapshot_wait();
+      apb_over_reset(1'b0, ADDR_SNAP, setup_cycle, value, error);
+      if (error || value != 0)
+        fail($sformatf("read of SNAP held over an APB reset (setup in cycle %0d): pslverr %0d, prdata %08h",
+                       setup_cycle, error, value));
+
+      snapshot_request();
+      snapshot_wait();
+      apb_read(ADDR_REQ_COUNT, value);
+      if (value == 0) fail("bench error: no requests counted before the APB reset");
+      apb_over_reset(1'b0, ADDR_REQ_COUNT, setup_cycle, value, error);
+      if (error || value != 0)
+        fail($sformatf("read of REQ_COUNT held over an APB reset (setup in cycle %0d): pslverr %0d, prdata %08h",
+                       setup_cycle, error, value));
+
+      apb_write(ADDR_CTRL, 32'h2);
+      apb_over_reset(1'b0, ADDR_CTRL, setup_cycle, value, error);
+      if (error || value != 32'h3)
+        fail($sformatf("read of CTRL held over an APB reset (setup in cycle %0d): pslverr %0d, prdata %08h",
+                       setup_cycle, error, value));
+
+      apb_over_reset(1'b1, ADDR_STATUS, setup_cycle, value, error);
+      if (!error) fail($sformatf("write to STATUS held over an APB reset (setup in cycle %0d) without pslverr", setup_cycle));
+      apb_over_reset(1'b1, 12'hADC, setup_cycle, value, error);
+      if (!error) fail($sformatf("write to 0xADC held over an APB reset (setup in cycle %0d) without pslverr", setup_cycle));
+    end
+    apb_expect(ADDR_CTRL, 32'h3, "CTRL after writes held over APB resets");
+
     // test_mode bypasses the APB reset synchronizer, so the first access takes no wait state
     test_mode = 1'b1;
     apb_reset($urandom_range(PCLK_PS - 100, 100));
