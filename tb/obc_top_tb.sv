@@ -930,6 +930,8 @@ module obc_top_tb;
   } snapshot_t;
 
   longint snap_low [5];
+  longint snap_high [5];
+  bit     snap_high_set = 1'b0;
   int     snap_epoch;
   int     snap_core_resets;
   int     snap_apb_resets;
@@ -942,6 +944,7 @@ module obc_top_tb;
   task automatic snapshot_request();
     apb_write(ADDR_SNAP, 32'h1);
     snap_requests++;
+    snap_high_set = 1'b0;
     snap_epoch = epoch;
     snap_core_resets = core_resets;
     snap_apb_resets = apb_resets;
@@ -968,7 +971,7 @@ module obc_top_tb;
     longint high;
     longint low;
     low = k == 3 ? snap_low[4] : snap_low[k];
-    if (clean) return value >= low && value <= count_now[k];
+    if (clean) return value >= low && value <= (snap_high_set ? snap_high[k] : count_now[k]);
     for (int e = snap_epoch; e <= epoch; e++) begin
       high = e == epoch ? count_now[k] : epoch_final[e][k];
       if (e == snap_epoch) begin
@@ -980,7 +983,7 @@ module obc_top_tb;
     return 1'b0;
   endfunction
 
-  task automatic snapshot_read(output snapshot_t snap);
+  task automatic snapshot_read(output snapshot_t snap, input string what = "");
     logic [11:0] address [4];
     string names [4];
     bit clean;
@@ -996,8 +999,10 @@ module obc_top_tb;
       fail($sformatf("STATUS reads %08h, reserved bits set", snap.status));
     for (int k = 0; k < 4; k++)
       if (counts_tracked && !count_allowed(k, longint'(snap.count[k]), clean))
-        fail($sformatf("%s reads %0d, never held by the core (window %0d..%0d, %0s)", names[k], snap.count[k],
-                       clean ? snap_low[k] : 0, count_now[k], clean ? "no reset" : "reset in between"));
+        fail($sformatf("%s%s reads %0d, never held by the core (window %0d..%0d, %0s)", what == "" ? "" : {what, ": "},
+                       names[k], snap.count[k],
+                       clean ? snap_low[k] : 0, clean && snap_high_set ? snap_high[k] : count_now[k],
+                       clean ? "no reset" : "reset in between"));
     if (snap.count[1] > snap.count[0] || snap.count[3] > snap.count[0])
       fail($sformatf("snapshot torn: REQ_COUNT %0d, RES_COUNT %0d, ERR_COUNT %0d", snap.count[0], snap.count[1],
                      snap.count[3]));
@@ -1098,6 +1103,112 @@ module obc_top_tb;
       #(APB_RESET_CYCLES * PCLK_PS * 1ps) presetn = 1'b1;
     join
     @(posedge pclk);
+    start_threads();
+    wait_cycles(8);
+    if (!req_ready || !fill_ready) fail("ports closed after reset");
+  endtask
+
+  // Snapshots around the release of rst_n
+
+  // STATUS holds no more requests than its own capture counted and did not deliver, give or
+  // take the counters' lag
+  task automatic expect_fresh_capture(input snapshot_t snap, input string what);
+    int held;
+    held = int'(snap.status[6:0]) + int'(snap.status[12:8]);
+    if (held > longint'(snap.count[0]) - longint'(snap.count[1]) + COUNT_SLACK)
+      fail($sformatf("%s: STATUS %08h holds %0d requests, REQ_COUNT %0d and RES_COUNT %0d allow %0d", what,
+                     snap.status, held, snap.count[0], snap.count[1],
+                     longint'(snap.count[0]) - longint'(snap.count[1]) + COUNT_SLACK));
+  endtask
+
+  // SNAP is written so that the write completes offset_ps after rst_n rises (before it when
+  // negative). rst_n is low for one cycle over its minimum. With apb_too, presetn falls with it
+  // for its own minimum and rst_n stays low until the APB side has reopened, as at power-up.
+  task automatic snapshot_at_release(input int offset_ps, input bit apb_too, input string what);
+    snapshot_t snap;
+    logic [31:0] earlier;
+    int edges;
+    int fall_ps;
+    int rise_ps;
+    snapshot_request();
+    snapshot_wait();
+    apb_read(ADDR_REQ_COUNT, earlier);
+
+    // times from this pclk edge, the write completing at edge number edges
+    @(posedge pclk);
+    if (apb_too) begin
+      fall_ps = $urandom_range(PCLK_PS - 100, 100);
+      edges = 10;
+      rise_ps = edges * PCLK_PS - offset_ps;
+    end else begin
+      edges = ((CORE_RESET_CYCLES + 1) * period_ps + offset_ps + 100 + PCLK_PS - 1) / PCLK_PS;
+      rise_ps = edges * PCLK_PS - offset_ps;
+      fall_ps = rise_ps - (CORE_RESET_CYCLES + 1) * period_ps;
+    end
+    if (rise_ps - fall_ps < (CORE_RESET_CYCLES + 1) * period_ps) fail("bench error: rst_n too short for the offset");
+
+    fork
+      begin
+        #(fall_ps * 1ps);
+        rst_n = 1'b0;
+        if (apb_too) begin
+          presetn = 1'b0;
+          #(APB_RESET_CYCLES * PCLK_PS * 1ps);
+          presetn = 1'b1;
+          #((rise_ps - fall_ps - APB_RESET_CYCLES * PCLK_PS) * 1ps);
+        end else begin
+          #((rise_ps - fall_ps) * 1ps);
+        end
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (edges - 2) @(posedge pclk);
+        #(apb_skew_ps * 1ps);
+        snapshot_request();
+        wait (rst_n);
+        wait_cycles(COUNT_SLACK + 2);
+        snap_high = count_now;
+        snap_high_set = 1'b1;
+      end
+    join
+
+    snapshot_wait();
+    snapshot_read(snap, what);
+    if (longint'(earlier) <= snap_high[0])
+      fail($sformatf("bench error: %s: REQ_COUNT %0d before the reset is within reach after it", what, earlier));
+    expect_fresh_capture(snap, what);
+  endtask
+
+  // power-up with presetn released first and a snapshot around the release of rst_n
+  task automatic power_up_with_snapshot(input int offset_ps);
+    snapshot_t snap;
+    realtime written;
+    #(50ps);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    monitor_on = 1'b1;
+    fork
+      begin
+        #(APB_RESET_CYCLES * PCLK_PS * 1ps);
+        presetn = 1'b1;
+
+        // the write completes at the sixth pclk edge after presetn rises, three after pready
+        written = pclk_rise_time + 6 * PCLK_PS * 1ps;
+        #(written - $realtime - offset_ps * 1ps);
+        rst_n = 1'b1;
+      end
+      begin
+        wait (presetn);
+        repeat (4) @(posedge pclk);
+        #(apb_skew_ps * 1ps);
+        snapshot_request();
+      end
+    join
+    snapshot_wait();
+    snapshot_read(snap);
+    if (snap.status != 0 || snap.count[0] != 0 || snap.count[1] != 0 || snap.count[2] != 0 || snap.count[3] != 0)
+      fail($sformatf("first snapshot after power-up: STATUS %08h, counters %0d %0d %0d %0d on a block that has had no traffic",
+                     snap.status, snap.count[0], snap.count[1], snap.count[2], snap.count[3]));
     start_threads();
     wait_cycles(8);
     if (!req_ready || !fill_ready) fail("ports closed after reset");
@@ -1477,7 +1588,7 @@ module obc_top_tb;
     load_banks_file();
     load_exact_cases("", requests_base, requests_size);
     load_fill_cases();
-    power_up();
+    power_up_with_snapshot(int'($urandom_range(27 * period_ps / 10)) - period_ps);
     excluded = record_slots();
     pool_from_requests(excluded, 100);
     load_slots(pool_slots() | excluded);
@@ -1503,6 +1614,14 @@ module obc_top_tb;
       end
     end
     wait_cycles(100);
+
+    // SNAP completing around the release of rst_n, alone and with presetn released first
+    for (int tenth = 3; tenth <= 17; tenth++)
+      snapshot_at_release(tenth * period_ps / 10, 1'b0, $sformatf("SNAP written %0d ps after rst_n rose",
+                                                                   tenth * period_ps / 10));
+    for (int tenth = -10; tenth <= 15; tenth += 5)
+      snapshot_at_release(tenth * period_ps / 10, 1'b1, $sformatf("SNAP written %0d ps after rst_n rose, presetn first",
+                                                                   tenth * period_ps / 10));
 
     // rst_n falls at several phases of a cycle with the ports mid-handshake
     phases = '{period_ps / 20, period_ps / 4, period_ps / 2, 3 * period_ps / 4, 19 * period_ps / 20};
@@ -1629,6 +1748,7 @@ module obc_top_tb;
       apb_expect(ADDR_CTRL, 32'h2, "CTRL after a write held over an APB reset");
       apb_write(ADDR_CTRL, 32'h3);
     end
+
     // accesses held through an APB reset take the response of the registers after it
     for (int setup_cycle = 0; setup_cycle < 4; setup_cycle++) begin
       apb_over_reset(1'b0, 12'hADC, setup_cycle, value, error);
