@@ -79,7 +79,26 @@ port's clock, and the simulations have no delay, so the bench requires each port
 value from just before every fall is kept, and ``reset_core`` must see ``req_ready``,
 ``fill_ready`` and ``res_valid`` high at some fall, and ``reset_apb`` ``pready``. For
 ``res_valid`` the run holds ``res_ready`` low until a result waits, then resets. In the top's
-bench run under ``signoff``, the ports were high at 17, 11, 3 and 18 falls.
+bench run under ``signoff``, the ports were high at 38, 27, 11 and 42 falls.
+
+*Fill rate.* After both resets, ``fill_race`` offers 32 different records for banks 0 to 7 of
+slots 0 to 3 back to back on an idle block and requires ``fill_ready`` at every edge, so the 32
+fills take 32 cycles. The slots hold other records before the burst, and requests moved there
+with the new records must return the new records' results, which differ from the others' in
+every box.
+
+*Snapshot at the release of a core reset.* ``reset_core`` writes ``SNAP`` so that the write
+completes 0.3 to 1.7 ``clk`` cycles after a 25-cycle ``rst_n`` pulse ends, in steps of 0.1
+cycle, and at six points around the release of both resets with ``presetn`` released first, as
+at the run's power-up. The counts must not exceed the bench's own counts six cycles after the
+release, and ``STATUS`` may hold at most four requests more than those counted and not
+delivered.
+
+*Accesses held over an APB reset.* ``reset_apb`` holds reads and writes through a 4-cycle APB
+reset, each in its access phase at the fall or set up in one of the first three cycles. They
+must complete with the response of the registers after the reset: ``pslverr`` = 1 and
+``prdata`` = 0 for 0xADC, ``pslverr`` = 1 for writes to ``STATUS`` and 0xADC, and the reset
+values of ``SNAP``, ``REQ_COUNT`` and ``CTRL``.
 
 Scan shift simulation
 ---------------------
@@ -216,4 +235,6 @@ each write into the old word, so only the count-error result's data is checked i
 The response to an unaligned APB address is not judged, since the interface does not specify
 it. Counter wrap and the sort's orders are checked on the RTL alone, because both checks set or
 read internal names. The closed gate is probed only in the tile bench, so a tile copy whose gate
-opens while idle passes the top bench.
+opens while idle passes the top bench. The power-up snapshot of ``reset_core`` reads zero on the
+RTL whenever it was captured, because Verilator starts the snapshot register at zero, so only
+the gate-level runs, which start from a random state, can show a capture from before the reset.
