@@ -719,7 +719,10 @@ proc clock_eco_early_port_registers {clock limit step cell} {
 # gate, which then drives only the enable. Each input of the copy takes, from the input's net
 # and the nets in front of it through single buffers, the one whose driver lies nearest the
 # clock gate. Only endpoints under the setup margin, given in the session's time unit (ps), are
-# taken.
+# taken. The driver is found behind the buffers that repair_design puts on the enable's wire:
+# on top-1.2-1 the fill register's gate enable came from an AND gate 150 um west of the gate
+# through two of them, the enable net had one load, and the gate read -80.1 ps after repair.
+# Buffers that drive nothing once the copy takes the enable are taken out.
 proc eco_copy_enable_drivers {margin distance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -741,7 +744,16 @@ proc eco_copy_enable_drivers {margin distance} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set source [$driver getInst]
-    if {[clock_eco_load_count $net] < 2 || [[$source getMaster] isSequential]} continue
+    set chain {}
+    while {[string match BUF* [[$source getMaster] getName]] && [$source findITerm A] ne "NULL"} {
+      set front [[$source findITerm A] getNet]
+      if {$front eq "NULL" || [$front getFirstOutput] eq "NULL"} break
+      lappend chain $source
+      set driver [$front getFirstOutput]
+      set source [$driver getInst]
+    }
+    if {[[$source getMaster] isSequential] || [string match BUF* [[$source getMaster] getName]]} continue
+    if {[llength $chain] == 0 && [clock_eco_load_count $net] < 2} continue
     lassign [$gate getLocation] gx gy
     lassign [$source getLocation] sx sy
     set away [expr {(abs($gx - $sx) + abs($gy - $sy)) / double($dbu)}]
@@ -784,10 +796,26 @@ proc eco_copy_enable_drivers {margin distance} {
     $pin disconnect
     $pin connect $output
     [$copy findITerm [[$driver getMTerm] getName]] connect $output
-    clock_eco_touch $net
     clock_eco_touch $output
-    utl::info FLW 110 [format "enable %s: driver %s %.1f um away, copied as %s with %s." \
-      $name [$source getName] $away [$copy getName] [join $taken {, }]]
+    set dropped {}
+    foreach buffer $chain {
+      set idle [[$buffer findITerm Y] getNet]
+      if {[clock_eco_load_count $idle] > 0 || [llength [$idle getBTerms]] > 0} {
+        clock_eco_touch $idle
+        break
+      }
+      set front [[$buffer findITerm A] getNet]
+      lappend dropped [$buffer getName]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $idle
+      clock_eco_touch $front
+    }
+    if {[llength $chain] == 0} {
+      clock_eco_touch $net
+    }
+    utl::info FLW 110 [format "enable %s: driver %s %.1f um away behind %d buffers, copied as %s with %s%s." \
+      $name [$source getName] $away [llength $chain] [$copy getName] [join $taken {, }] \
+      [expr {[llength $dropped] ? ", [join $dropped {, }] taken out" : ""}]]
   }
   return $copies
 }
