@@ -468,6 +468,45 @@ standard-cell areas without taps.
      - not printed
      - not printed
      - `Closure flow`_
+   * - tile-1.2
+     - ``obc_tile``
+     - 3
+     - ``make tile-views`` from an empty build folder at the release 1.2 RTL (the tile's RTL
+       unchanged), 8 threads; sign-off ``--only timing`` with the new and the old ``shift`` SDC
+     - +11.85 (sign-off, SS)
+     - 0.0
+     - +6.1 (sign-off, FF, ``func`` and ``shift``)
+     - not printed
+     - not judged (``--only timing``)
+     - not printed
+     - not printed
+     - `Release 1.2`_
+   * - top-1.2-1
+     - ``obc_top``
+     - 3
+     - ``make signoff`` at the release 1.2 RTL on tile-1.2; stopped at the start of the detailed
+       route, since repair ended at -80.1 ps on the fill register's clock-gate enable
+     - -80.1 (repair, trunk extracted)
+     - -109.2
+     - +11.7 (repair)
+     - not printed
+     - not reached
+     - not printed
+     - not printed
+     - `Release 1.2`_
+   * - top-1.2-2
+     - ``obc_top``
+     - 3
+     - as top-1.2-1 from the repair stage on, with the enable-driver copy finding the driver
+       behind repair's buffers
+     - -19.6 (repair, trunk extracted)
+     - -24.5
+     - +11.7 (repair)
+     - not printed
+     - 18,256 after the first pass
+     - not printed
+     - not printed
+     - `Release 1.2`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
 placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4
@@ -482,3 +521,4 @@ The choice of interval is recorded in `box_ii_choice.rst`_.
 .. _Clock revision: top_clock.rst
 .. _Release: release.rst
 .. _Closure flow: top_closure.rst
+.. _Release 1.2: port_defects.rst

@@ -4,9 +4,8 @@ Dandong-OBC is the oriented-box leaf culler of a GPU ray-tracing core. The trave
 ray and a leaf slot, eight tiles each test the ray against one oriented box of the leaf with a
 conservative slab test, and the top sorts the eight entry distances and returns the hit mask, the
 box order and the distances. It is built in ASAP7 for 1.125 GHz as eight copies of a hardened tile
-(`obc_tile`) under a top (`obc_top`) with nine SRAMs, the feeders and the sort. The RTL is frozen,
-as none of the top's misses in closure called for an RTL change. The picture shows the release run's
-routed top, with the clock trunk in red.
+(`obc_tile`) under a top (`obc_top`) with nine SRAMs, the feeders and the sort. The picture shows
+release 1.0's routed top, with the clock trunk in red.
 
 ![routed top](runs/obc_top/routed.png)
 
@@ -45,21 +44,25 @@ The verdict lines are in `runs/obc_tile/signoff.txt` and `runs/obc_top/signoff.t
 ## Status
 
 Release 1.0 is signed off at both levels. The release run gave SIGNOFF PASS on `obc_tile` (28 checks
-passing) and on `obc_top` (30), and `signoff/pending` is empty.
+passing) and on `obc_top` (30), and `signoff/pending` is empty. The table above gives its figures.
+
+The RTL and constraints at this commit are release 1.2's, which is not signed off yet. Release 1.2
+mends three defects at the top's ports (the fill port took one fill every second cycle, a snapshot
+requested at the end of a core reset returned the capture from before it, and an APB access held
+through an APB reset completed with the response from before it), and the `shift` SDCs of both
+levels now hold `scan_en` at 1 on the scan flops rather than on the port, so that OpenSTA times the
+registers behind the clock gates. The top bench has a check for each defect that fails on the old
+RTL. Its layout with the 1.1 closure flow is run top-1.2-2 (`runs/port_defects.rst`), which had
+not finished at this commit. The tile's RTL is unchanged and its build repeated release 1.0's tile
+(sign-off setup +11.85 ps, hold +6.1 ps at FF, in `func` and `shift`).
 
 Release 1.1's closure flow (the clock trunk routed and fixed first, the leaf trees balanced and the
-design repaired at global route, one detailed route and one ECO stage) is `make signoff`'s flow from
-this commit on. Its databases have given SIGNOFF PASS at both levels (run top-1.1-3-eco-2 in
-`runs/top_closure.rst`: tile 28 checks passing, top 29), with setup +16.8 ps at SS, hold +7.9 ps at
-FF, data slew 0.272 ns, port registers within 30.5 ps of their mean and a flat skew of 96.4 ps at
-SS (aim 85, limit 100). A whole `make signoff` from a clean clone of commit 428298e repeated those
-databases byte for byte in 4 h 17 min and failed only the top's `record` check, since that commit
-still held release 1.0's `runs/signoff.csv` (`runs/release.rst`, Release 1.1). Its release run, one
-`make signoff` from a clean clone of a commit with the 1.1 record, has not been made,
-so release 1.0 stays the released design and the table above gives its figures. Release 1.0 is
-rebuilt from commit e20729a, whose `make signoff` runs six ECO rounds; its release run was started
-as `make signoff TOP_THREADS=12`, and its top sessions ran at 4 threads (`runs/release.rst`,
-Thread count).
+design repaired at global route, one detailed route and one ECO stage) is `make signoff`'s flow.
+Its databases gave SIGNOFF PASS at both levels on release 1.0's RTL (run top-1.1-3-eco-2 in
+`runs/top_closure.rst`), but its release run was not made before the RTL changed
+(`runs/release.rst`, Release 1.1). Release 1.0 is rebuilt from commit e20729a, whose `make signoff`
+runs six ECO rounds at `TOP_THREADS=12`; the scripts of those rounds are in that commit and not in
+this tree's build.
 
 Open in the design and its checks (details in `runs/release.rst`, Release 1.0's known weaknesses):
 
@@ -98,6 +101,7 @@ stage. Its parts also run on their own:
 | `make top-final top-views` | the same for the top, on the routed tile's views (`TILE_FINAL=1`, the default) or the placed tile's (`TILE_FINAL=0`) |
 | `make handoff` | both levels' views, built first if stale, copied into `build/handoff/`, with an SDC for each of `func` and `shift` |
 | `make handoff-check` | reads both levels back into OpenROAD, links each netlist and reads each SDC, failing on any warning or error |
+| `make handoff-selftest` | the tile's hand-off check on its views, and on copies with a cut `func` SDC and with `scan_en` held on the port in `shift`, which must fail |
 | `make reports` | the acceptance tables `power/power.csv`, `slots.csv` and `tiles.csv` under `build/checks/` |
 | `make scan-shift-tile scan-shift-top xcheck` | scan shift at both levels and four-state simulation (*Verification*) |
 | `make -k checks` | flat timing, skew and insertion delay, idle power, SLVT share, slots, utilization and channels |
