@@ -111,3 +111,10 @@ after the route to +16.8 ps. The balance placed the tile pins at 211.4 to 225.4 
 211.4 to 221.9 ps). The trunk stage took about 30 min beside a CI run, against 8 min on
 top-1.1-3: its route kept 24 to 25 violations (V5 cut spacing) over several passes before it came
 out clean.
+
+The detailed route of top-1.2-2 (12 threads, started at 17:27) met 18,256 violations after its
+first pass, against 17,779 on top-1.1-3, and converged more slowly: 2 violations after 16 passes at
+20:35, 3 h 08 min in, when the work was stopped with the route still running. So the ECO stage,
+the final stage and sign-off of release 1.2 have not run, and the top's ``shift`` hold with the
+new SDC has not been read on a routed top. The route's slower passes were not diagnosed.
+

@@ -503,7 +503,8 @@ standard-cell areas without taps.
      - -24.5
      - +11.7 (repair)
      - not printed
-     - 18,256 after the first pass
+     - 18,256 after the first pass, 2 after 16 passes (3 h 08 min); stopped with the route
+       running
      - not printed
      - not printed
      - `Release 1.2`_

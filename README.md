@@ -52,8 +52,9 @@ requested at the end of a core reset returned the capture from before it, and an
 through an APB reset completed with the response from before it), and the `shift` SDCs of both
 levels now hold `scan_en` at 1 on the scan flops rather than on the port, so that OpenSTA times the
 registers behind the clock gates. The top bench has a check for each defect that fails on the old
-RTL. Its layout with the 1.1 closure flow is run top-1.2-2 (`runs/port_defects.rst`), which had
-not finished at this commit. The tile's RTL is unchanged and its build repeated release 1.0's tile
+RTL. Its layout with the 1.1 closure flow, run top-1.2-2 (`runs/port_defects.rst`), was stopped in
+its detailed route (2 violations left after 16 passes), so release 1.2 has no sign-off verdict
+yet and no miss of it has been measured. The tile's RTL is unchanged and its build repeated release 1.0's tile
 (sign-off setup +11.85 ps, hold +6.1 ps at FF, in `func` and `shift`).
 
 Release 1.1's closure flow (the clock trunk routed and fixed first, the leaf trees balanced and the
