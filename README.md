@@ -62,8 +62,8 @@ design repaired at global route, one detailed route and one ECO stage) is `make 
 Its databases gave SIGNOFF PASS at both levels on release 1.0's RTL (run top-1.1-3-eco-2 in
 `runs/top_closure.rst`), but its release run was not made before the RTL changed
 (`runs/release.rst`, Release 1.1). Release 1.0 is rebuilt from commit e20729a, whose `make signoff`
-runs six ECO rounds at `TOP_THREADS=12`; the scripts of those rounds are in that commit and not in
-this tree's build.
+runs six ECO rounds at `TOP_THREADS=12`. Copies of that release's route and ECO scripts stay in
+`flow/obc_top/release-1.0/`, outside the build and CI; they run only in a checkout of e20729a.
 
 Open in the design and its checks (details in `runs/release.rst`, Release 1.0's known weaknesses):
 
