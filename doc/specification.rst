@@ -887,6 +887,12 @@ that uses it:
   routed again: those of new, resized or moved cells, and every net whose pins differ from
   before, since ``repair_timing`` swaps the inputs of commutative gates in place (on
   top-1.1-1 such a swap left two nets open at sign-off).
+- *Second ECO round.* The same stage runs again on the first round's routed database, and the
+  final stage takes its result. The first round repairs with its new clock cells and its
+  changed nets unrouted, and the route of those nets can take back more than the 5 ps kept
+  for them: on top-1.2-2 the first round read setup +12.7 ps before its route and -6.9 ps on
+  its extraction, at the queue SRAM's write data. The second round reads those nets routed,
+  and its own changes are fewer.
 
 *Root clock gate.* One gate (wrapper ``obc_clock_gate``, cell ``ICGx1_ASAP7_75t_L``, test
 enable on ``scan_en``) drives every tile register except its enable register ``gate_en_q``.

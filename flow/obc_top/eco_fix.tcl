@@ -10,7 +10,12 @@ set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "chang
 if {$eco_route ni {changed guided}} {
   utl::error FLW 150 "ECO_ROUTE is $eco_route: changed or guided"
 }
-load_stage 5_2_route
+# ECO_FROM and ECO_TO name the stage read and the one saved: the route (5_2_route) and 5_3_fix
+# for the first round, 5_3_fix and 5_4_fix for the second, which runs the same steps on the first
+# round's routed database
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_fix"}]
+load_stage $eco_from
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
@@ -37,7 +42,7 @@ proc extracted {stage label} {
 }
 
 set block [ord::get_db_block]
-extracted 5_2_route "routed, extracted"
+extracted $eco_from "routed, extracted"
 
 # the clock as routed, against the balance at global route; the SRAMs lead by 22 ps, as there
 set clock_macro_lead {default 22.0 obc_tile 0.0}
@@ -47,7 +52,7 @@ foreach inst [clock_macros] {
     lappend tiles [$inst getName]
   }
 }
-set handle [open $build_dir/reports/5_3_fix.tile_pins.rpt w]
+set handle [open $build_dir/reports/$eco_to.tile_pins.rpt w]
 puts $handle "routed, extracted: tile clock pins, late arrival at SS (ps)"
 set pin_times {}
 foreach name $tiles {
@@ -57,7 +62,7 @@ foreach name $tiles {
 close $handle
 utl::info FLW 151 [format "routed, extracted: tile pins at %.1f to %.1f ps." \
   [tcl::mathfunc::min {*}$pin_times] [tcl::mathfunc::max {*}$pin_times]]
-set handle [open $build_dir/reports/5_3_fix.units.rpt w]
+set handle [open $build_dir/reports/$eco_to.units.rpt w]
 puts $handle "unit, sinks, mean late arrival at SS (ps)"
 foreach unit [clock_eco_units clk 0.0 {root gate macro}] {
   lassign $unit pin mean target count
@@ -604,7 +609,7 @@ utl::info FLW 159 "ECO: [llength $changed] cells new, resized or moved; [dict si
 # guides for the changed nets from a global route of the top; every other net gets its saved
 # guides back
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -congestion_report_file $build_dir/reports/5_3_fix_congestion.rpt
+global_route -congestion_report_file $build_dir/reports/${eco_to}_congestion.rpt
 set restored 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $nets [$net getName]] || ![dict exists $saved_guides [$net getName]]} continue
@@ -645,15 +650,15 @@ foreach net [$block getNets] {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build_dir/reports/5_3_fix_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/${eco_to}_drc.rpt -verbose 1
 foreach {net rule} $kept_rules {
   $net setNonDefaultRule $rule
 }
 global_connect
 check_top_stage
-save_stage 5_3_fix
+save_stage $eco_to
 
-extracted 5_3_fix "after the ECO, extracted"
+extracted $eco_to "after the ECO, extracted"
 lassign [clock_register_spread] count first low median high last
 utl::info FLW 161 [format "after the ECO, extracted: %d top register clock pins, %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f ps" \
   $count $first $low $median $high $last]

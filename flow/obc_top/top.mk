@@ -7,7 +7,8 @@
 #   make top-repair         setup, hold and slew repair on the estimate, the trunk annotated
 #   make top-route          the one detailed route of every net round the fixed trunk
 #   make top-eco            the ECO stage on the route's extraction; routes only the nets it changed
-#   make top-final          final database, netlist, DEF, SPEF and GDS from the ECO stage
+#   make top-eco2           its second round, on the first round's routed database
+#   make top-final          final database, netlist, DEF, SPEF and GDS from the second ECO round
 #   make top-ci             synthesis through global placement and the stage checks
 #   make top-image          picture of the routed top in runs/obc_top/routed.png
 #   make top-image-placed   picture of the placed top in runs/obc_top/placed.png
@@ -30,7 +31,7 @@ TOP_VIEWS := $(TOP)/tile/obc_tile.lef $(TOP)/tile/obc_tile_SS.lib $(TOP)/tile/ob
 TOP_HANDOFF := $(addprefix $(TOP)/views/obc_top,.lef _SS.lib _TT.lib _FF.lib .v .spef .sdc)
 
 .PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-trunk \
-  top-balance top-repair top-route top-eco top-final top-views top-ci top-image top-image-placed top-early top-clean
+  top-balance top-repair top-route top-eco top-eco2 top-final top-views top-ci top-image top-image-placed top-early top-clean
 
 top-tile-views: $(TOP_VIEWS)
 top-synth: $(TOP)/1_synth.v
@@ -43,6 +44,7 @@ top-balance: $(TOP)/5_1_balanced.odb
 top-repair: $(TOP)/5_1_repair.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_fix.odb
+top-eco2: $(TOP)/5_4_fix.odb
 top-final: $(TOP)/6_final.gds
 top-views: $(TOP_HANDOFF)
 top-ci: top-global-place
@@ -108,8 +110,9 @@ $(TOP)/4_cts.odb: $(TOP)/cts.md5
 
 # The closure flow: the clock trunk routed and fixed ahead of every other net (4_2_trunk), the
 # leaf trees balanced at global route on the trunk's extraction (5_1_balanced), repair on the
-# estimate with the trunk annotated (5_1_repair), one detailed route (5_2_route) and one ECO
-# stage on its extraction (5_3_fix), which the final stage takes.
+# estimate with the trunk annotated (5_1_repair), one detailed route (5_2_route) and two rounds
+# of the ECO stage on the routed extraction (5_3_fix, 5_4_fix), the second of which the final
+# stage takes.
 
 $(TOP)/trunk.md5: $(TOP)/4_cts.odb flow/obc_top/trunk.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl flow/obc_top/rails.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
@@ -151,7 +154,18 @@ $(TOP)/eco_fix.md5: $(TOP)/5_2_route.odb flow/obc_top/eco_fix.tcl flow/obc_top/e
 $(TOP)/5_3_fix.odb: $(TOP)/eco_fix.md5
 	$(TOP_OPENROAD) $(TOP)/logs/5_3_fix.log flow/obc_top/eco_fix.tcl
 
-TOP_FINAL_FROM := 5_3_fix
+# A second round of the same stage on the first round's routed database (5_4_fix): the first
+# round's repair reads the new clock cells' and changed nets' delays before their route, the
+# second reads them routed, and routes again only what it changes.
+$(TOP)/eco_fix2.md5: $(TOP)/5_3_fix.odb flow/obc_top/eco_fix.tcl flow/obc_top/extract.tcl flow/obc_top/checks.tcl \
+  flow/obc_top/clock.tcl flow/obc_top/clock_eco.tcl flow/obc_top/rails.tcl flow/lib/clock.tcl $(FLOW_SESSION) $(TOP_SETUP) \
+  $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/5_4_fix.odb: $(TOP)/eco_fix2.md5
+	ECO_FROM=5_3_fix ECO_TO=5_4_fix $(TOP_OPENROAD) $(TOP)/logs/5_4_fix.log flow/obc_top/eco_fix.tcl
+
+TOP_FINAL_FROM := 5_4_fix
 
 $(TOP)/final.md5: $(TOP)/$(TOP_FINAL_FROM).odb flow/obc_top/final.tcl flow/obc_top/scan.tcl flow/obc_top/checks.tcl \
   flow/lib/scan.tcl $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE

@@ -58,7 +58,8 @@ yet and no miss of it has been measured. The tile's RTL is unchanged and its bui
 (sign-off setup +11.85 ps, hold +6.1 ps at FF, in `func` and `shift`).
 
 Release 1.1's closure flow (the clock trunk routed and fixed first, the leaf trees balanced and the
-design repaired at global route, one detailed route and one ECO stage) is `make signoff`'s flow.
+design repaired at global route, one detailed route and one ECO stage) was `make signoff`'s flow up
+to release 1.2, which runs the ECO stage twice.
 Its databases gave SIGNOFF PASS at both levels on release 1.0's RTL (run top-1.1-3-eco-2 in
 `runs/top_closure.rst`), but its release run was not made before the RTL changed
 (`runs/release.rst`, Release 1.1). Release 1.0 is rebuilt from commit e20729a, whose `make signoff`
@@ -108,7 +109,8 @@ stage. Its parts also run on their own:
 | `make -k checks` | flat timing, skew and insertion delay, idle power, SLVT share, slots, utilization and channels |
 
 The top's closure stages run one at a time as `make top-trunk top-balance top-repair top-route
-top-eco`; `make top-final` then takes the ECO stage's database (`flow/README.rst`, Stages).
+top-eco top-eco2`; `make top-final` then takes the second ECO round's database (`flow/README.rst`,
+Stages).
 
 ## Tools the project needs
 
