@@ -45,7 +45,7 @@ set apb_clock [at_mean_arrival pclk]
 # Chain 3 holds the pclk flops, so its pair goes with the APB ports.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
-set core_inputs [concat [get_ports {req_valid req_data[*] res_ready fill_valid fill_addr[*] fill_data[*] scan_en}] $core_scan_inputs]
+set core_inputs [concat [get_ports {req_valid req_data[*] res_ready fill_valid fill_addr[*] fill_data[*] scan_en rst_n}] $core_scan_inputs]
 set core_outputs [concat [get_ports {req_ready res_valid res_data[*] fill_ready}] $core_scan_outputs]
 set_input_delay {*}$core_clock -max 2000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
@@ -53,7 +53,7 @@ set_output_delay {*}$core_clock -max 2000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # APB
-set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] scan_in[3]}]
+set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] presetn scan_in[3]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr scan_out[3]}]
 set_input_delay {*}$apb_clock -max 2000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
@@ -69,8 +69,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # In shift, test_mode bypasses both reset synchronizers, and the tester holds rst_n and presetn
-# high throughout. They are asynchronous here as in func: bounded by one shift period, and their
-# release is not timed against the shift clock.
+# high throughout. Each is bounded by one shift period, and its release is not timed for hold
+# against the shift clock. Through the bypass, each is the only path into the D pin of the
+# register after its synchronizer (rst_int_n_reg, prst_int_n_reg), so each also has the shift
+# budget of the other inputs above: without an input delay those two D pins are unconstrained
+# endpoints in OpenSTA.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -19,7 +19,9 @@ TOP_THREADS := 12
 TOP_ENV := LEVEL=obc_top BUILD_DIR=$(TOP) RTL_DIR=$(RTL_DIR) THREADS=$(TOP_THREADS)
 TOP_RTL = $(filter-out $(RTL_DIR)/obc_tile%,$(wildcard $(RTL_DIR)/obc_*.sv))
 TOP_SETUP := flow/obc_top/setup.tcl
-TOP_SDC := constraints/obc_top.func.sdc constraints/obc_top.shift.sdc
+# The stages read the func SDC only (flow/lib/setup.tcl). The shift SDC is read by sign-off and
+# written into the hand-off from the final database (scripts/handoff.mk), so it is no stage input.
+TOP_SDC := constraints/obc_top.func.sdc
 TOP_OPENROAD = $(TOP_ENV) $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log
 
 # The views follow the tile's most advanced database. Before its clock tree is built they carry
