@@ -13,22 +13,22 @@ obc_tile,synth_cells,25768
 obc_tile,timed_endpoints,9618
 obc_tile,wire_length_um,101633
 obc_top,bench_box_tests_per_kcycle,2667
-obc_top,bench_cycles,7439
-obc_top,bench_idle_end_ns,2945
+obc_top,bench_cycles,7203
+obc_top,bench_idle_end_ns,2934
 obc_top,bench_idle_latency_cycles,28
-obc_top,bench_idle_start_ns,278
-obc_top,bench_workload_end_ns,6255
-obc_top,bench_workload_start_ns,3054
-obc_top,cell_area_um2,5227.08
+obc_top,bench_idle_start_ns,267
+obc_top,bench_workload_end_ns,6047
+obc_top,bench_workload_start_ns,2847
+obc_top,cell_area_um2,5321.76
 obc_top,core_area_um2,110170
 obc_top,die_area_um2,113463
-obc_top,excepted_endpoints,552
+obc_top,excepted_endpoints,553
 obc_top,exceptions,21
-obc_top,hold_slack_ns,0.007886
+obc_top,hold_slack_ns,0.003614
 obc_top,max_delays_ns,27.296
 obc_top,period_ns,0.889
-obc_top,power_mw,146.397
-obc_top,setup_slack_ns,0.016769
-obc_top,synth_cells,22143
-obc_top,timed_endpoints,32908
-obc_top,wire_length_um,556701
+obc_top,power_mw,146.511
+obc_top,setup_slack_ns,0.019339
+obc_top,synth_cells,22371
+obc_top,timed_endpoints,33486
+obc_top,wire_length_um,544311
