@@ -531,7 +531,9 @@ the banks and the counters is given in *Dandong-OBC interface*, section Resets, 
 derivation of the lengths in *Dandong-OBC specification*, section Resets.
 
 In ``shift``, ``test_mode`` passes each reset input straight through its synchronizer, and the
-tester holds ``rst_n`` and ``presetn`` high throughout.
+tester holds ``rst_n`` and ``presetn`` high throughout. The top's ``shift`` SDC gives both the
+shift budget of the other inputs, since through that bypass each is the only source of the
+register after its synchronizer, and bounds each by one shift period.
 
 Scan
 ====

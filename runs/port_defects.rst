@@ -114,7 +114,110 @@ out clean.
 
 The detailed route of top-1.2-2 (12 threads, started at 17:27) met 18,256 violations after its
 first pass, against 17,779 on top-1.1-3, and converged more slowly: 2 violations after 16 passes at
-20:35, 3 h 08 min in, when the work was stopped with the route still running. So the ECO stage,
-the final stage and sign-off of release 1.2 have not run, and the top's ``shift`` hold with the
-new SDC has not been read on a routed top. The route's slower passes were not diagnosed.
+20:35, 3 h 08 min in, when that session was stopped with the route running. It was started again
+from the saved repair database in the next session (``make top-final top-views``, 12 threads,
+from 21:14) and ran the same passes: 18,256 after the first, 2 after the fifteenth and sixteenth,
+0 after the seventeenth, in 2 h 55 min of detailed routing. Why its passes are slower than
+top-1.1-3's was not diagnosed.
 
+The first ECO round read the route's extraction at setup -36.9 ps (TNS -1,040.5 ps) and hold
++10.6 ps. It split one clock leaf net, put 167 early registers on 25 leaf nets behind delay
+cells, gave four SRAM clocks delay cells (``u_bank2`` two, ``u_bank4``, ``u_bank6`` and
+``u_bank7`` one each), added 55 repeaters on 18 slow pins and 23 hold cells::
+
+    [INFO FLW-0090] repaired, before the route: setup WNS 12.7 TNS 0.0, hold WNS 11.6 TNS 0.0 ps
+    [INFO FLW-0159] ECO: 313 cells new, resized or moved; 641 nets changed (1 of them for a cut end on a first-pass edge), 525 of them lose their wires.
+    [INFO FLW-0090] after the ECO, extracted: setup WNS -6.9 TNS -20.7, hold WNS 11.0 TNS 0.0 ps
+
+Its route went from 2,969 violations to 0. The five worst setup endpoints were all write-data
+pins of the queue SRAM (``u_queue.u_ram.u_macro/wd_in[185]`` at -6.9 ps), from
+``u_queue.write_offset[1]_reg`` through four high-fanout stages and a hold cell
+(``HB4xp67``, 108 ps at SS). The flow's extraction read the same slack as sign-off's on
+top-1.1-3-eco-2 (+16.8 ps both), so this database would miss setup at sign-off. The flow
+gained a second round of the same stage (``make top-eco2``, ``5_4_fix.odb``), which the final
+stage takes::
+
+    [INFO FLW-0143] Early registers of clk: 5 under 411.65506 ps, on 1 leaf nets.
+    [INFO FLW-0090] repaired, before the route: setup WNS 19.2 TNS 0.0, hold WNS 12.3 TNS 0.0 ps
+    [INFO FLW-0159] ECO: 16 cells new, resized or moved; 43 nets changed (1 of them for a cut end on a first-pass edge), 41 of them lose their wires.
+    [INFO FLW-0090] after the ECO, extracted: setup WNS 19.3 TNS 0.0, hold WNS 3.6 TNS 0.0 ps
+
+Its route went from 497 violations to 0 in 20 min. Hold fell from 12.3 ps before the route to
+3.6 ps after it, at ``u_sort.tag0_q[11]_reg/SI`` from ``u_feeder0/tile_ray[97]_reg`` at FF: the
+capture clock runs through the first round's split buffer, and the round's 25 ps margin into
+sinks below new clock cells did not cover the route's change. The first round's
+parameterisation (``ECO_FROM``, ``ECO_TO``) leaves its steps as they were; its stage was not run
+again after it, and its stamp was renewed by hand.
+
+Top ``shift`` constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off check, which now counts unconstrained endpoints in ``shift``, failed on the final
+top of top-1.2-2 with the ``shift`` SDC of commit 155ce09::
+
+    Warning: There are 2 unconstrained endpoints.
+      prst_int_n_reg/D
+      rst_int_n_reg/D
+    FAIL  check_setup obc_top shift: 1 warnings or errors {Tcl error: check_setup found unconstrained or unclocked paths}
+
+In ``shift``, ``test_mode`` bypasses both reset synchronizers, so the reset ports are the only
+path into the D pins of the registers after them, and the SDC gave those ports no input delay.
+They now have the ``shift`` budget of the other inputs, and the check passes on the same
+database (``check hand-off obc_top shift: all passed``). No top stage reads the ``shift`` SDC,
+so it was taken out of the stages' make inputs, as the tile's already was; the stages' stamps
+of this build were renewed by hand, without a stage run again. (Before that, one ``make
+handoff`` with the old input list ran the floorplan stage again and started global placement,
+which was stopped; no later stage read that floorplan database.)
+
+Checks on top-1.2-2
+~~~~~~~~~~~~~~~~~~~
+
+The tile's sign-off on tile-1.2 (``--release``)::
+
+    SIGNOFF PASS obc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's figures had moved (the bench's new runs, the new layout), so ``runs/signoff.csv`` was
+renewed by a ``--record`` run on the final top, with the ``shift`` SDC of commit 155ce09::
+
+    SIGNOFF PASS obc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +19.3 ps at SS (``u_queue.deliver_ram_lanes_q[0]_reg`` to ``issue_ray[127]_reg``), hold
++3.6 ps at FF and +21.0 ps at SS in both modes (``u_feeder0/tile_ray[97]_reg`` to
+``u_sort.tag0_q[11]_reg/SI``), port registers 32.9, 28.7 and 27.2 ps about their mean at SS, TT
+and FF, clock slew 42.5 ps at TT, data slew 0.273 ns at SS, drop 1.563% (VDD) and 1.634% (VSS),
+146.5 mW at TT on the workload, cell area 5,321.8 um2, wire length 544,310 um, bench 16 of 16,
+2,667 box tests per 1,000 cycles, idle latency 28 cycles. Against top-1.1-3-eco-2 (release 1.0's
+RTL): setup +16.8 ps, hold +7.9 ps, cell area 5,227.1 um2, 146.4 mW, wire length 556,701 um.
+
+Then ``--release`` with the present ``shift`` SDC, its own ``--out``::
+
+    SIGNOFF PASS obc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the same figures, the record check passing (22 of 22 items), 0 unconstrained endpoints in
+either mode, and setup in ``shift`` now from ``rst_n`` (+6.98 ns at SS, against +7.12 ns from
+``scan_en`` with the old SDC). The verdict lines are in ``runs/obc_top/signoff.txt``.
+
+The own checks of ``make signoff`` on the same databases (``runs/obc_top/checks.txt``): scan
+shift at both levels (36 chains, 25,570 flops at the top), four-state, SLVT, slots, floorplan,
+idle power (3.4% at TT), hand-off, hand-off check (after the SDC change above) and its self-test
+passed. Flat timing passed in ``func`` (setup +11.8 ps, hold +21.0 ps at SS and +2.3 ps at FF)
+and in ``shift`` with both SDCs (hold as in ``func``; setup +6,816.9 ps with the old SDC and
++5,037.9 ps with the present one, whose reset ports now have a budget). The clock tree check
+failed at SS::
+
+    pass  SS insertion delay 463.4 ps (u_sort.key1_q[75]_reg/CLK), limit 595 ps
+    FAIL  SS skew 108.6 ps (u_bank0.u_macro/clk at 354.8 ps), limit 100 ps
+    pass  TT skew 89.8 ps (u_bank6.u_macro/clk at 275.9 ps), limit 100 ps
+    pass  FF skew 83.0 ps (u_bank6.u_macro/clk at 232.4 ps), limit 100 ps
+
+The six earliest sinks at SS are SRAM clocks, 354.8 to 361.5 ps by their early arrival
+(``u_bank0``, ``u_queue``, ``u_bank6``, ``u_bank4``, ``u_bank5``, ``u_bank3``), and the next are
+the fill register's flops at 364.6 ps; the latest is ``u_sort.key1_q[75]_reg`` at 463.4 ps late.
+The ECO stage gives an SRAM clock delay cells when its late arrival is more than half a step
+(13.3 ps) before its target, 394.8 ps here, and the second round delayed none. The stage reads
+late arrivals with the SDC's late derate of 5%; the check reads these SRAMs without derates at
+367.1 to 374.8 ps late and 354.8 to 361.5 ps early, and takes the early one for the earliest
+sink. So the rule does not hold the skew that the check measures. A rule that judges each SRAM's early arrival against the latest late one
+would give these six about one delay cell each; it was not written or run, since a third ECO
+round, final stage and sign-off did not fit before this stop. Release 1.2 therefore misses the
+skew requirement on top-1.2-2 and is not signed off.

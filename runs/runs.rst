@@ -498,15 +498,17 @@ standard-cell areas without taps.
      - ``obc_top``
      - 3
      - as top-1.2-1 from the repair stage on, with the enable-driver copy finding the driver
-       behind repair's buffers
-     - -19.6 (repair, trunk extracted)
-     - -24.5
-     - +11.7 (repair)
+       behind repair's buffers; the route stopped at one stop and run again from the repair
+       database at the next (12 threads); two ECO rounds, final stage, views, sign-off (a
+       ``--record`` run, then ``--release``) and the own checks of ``make signoff``
+     - +19.3 (sign-off, SS; first ECO round -6.9, repair -19.6)
+     - 0.0
+     - +3.6 (sign-off, FF, ``func`` and ``shift``)
      - not printed
-     - 18,256 after the first pass, 2 after 16 passes (3 h 08 min); stopped with the route
-       running
-     - not printed
-     - not printed
+     - route: 18,256 after the first pass, 0 after 17 (2 h 55 min); ECO rounds 2,969 and
+       497 to 0; sign-off ``drc`` passed
+     - 20,843 (sign-off, buffers and ties aside)
+     - 5,321.8 (sign-off)
      - `Release 1.2`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's

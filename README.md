@@ -5,57 +5,62 @@ ray and a leaf slot, eight tiles each test the ray against one oriented box of t
 conservative slab test, and the top sorts the eight entry distances and returns the hit mask, the
 box order and the distances. It is built in ASAP7 for 1.125 GHz as eight copies of a hardened tile
 (`obc_tile`) under a top (`obc_top`) with nine SRAMs, the feeders and the sort. The picture shows
-release 1.0's routed top, with the clock trunk in red.
+release 1.2's routed top (run top-1.2-2), with the clock trunk in red.
 
 ![routed top](runs/obc_top/routed.png)
 
 ## Targets and results
 
-Figures marked release-1 come from the release run, `make signoff` in a clean clone at the flow of
-commit 5dfbb83, which the release commit e20729a rebuilds. Bench figures come from the same run's
-sign-off, and other tile figures from the sign-off run of commit 33ca0fe (`runs/tile_route.rst`).
-The verdict lines are in `runs/obc_tile/signoff.txt` and `runs/obc_top/signoff.txt`.
+Figures name their run. Release 1.2's run is top-1.2-2 on tile-1.2, made with `make top-final
+top-views` and the steps of `make signoff` from a build folder of this commit's flow inputs
+(`runs/port_defects.rst`); it is not a clean-clone release run. The tile's RTL is unchanged and
+tile-1.2 repeated release 1.0's tile, so the tile's figures are also release 1.0's. The verdict
+lines are in `runs/obc_tile/signoff.txt` and `runs/obc_top/signoff.txt`, the own checks' lines in
+`runs/obc_top/checks.txt`. Release 1.0's figures are in `runs/release.rst`.
 
-| target | specification | measured | status |
+| target | specification | measured (release 1.2, runs tile-1.2 and top-1.2-2) | status |
 |---|---|---|---|
-| core clock at SS, tile routed, every mode and corner | slack at least 0 | setup +11.9 ps (SS), hold +6.1 ps (FF), sign-off of run release-1 | met |
-| core clock at SS, top routed | slack at least 0 | sign-off: setup +13.4 ps (SS), hold +8.5 ps (FF), +16.0 ps (SS), in `func` and `shift` (run release-1) | met |
-| flat timing across the hierarchy | slack at least 0 | `func`: setup +8.1 ps (SS), hold +16.0 ps (SS) and +3.5 ps (FF); `shift`: hold +16.0 ps (SS), +3.5 ps (FF) (run release-1) | met |
-| scan chains shift end to end | every chain | 36 of 36 chains, 25,442 flops, final netlists of run release-1 | met |
-| box tests per 1,000 cycles | at least 2,640 | 2,667 (bench `workload`) | met |
-| latency without contention | at most 32 cycles | 28 (bench `latency`) | met |
-| tile cells, planned | 27,000 | 25,768 synthesized, 27,262 routed without fill | met |
-| top's own cells, planned | 17,000 | 22,143 synthesized (sign-off), 32,546 routed (run release-1) | over plan |
-| tile starting utilization | 58% | 58.2% (`make tile-check`), 59.1% (`make check-floorplan`) | met |
+| core clock at SS, tile routed, every mode and corner | slack at least 0 | sign-off: setup +11.9 ps (SS), hold +6.1 ps (FF), in `func` and `shift` | met |
+| core clock at SS, top routed | slack at least 0 | sign-off: setup +19.3 ps (SS), hold +3.6 ps (FF) and +21.0 ps (SS), in `func` and `shift` | met |
+| flat timing across the hierarchy | slack at least 0 | `func`: setup +11.8 ps (SS), hold +21.0 ps (SS) and +2.3 ps (FF); `shift`: setup +5,037.9 ps (SS), hold +21.0 ps (SS) and +2.3 ps (FF) | met |
+| scan chains shift end to end | every chain | 36 of 36 chains, 25,570 flops, final netlists | met |
+| box tests per 1,000 cycles | at least 2,640 | 2,667 (bench `workload`, sign-off) | met |
+| latency without contention | at most 32 cycles | 28 (bench `latency`, sign-off) | met |
+| tile cells, planned | 27,000 | 25,768 synthesized, 27,262 routed without fill (release 1.0's count; tile-1.2 repeats that tile) | met |
+| top's own cells, planned | 17,000 | 22,371 synthesized (sign-off), 34,754 routed (`make check-slvt`'s count) | over plan |
+| tile starting utilization | 58% | 59.1% (`make check-floorplan`) | met |
 | channels between tiles in a row | at most 10 um | 9.29 to 9.72 um on the routed top | met |
-| SLVT share of cells | at most 28% | tile 24.6%, top 6.1%, block 22.2% on the routed databases (run release-1) | met |
+| SLVT share of cells | at most 28% | tile 24.6%, top 5.8%, block 22.0% on the routed databases | met |
 | slotted registers within 1 um of their slots | after routing | 707 of 707 at 0.000 um | met |
-| insertion delay, every `clk` sink | at most 595 ps | 480.5 ps at SS, 378.6 at TT, 338.7 at FF (run release-1, `make check-clock-tree`) | met |
-| skew, every `clk` sink | at most 100 ps | 93.9 ps at SS, 70.8 at TT, 72.7 at FF (run release-1) | met |
-| port registers about their mean | at most 44.45 ps | 27.7 ps at SS, 21.4 at TT, 20.2 at FF (sign-off of run release-1) | met |
-| clock slew at TT | at most 60 ps | 43.6 ps (sign-off of run release-1) | met |
-| data slew | at most 0.32 ns | 0.279 ns at SS, worst pin (sign-off of run release-1) | met |
-| idle power share at TT | at most 15% | 3.6% (5.442 of 150.791 mW), final netlists and SPEF (run release-1) | met |
-| static IR drop | 1% tile, 2% top | tile 0.280%; top 1.56% VDD and 1.63% VSS (sign-off of run release-1) | met |
-| DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced (run release-1) | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC a mode | built from run release-1 and read back by `make handoff-check`, all passed | met |
-| coverage, lines and branches | at least 90% | 100% at both levels | met |
+| insertion delay, every `clk` sink | at most 595 ps | 463.4 ps at SS, 365.6 at TT, 315.5 at FF (`make check-clock-tree`) | met |
+| skew, every `clk` sink | at most 100 ps | **108.6 ps at SS** (`u_bank0`'s clock at 354.8 ps early, against 463.4 ps late), 89.8 at TT, 83.0 at FF | **missed at SS** |
+| port registers about their mean | at most 44.45 ps | 32.9 ps at SS, 28.7 at TT, 27.2 at FF (sign-off) | met |
+| clock slew at TT | at most 60 ps | 42.5 ps (sign-off) | met |
+| data slew | at most 0.32 ns | 0.273 ns at SS, worst pin (sign-off) | met |
+| idle power share at TT | at most 15% | 3.4% (5.135 of 150.461 mW), final netlists and SPEF | met |
+| static IR drop | 1% tile, 2% top | tile 0.280%; top 1.56% VDD and 1.63% VSS (sign-off) | met |
+| DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC a mode | built from the final databases and read back by `make handoff-check`, all passed | met |
+| coverage, lines and branches | at least 90% | 100% at both levels (sign-off) | met |
 
 ## Status
 
-Release 1.0 is signed off at both levels. The release run gave SIGNOFF PASS on `obc_tile` (28 checks
-passing) and on `obc_top` (30), and `signoff/pending` is empty. The table above gives its figures.
+Release 1.0 is the signed-off release: its release run gave SIGNOFF PASS on `obc_tile` (28 checks
+passing) and on `obc_top` (30) (`runs/release.rst`).
 
-The RTL and constraints at this commit are release 1.2's, which is not signed off yet. Release 1.2
+The RTL and constraints at this commit are release 1.2's, which is not released yet. Release 1.2
 mends three defects at the top's ports (the fill port took one fill every second cycle, a snapshot
 requested at the end of a core reset returned the capture from before it, and an APB access held
-through an APB reset completed with the response from before it), and the `shift` SDCs of both
-levels now hold `scan_en` at 1 on the scan flops rather than on the port, so that OpenSTA times the
-registers behind the clock gates. The top bench has a check for each defect that fails on the old
-RTL. Its layout with the 1.1 closure flow, run top-1.2-2 (`runs/port_defects.rst`), was stopped in
-its detailed route (2 violations left after 16 passes), so release 1.2 has no sign-off verdict
-yet and no miss of it has been measured. The tile's RTL is unchanged and its build repeated release 1.0's tile
-(sign-off setup +11.85 ps, hold +6.1 ps at FF, in `func` and `shift`).
+through an APB reset completed with the response from before it), and its `shift` SDCs hold
+`scan_en` at 1 on the scan flops rather than on the port, so that OpenSTA times the registers behind
+the clock gates; at the top the reset ports also get the `shift` input budget. The top bench has a
+check for each defect that fails on the old RTL (`runs/port_defects.rst`). On the databases of
+runs tile-1.2 and top-1.2-2, `signoff run --release` gave SIGNOFF PASS on `obc_tile` (28 checks
+passing) and on `obc_top` (30). Every own check of `make signoff` passed but one: the flat clock
+skew at SS is 108.6 ps against the limit of 100 ps, from six SRAM clocks (354.8 to 361.5 ps early)
+that the ECO stage's SRAM rule, which reads late arrivals, leaves early. So release 1.2 misses one
+requirement and is not released; `signoff/pending` is empty, since `signoff` does not judge this
+skew.
 
 Release 1.1's closure flow (the clock trunk routed and fixed first, the leaf trees balanced and the
 design repaired at global route, one detailed route and one ECO stage) was `make signoff`'s flow up
@@ -66,12 +71,20 @@ Its databases gave SIGNOFF PASS at both levels on release 1.0's RTL (run top-1.1
 runs six ECO rounds at `TOP_THREADS=12`. Copies of that release's route and ECO scripts stay in
 `flow/obc_top/release-1.0/`, outside the build and CI; they run only in a checkout of e20729a.
 
-Open in the design and its checks (details in `runs/release.rst`, Release 1.0's known weaknesses):
+Open in the design and its checks (details in `runs/release.rst`, Release 1.0's known weaknesses,
+and `runs/port_defects.rst`):
 
+- Release 1.2's flat clock skew at SS (108.6 ps, limit 100 ps) on top-1.2-2: the ECO stage
+  delays an SRAM clock only when its late arrival is more than half a delay step before its
+  target, while the check takes each sink's early arrival. The six early SRAMs need about one
+  delay cell each, judged by early arrival against the latest late one.
+- Top hold at FF is +3.6 ps (sign-off) and +2.3 ps (flat timing) on top-1.2-2, at
+  `u_sort.tag0_q[11]_reg/SI`: the second ECO round's route took 8.7 ps of its 12.3 ps, below a
+  clock split buffer of the first round.
 - The tile's Liberty views give no `max_transition`, so sign-off judges no slew at a tile pin.
 - The four-state simulation (`make xcheck`) runs on the RTL, not on a run's netlists.
-- The shift SDC leaves hold between `clk` and `pclk` untimed and treats the resets as asynchronous,
-  as `func` does.
+- The shift SDC leaves hold between `clk` and `pclk` untimed, and the resets' release untimed for
+  hold, as `func` does.
 - At the top, a tile's clock gate forced open through its test enable or its `!rst_n` term survives
   the benches, and the sort's `cross_1_2` stuck at 0 is equivalent (*Verification*, section
   Mutants).
