@@ -185,7 +185,7 @@ Setup +19.3 ps at SS (``u_queue.deliver_ram_lanes_q[0]_reg`` to ``issue_ray[127]
 +3.6 ps at FF and +21.0 ps at SS in both modes (``u_feeder0/tile_ray[97]_reg`` to
 ``u_sort.tag0_q[11]_reg/SI``), port registers 32.9, 28.7 and 27.2 ps about their mean at SS, TT
 and FF, clock slew 42.5 ps at TT, data slew 0.273 ns at SS, drop 1.563% (VDD) and 1.634% (VSS),
-146.5 mW at TT on the workload, cell area 5,321.8 um2, wire length 544,310 um, bench 16 of 16,
+146.5 mW at TT on the workload, cell area 5,321.8 um2, wire length 544,311 um, bench 16 of 16,
 2,667 box tests per 1,000 cycles, idle latency 28 cycles. Against top-1.1-3-eco-2 (release 1.0's
 RTL): setup +16.8 ps, hold +7.9 ps, cell area 5,227.1 um2, 146.4 mW, wire length 556,701 um.
 
