@@ -893,6 +893,23 @@ that uses it:
   for them: on top-1.2-2 the first round read setup +12.7 ps before its route and -6.9 ps on
   its extraction, at the queue SRAM's write data. The second round reads those nets routed,
   and its own changes are fewer.
+- *Third ECO round, flat skew rule.* The same stage runs a third time on the second round's
+  routed database, with one more rule ahead of the other clock rules, and the final stage takes
+  its result. The other rules read late arrivals with the SDC's derates and both corners
+  loaded; the flat clock-tree check (``make check-clock-tree``) takes the latest late arrival
+  against the earliest early one at each corner alone, without derates, and on top-1.2-2 it
+  read 108.6 ps
+  at SS (``u_bank0``'s clock pin at 354.8 ps early against ``u_sort.key1_q[75]_reg`` at
+  463.4 ps late) where the SRAM rule had found every SRAM within half a step of its target.
+  The rule reads the input stage's extraction as the check does, in a session of its own at
+  SS, with the tiles' earliest and latest registers taken from their views' clock-tree paths.
+  Every SRAM clock pin and top register clock pin whose early arrival lies more than 90 ps
+  (the 100 ps limit less 5 ps for the new wires and 5 ps for the gap between this reading and
+  the flat one) before the latest late sink gets delay cells, as many as take it past that
+  point at the measured early delay of a delay cell; registers go by leaf net. A port register
+  stays where the delay would take it more than 27 ps after its ports' mean, as the port rule
+  reads it. Tile registers are reported and left, since a tile's clock pin carries all of its
+  registers and its boundary paths.
 
 *Root clock gate.* One gate (wrapper ``obc_clock_gate``, cell ``ICGx1_ASAP7_75t_L``, test
 enable on ``scan_en``) drives every tile register except its enable register ``gate_en_q``.

@@ -15,6 +15,12 @@ if {$eco_route ni {changed guided}} {
 # round's routed database
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_fix"}]
+# ECO_FLAT_SKEW = 1 adds the flat skew rule (eco_flat_skew.tcl), which reads the input stage's
+# extraction again in a session of its own; the third round sets it
+set eco_flat_skew [expr {[info exists ::env(ECO_FLAT_SKEW)] && $::env(ECO_FLAT_SKEW)}]
+if {$eco_flat_skew} {
+  source $level_dir/eco_flat_skew.tcl
+}
 load_stage $eco_from
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -37,7 +43,9 @@ proc extracted {stage label} {
   foreach corner $corners {
     read_spef -corner $corner $build_dir/$stage.extracted.spef
   }
-  file delete $build_dir/$stage.extracted.spef
+  if {!$::eco_flat_skew || $stage ne $::eco_from} {
+    file delete $build_dir/$stage.extracted.spef
+  }
   report_slack $label
 }
 
@@ -150,6 +158,13 @@ utl::info FLW 178 [format "clock slew repaired: worst clock pin %.1f ps at %s, t
 # A balance step: one delay cell of the tree stage, measured here.
 lassign [clock_eco_measure_step] clock_step delay_count
 utl::info FLW 179 [format "balance step %.1f ps (%d delay cells)" $clock_step $delay_count]
+
+# The flat skew rule, on the input stage's extraction, ahead of the rules below, which then read
+# its delay cells
+if {$eco_flat_skew} {
+  eco_flat_skew $eco_from $build_dir/$eco_from.extracted.spef 100.0 BUFx8_ASAP7_75t_L
+  file delete $build_dir/$eco_from.extracted.spef
+}
 
 # Skew: the route moves the top registers' late end (from 451.3 to 474.2 ps at SS on
 # top-1.1-2), and nothing after the route can make a whole gated unit earlier. As at the

@@ -3,8 +3,8 @@ source [file dirname [file normalize [info script]]]/../lib/setup.tcl
 source $flow_lib/scan.tcl
 source $level_dir/scan.tcl
 source $level_dir/checks.tcl
-# the ECO stage's second round, or the stage that FINAL_FROM names
-set final_from 5_4_fix
+# the ECO stage's third round, or the stage that FINAL_FROM names
+set final_from 5_5_fix
 if {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne ""} {
   set final_from $::env(FINAL_FROM)
 }

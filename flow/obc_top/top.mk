@@ -8,7 +8,8 @@
 #   make top-route          the one detailed route of every net round the fixed trunk
 #   make top-eco            the ECO stage on the route's extraction; routes only the nets it changed
 #   make top-eco2           its second round, on the first round's routed database
-#   make top-final          final database, netlist, DEF, SPEF and GDS from the second ECO round
+#   make top-eco3           its third round, on the second's, with the flat skew rule
+#   make top-final          final database, netlist, DEF, SPEF and GDS from the third ECO round
 #   make top-ci             synthesis through global placement and the stage checks
 #   make top-image          picture of the routed top in runs/obc_top/routed.png
 #   make top-image-placed   picture of the placed top in runs/obc_top/placed.png
@@ -33,7 +34,7 @@ TOP_VIEWS := $(TOP)/tile/obc_tile.lef $(TOP)/tile/obc_tile_SS.lib $(TOP)/tile/ob
 TOP_HANDOFF := $(addprefix $(TOP)/views/obc_top,.lef _SS.lib _TT.lib _FF.lib .v .spef .sdc)
 
 .PHONY: top-tile-views top-synth top-floorplan top-global-place top-place top-cts top-trunk \
-  top-balance top-repair top-route top-eco top-eco2 top-final top-views top-ci top-image top-image-placed top-early top-clean
+  top-balance top-repair top-route top-eco top-eco2 top-eco3 top-final top-views top-ci top-image top-image-placed top-early top-clean
 
 top-tile-views: $(TOP_VIEWS)
 top-synth: $(TOP)/1_synth.v
@@ -47,6 +48,7 @@ top-repair: $(TOP)/5_1_repair.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_fix.odb
 top-eco2: $(TOP)/5_4_fix.odb
+top-eco3: $(TOP)/5_5_fix.odb
 top-final: $(TOP)/6_final.gds
 top-views: $(TOP_HANDOFF)
 top-ci: top-global-place
@@ -112,9 +114,9 @@ $(TOP)/4_cts.odb: $(TOP)/cts.md5
 
 # The closure flow: the clock trunk routed and fixed ahead of every other net (4_2_trunk), the
 # leaf trees balanced at global route on the trunk's extraction (5_1_balanced), repair on the
-# estimate with the trunk annotated (5_1_repair), one detailed route (5_2_route) and two rounds
-# of the ECO stage on the routed extraction (5_3_fix, 5_4_fix), the second of which the final
-# stage takes.
+# estimate with the trunk annotated (5_1_repair), one detailed route (5_2_route) and three rounds
+# of the ECO stage on the routed extraction (5_3_fix, 5_4_fix, 5_5_fix), the third of which the
+# final stage takes.
 
 $(TOP)/trunk.md5: $(TOP)/4_cts.odb flow/obc_top/trunk.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl flow/obc_top/rails.tcl \
   $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
@@ -148,7 +150,8 @@ $(TOP)/5_2_route.odb: $(TOP)/route_once.md5
 
 # ECO_ROUTE = guided routes every net but the trunk again on its guides, the fallback when the
 # changed nets alone do not route.
-$(TOP)/eco_fix.md5: $(TOP)/5_2_route.odb flow/obc_top/eco_fix.tcl flow/obc_top/extract.tcl flow/obc_top/checks.tcl \
+$(TOP)/eco_fix.md5: $(TOP)/5_2_route.odb flow/obc_top/eco_fix.tcl flow/obc_top/eco_flat_skew.tcl \
+  flow/obc_top/clock_sinks.tcl flow/obc_top/extract.tcl flow/obc_top/checks.tcl \
   flow/obc_top/clock.tcl flow/obc_top/clock_eco.tcl flow/obc_top/rails.tcl flow/lib/clock.tcl $(FLOW_SESSION) $(TOP_SETUP) \
   $(TOP_SDC) FORCE
 	$(stamp)
@@ -159,7 +162,8 @@ $(TOP)/5_3_fix.odb: $(TOP)/eco_fix.md5
 # A second round of the same stage on the first round's routed database (5_4_fix): the first
 # round's repair reads the new clock cells' and changed nets' delays before their route, the
 # second reads them routed, and routes again only what it changes.
-$(TOP)/eco_fix2.md5: $(TOP)/5_3_fix.odb flow/obc_top/eco_fix.tcl flow/obc_top/extract.tcl flow/obc_top/checks.tcl \
+$(TOP)/eco_fix2.md5: $(TOP)/5_3_fix.odb flow/obc_top/eco_fix.tcl flow/obc_top/eco_flat_skew.tcl \
+  flow/obc_top/clock_sinks.tcl flow/obc_top/extract.tcl flow/obc_top/checks.tcl \
   flow/obc_top/clock.tcl flow/obc_top/clock_eco.tcl flow/obc_top/rails.tcl flow/lib/clock.tcl $(FLOW_SESSION) $(TOP_SETUP) \
   $(TOP_SDC) FORCE
 	$(stamp)
@@ -167,7 +171,19 @@ $(TOP)/eco_fix2.md5: $(TOP)/5_3_fix.odb flow/obc_top/eco_fix.tcl flow/obc_top/ex
 $(TOP)/5_4_fix.odb: $(TOP)/eco_fix2.md5
 	ECO_FROM=5_3_fix ECO_TO=5_4_fix $(TOP_OPENROAD) $(TOP)/logs/5_4_fix.log flow/obc_top/eco_fix.tcl
 
-TOP_FINAL_FROM := 5_4_fix
+# A third round (5_5_fix) with the flat skew rule (eco_flat_skew.tcl): SRAM and register clock
+# pins read as the flat clock-tree check reads them, at SS alone without derates, and the early
+# ones delayed. The first two rounds read late, derated arrivals only, and left the SRAMs
+# 108.6 ps before the latest register in the check on top-1.2-2.
+$(TOP)/eco_fix3.md5: $(TOP)/5_4_fix.odb flow/obc_top/eco_fix.tcl flow/obc_top/eco_flat_skew.tcl \
+  flow/obc_top/clock_sinks.tcl flow/obc_top/extract.tcl flow/obc_top/checks.tcl flow/obc_top/clock.tcl \
+  flow/obc_top/clock_eco.tcl flow/obc_top/rails.tcl flow/lib/clock.tcl $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/5_5_fix.odb: $(TOP)/eco_fix3.md5
+	ECO_FROM=5_4_fix ECO_TO=5_5_fix ECO_FLAT_SKEW=1 $(TOP_OPENROAD) $(TOP)/logs/5_5_fix.log flow/obc_top/eco_fix.tcl
+
+TOP_FINAL_FROM := 5_5_fix
 
 $(TOP)/final.md5: $(TOP)/$(TOP_FINAL_FROM).odb flow/obc_top/final.tcl flow/obc_top/scan.tcl flow/obc_top/checks.tcl \
   flow/lib/scan.tcl $(FLOW_SESSION) $(TOP_SETUP) $(TOP_SDC) FORCE

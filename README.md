@@ -122,7 +122,7 @@ stage. Its parts also run on their own:
 | `make -k checks` | flat timing, skew and insertion delay, idle power, SLVT share, slots, utilization and channels |
 
 The top's closure stages run one at a time as `make top-trunk top-balance top-repair top-route
-top-eco top-eco2`; `make top-final` then takes the second ECO round's database (`flow/README.rst`,
+top-eco top-eco2 top-eco3`; `make top-final` then takes the third ECO round's database (`flow/README.rst`,
 Stages).
 
 ## Tools the project needs
