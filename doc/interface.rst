@@ -135,6 +135,11 @@ registers. Inputs are driven by ``BUFx2_ASAP7_75t_R``, and outputs drive 4 fF.
 The test ports are timed only in the ``shift`` mode (10 ns on both clocks). Their budget is as
 built.
 
+``pclk`` may stop while no snapshot is pending, and ``clk`` while no request, result or fill is
+outstanding. A snapshot waits for ``clk``, and ``clk`` must run during an APB reset. Either
+clock may run slower than its rated period, at any phase to the other, as long as the ``pclk``
+period is at least the ``clk`` period.
+
 Transfers
 =========
 
@@ -297,15 +302,17 @@ first result they are unknown.
 Resets
 ======
 
-``rst_n`` must stay low for at least 24 ``clk`` cycles and ``presetn`` for at least 4
-``pclk`` cycles (*Dandong-OBC specification*, section Resets). Either can fall at any time,
+``rst_n`` must stay low for at least 24 ``clk`` cycles and 3 ``pclk`` cycles, and ``presetn``
+for at least 4 ``pclk`` cycles (*Dandong-OBC specification*, section Resets). Either can fall at any time,
 alone or together with the other.
 
 When a reset falls, its ports go low without waiting for a clock edge, within the reset-to-port
 delay of the constraints (one ``clk`` period for ``rst_n`` and one ``pclk`` period for
 ``presetn``). No transfer completes at a clock edge that the fall
 precedes by more than that delay. A transfer at an edge closer to the fall may still complete,
-and it then counts as completed before the reset. After the reset rises, its ports go high
+and it then counts as completed before the reset. An APB access whose ``pready`` is already
+low at that edge can still act at it. It then waits and completes after the reset like any
+other access, so a write acts twice. After the reset rises, its ports go high
 again after the third or fourth clock edge of their domain, when the internal reset has ended.
 A sender may present a transfer at any time, and the port takes it once it is open.
 
@@ -336,12 +343,13 @@ A sender may present a transfer at any time, and the port takes it once it is op
      - keep their values, accesses continue
      - return to their reset values
    * - control bits in the core
-     - take the APB values again after the reset
+     - follow ``CTRL`` through the synchronizers during the reset, so they hold the APB values
+       when the ports reopen
      - take the reset values of ``CTRL`` through the synchronizers, so requests are accepted
        and counted again
    * - snapshot
-     - a pending snapshot completes after the reset, with the values that the core holds then
-       or with a capture completed before the reset
+     - a pending snapshot completes with a capture made before the fall, possibly while the
+       core is still in reset, or else after the reset with the values that the core holds then
      - a pending snapshot is abandoned
 
 At power-up the core's control bits are unknown until the APB registers have been reset, and
@@ -421,18 +429,22 @@ within three ``clk`` edges after the ``pclk`` edge that completes it. Events in 
 may or may not be counted.
 
 *Counters.* The counters count in the core, clear on a core reset and wrap at 2^32.
-``ERR_COUNT`` lies at any time between the number of count-error results delivered and the
-number of count-error requests accepted since the core reset. Once traffic has stopped, all
-four counts are exact.
+Each count counts its event one ``clk`` cycle after the handshake, ``ERR_COUNT`` at the
+acceptance of a count-error request. In one snapshot, with ``count_enable`` at 1 since the core
+reset, queue occupancy plus leaves in flight is ``REQ_COUNT - RES_COUNT`` or one more. Once
+traffic has stopped, all four counts are exact.
 
 *Snapshot.* ``STATUS`` and the four counts are copies that the APB side takes from one capture
 in the core, so all five values come from the same ``clk`` cycle. To read them:
 
 #. Write ``SNAP`` with bit 0 = 1. ``SNAP.busy`` reads 1 from then on. A write while ``busy`` is
    1 is ignored.
-#. Read ``SNAP`` until ``busy`` is 0. While the core runs this takes a few ``pclk`` cycles,
-   and while the core is in reset the snapshot waits for the reset to end.
+#. Read ``SNAP`` until ``busy`` is 0. While the core runs, ``busy`` falls within 4 ``pclk``
+   cycles and 4 ``clk`` cycles of the write, counted for a request made during a core reset
+   from the end of that reset, when the core ports reopen. While the core is in reset the
+   snapshot waits for the reset to end.
 #. Read ``STATUS`` and the counts.
 
-``SNAP.valid`` is 0 after the APB reset and becomes 1 when the first snapshot has been copied.
+``SNAP.valid`` is 0 after the APB reset. A write that requests a snapshot clears it, and the
+copy of that snapshot sets it.
 The copies keep the last snapshot until the next one completes, also over a core reset.

@@ -430,7 +430,7 @@ completes the handshake) gives ``res_valid`` in cycle ``c + L``.
    :header-rows: 1
 
    * - Section
-     - Planned cycles at ``BOX_II`` = 2
+     - Built at ``BOX_II`` = 2
      - Built at ``BOX_II`` = 3
    * - request register, queue bypass, issue register
      - 2
@@ -439,7 +439,7 @@ completes the handshake) gives ``res_valid`` in cycle ``c + L``.
      - 3
      - 3
    * - tile, ``in_valid`` to ``out_valid`` (``TILE_LATENCY``)
-     - 16 at most
+     - 15
      - 17
    * - receive register, sort in three stages
      - 4
@@ -448,7 +448,7 @@ completes the handshake) gives ``res_valid`` in cycle ``c + L``.
      - 2
      - 2
    * - request accepted to ``res_valid`` (``L``)
-     - 27
+     - 26
      - 28
 
 The built numbers follow from the localparams in ``rtl/obc_pkg.sv`` and
@@ -1027,13 +1027,20 @@ path. The release gives the internal reset two to three more cycles, which we do
      - 11
    * - margin
      - 13
+   * - APB side of the snapshot handshake (acknowledge and ready synchronizers, copy)
+     - 3 ``pclk`` cycles, beside the ``clk`` steps
    * - minimum length of ``rst_n`` low
-     - 24
+     - 24 ``clk`` cycles and 3 ``pclk`` cycles
 
 The tile's valid bits all clear on one gated edge, so the tile's depth does not add to the
 length. The snapshot handshake's four cycles let a capture that was under way when ``rst_n``
 fell settle before the core leaves reset. The margin covers the phase of the fall within a
-cycle, a synchronizer flop that resolves late and later growth of the reset distribution.
+cycle, a synchronizer flop that resolves late and later growth of the reset distribution. A
+snapshot whose capture was made just before ``rst_n`` fell can still be copied on the APB side up
+to 2 ``pclk`` cycles and 2 ``clk`` cycles after the fall, through the acknowledge and ready
+synchronizers, while the core's first capture after the reset writes the snapshot register 3 to
+4 ``clk`` cycles after the rise. The 3 ``pclk`` cycles keep the copy and that capture apart
+whatever the ``pclk`` period.
 
 .. list-table::
    :header-rows: 1
