@@ -517,8 +517,8 @@ the valid bits clear on clock edges.
      - Minimum low time
      - Clock that must run
    * - ``rst_n``
-     - 24 cycles
-     - ``clk``
+     - 24 ``clk`` cycles and 3 ``pclk`` cycles
+     - ``clk`` and ``pclk``
    * - ``presetn``
      - 4 cycles
      - ``pclk``
