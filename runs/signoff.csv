@@ -19,16 +19,16 @@ obc_top,bench_idle_latency_cycles,28
 obc_top,bench_idle_start_ns,267
 obc_top,bench_workload_end_ns,6047
 obc_top,bench_workload_start_ns,2847
-obc_top,cell_area_um2,5321.76
+obc_top,cell_area_um2,5327.53
 obc_top,core_area_um2,110170
 obc_top,die_area_um2,113463
 obc_top,excepted_endpoints,553
 obc_top,exceptions,21
-obc_top,hold_slack_ns,0.003614
+obc_top,hold_slack_ns,0.010189
 obc_top,max_delays_ns,27.296
 obc_top,period_ns,0.889
-obc_top,power_mw,146.511
-obc_top,setup_slack_ns,0.019339
+obc_top,power_mw,146.557
+obc_top,setup_slack_ns,0.018911
 obc_top,synth_cells,22371
 obc_top,timed_endpoints,33486
-obc_top,wire_length_um,544311
+obc_top,wire_length_um,544268
