@@ -217,7 +217,73 @@ The ECO stage gives an SRAM clock delay cells when its late arrival is more than
 (13.3 ps) before its target, 394.8 ps here, and the second round delayed none. The stage reads
 late arrivals with the SDC's late derate of 5%; the check reads these SRAMs without derates at
 367.1 to 374.8 ps late and 354.8 to 361.5 ps early, and takes the early one for the earliest
-sink. So the rule does not hold the skew that the check measures. A rule that judges each SRAM's early arrival against the latest late one
-would give these six about one delay cell each; it was not written or run, since a third ECO
-round, final stage and sign-off did not fit before this stop. Release 1.2 therefore misses the
-skew requirement on top-1.2-2 and is not signed off.
+sink. So the rule does not hold the skew that the check measures, and release 1.2 missed the
+skew requirement on top-1.2-2. Run top-1.2-3 below adds a rule that reads the check's way.
+
+Third ECO round (top-1.2-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage gained a flat skew rule (``flow/obc_top/eco_flat_skew.tcl``, on only with
+``ECO_FLAT_SKEW = 1``) and ``make top-eco3`` runs a third round with it on ``5_4_fix.odb`` of
+top-1.2-2's build folder, saving ``5_5_fix.odb``, which the final stage now takes. The rule runs
+``flow/obc_top/clock_sinks.tcl`` in a session of its own on the input stage's extraction, at SS
+alone and without derates, as ``make check-clock-tree`` reads the sinks, with each tile's
+earliest and latest register taken from its view's clock-tree paths. Tried on top-1.2-2's final
+database and SPEF before the round, it read the SRAMs within 0.5 ps of the check and the latest
+sink at 463.48 ps against the check's 463.38 ps. In the round::
+
+    [INFO FLW-0202] flat reading at SS: 354.8 ps early (u_bank0.u_macro/clk) to 463.5 ps late (u_sort.key1_q[75]_reg/CLK), skew 108.7 ps; aim 90.0 ps, floor 373.5 ps, early step 26.0 ps
+    [WARNING FLW-0203] tile u_tile7/clk: earliest register at 368.8 ps, under the floor; left
+    [INFO FLW-0207] flat skew rule: 7 SRAM clocks and 140 registers on 17 leaf nets delayed, 0 port registers left
+    [INFO FLW-0090] repaired, before the route: setup WNS 19.3 TNS 0.0, hold WNS 12.3 TNS 0.0 ps
+    [INFO FLW-0159] ECO: 50 cells new, resized or moved; 98 nets changed (1 of them for a cut end on a first-pass edge), 48 of them lose their wires.
+    [INFO FLW-0090] after the ECO, extracted: setup WNS 18.9 TNS 0.0, hold WNS 12.3 TNS 0.0 ps
+
+Seven SRAM clocks got one delay cell each (all but ``u_bank1`` and ``u_bank7``), and so did the
+fill port's registers (``u_fill.record_q``, ``fill_bank``, ``fill_slot``) and one feeder
+register, one delay cell a leaf net; tiles 4 to 7 have registers under the floor (368.8 to
+372.6 ps by their views) and were left, as the rule says. 25 hold cells went in, 23 of them on
+paths into the sinks below the new delay cells (``u_bank5``'s write data first, at 12.9 ps), and
+the round's route took 205 violations to 0 in four passes. The whole round, with its extractions,
+took about 40 minutes at 12 threads. Before it, the first two rounds' stamps were renewed by hand
+for the new make inputs (``eco_flat_skew.tcl``, ``clock_sinks.tcl``); their steps are unchanged
+without ``ECO_FLAT_SKEW``, and neither round was run again.
+
+The final stage read setup +16.8 ps and hold +6.1 ps on its extraction. ``make top-final`` also
+wrote the tile's GDS again, since the checkout of this session dates its files after the kept
+GDS, so the tile's sign-off was run again on that GDS::
+
+    SIGNOFF PASS obc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's sign-off first ran ``--release`` beside a ``--record`` run and the own checks, and the
+kernel's out-of-memory killer stopped it 15 minutes in. The ``--record`` run read the top's power
+without the tiles' (66.3 mW), since the tile's run did not yet cover the rewritten GDS (``levels``
+failed), and was run again after the tile's. Then, one after the other::
+
+    SIGNOFF PASS obc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS obc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+the second with ``--release`` and its own ``--out``, the record check passing (22 of 22 items).
+Setup +18.9 ps at SS (``u_queue.deliver_ram_lanes_q[0]_reg`` to ``issue_ray[127]_reg``), hold
++10.2 ps at FF and +36.4 ps at SS in both modes (``scan_in[1]`` to
+``u_resbuf.entry_q[9][117]_reg/SI``), port registers 23.8, 20.5 and 19.4 ps about their mean at
+SS, TT and FF, clock slew 42.5 ps at TT, data slew 0.273 ns at SS, drop 1.564% (VDD) and 1.634%
+(VSS), 146.6 mW at TT on the workload, cell area 5,327.5 um2, wire length 544,268 um, bench 16 of
+16, 2,667 box tests per 1,000 cycles, idle latency 28 cycles. The verdict lines are in
+``runs/obc_top/signoff.txt`` and ``runs/obc_tile/signoff.txt``.
+
+The own checks of ``make signoff`` on the final databases (``runs/obc_top/checks.txt``) all
+passed: the clock tree at every corner::
+
+    pass  SS insertion delay 463.4 ps (u_sort.key1_q[75]_reg/CLK), limit 595 ps
+    pass  SS skew 93.2 ps (u_tile7/box_q[22]_reg/CLK at 370.2 ps), limit 100 ps
+    pass  TT skew 77.4 ps (u_tile7/ray_q[22]_reg/CLK at 288.2 ps), limit 100 ps
+    pass  FF skew 72.9 ps (u_bank7.u_macro/clk at 242.6 ps), limit 100 ps
+
+with the SRAM clocks now at 373.3 to 394.2 ps early at SS and the earliest sink a register of
+``u_tile7``; flat timing in ``func`` (setup +11.8 ps, hold +28.8 ps at SS and +3.4 ps at FF) and
+in ``shift`` (setup +5,037.9 ps, hold as in ``func``); scan shift at both levels (36 chains,
+25,570 flops at the top), four-state (on the RTL), idle power (3.4%, 5.169 of 150.501 mW at TT),
+SLVT (tile 24.6%, top 5.8%, block 22.0%), slots (707 of 707), floorplan, hand-off, hand-off check
+and its self-test.
+

@@ -510,6 +510,21 @@ standard-cell areas without taps.
      - 20,843 (sign-off, buffers and ties aside)
      - 5,321.8 (sign-off)
      - `Release 1.2`_
+   * - top-1.2-3
+     - ``obc_top``
+     - 3
+     - top-1.2-2's build folder with a third ECO round on ``5_4_fix.odb`` (the flat skew rule,
+       ``make top-eco3``, 12 threads), final stage, views, tile sign-off again on the rewritten
+       tile GDS, top sign-off (``--record``, then ``--release``) and the own checks of
+       ``make signoff``
+     - +18.9 (sign-off, SS; ECO round +19.3 before its route)
+     - 0.0
+     - +10.2 (sign-off, FF, ``func`` and ``shift``)
+     - not printed
+     - ECO route 205 to 0 in four passes; sign-off ``drc`` passed
+     - 34,804 routed (``make check-slvt``)
+     - 5,327.5 (sign-off)
+     - `Release 1.2`_
 
 The ``BOX_II`` = 3 rows were made at the commit that sets ``BOX_II`` to 3, with the top's
 placement fix of the commit after it (``make tile-place`` and ``make top-place``, 8 and 4

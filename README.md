@@ -5,39 +5,39 @@ ray and a leaf slot, eight tiles each test the ray against one oriented box of t
 conservative slab test, and the top sorts the eight entry distances and returns the hit mask, the
 box order and the distances. It is built in ASAP7 for 1.125 GHz as eight copies of a hardened tile
 (`obc_tile`) under a top (`obc_top`) with nine SRAMs, the feeders and the sort. The picture shows
-release 1.2's routed top (run top-1.2-2), with the clock trunk in red.
+release 1.2's routed top (run top-1.2-3), with the clock trunk in red.
 
 ![routed top](runs/obc_top/routed.png)
 
 ## Targets and results
 
-Figures name their run. Release 1.2's run is top-1.2-2 on tile-1.2, made with `make top-final
-top-views` and the steps of `make signoff` from a build folder of this commit's flow inputs
-(`runs/port_defects.rst`); it is not a clean-clone release run. The tile's RTL is unchanged and
+Figures name their run. Release 1.2's run is top-1.2-3 on tile-1.2, made with `make top-eco3
+top-final top-views` and the steps of `make signoff` from a build folder of this commit's flow
+inputs (`runs/port_defects.rst`); it is not a `make signoff` run from a clean checkout. The tile's RTL is unchanged and
 tile-1.2 repeated release 1.0's tile, so the tile's figures are also release 1.0's. The verdict
 lines are in `runs/obc_tile/signoff.txt` and `runs/obc_top/signoff.txt`, the own checks' lines in
 `runs/obc_top/checks.txt`. Release 1.0's figures are in `runs/release.rst`.
 
-| target | specification | measured (release 1.2, runs tile-1.2 and top-1.2-2) | status |
+| target | specification | measured (release 1.2, runs tile-1.2 and top-1.2-3) | status |
 |---|---|---|---|
 | core clock at SS, tile routed, every mode and corner | slack at least 0 | sign-off: setup +11.9 ps (SS), hold +6.1 ps (FF), in `func` and `shift` | met |
-| core clock at SS, top routed | slack at least 0 | sign-off: setup +19.3 ps (SS), hold +3.6 ps (FF) and +21.0 ps (SS), in `func` and `shift` | met |
-| flat timing across the hierarchy | slack at least 0 | `func`: setup +11.8 ps (SS), hold +21.0 ps (SS) and +2.3 ps (FF); `shift`: setup +5,037.9 ps (SS), hold +21.0 ps (SS) and +2.3 ps (FF) | met |
+| core clock at SS, top routed | slack at least 0 | sign-off: setup +18.9 ps (SS), hold +10.2 ps (FF) and +36.4 ps (SS), in `func` and `shift` | met |
+| flat timing across the hierarchy | slack at least 0 | `func`: setup +11.8 ps (SS), hold +28.8 ps (SS) and +3.4 ps (FF); `shift`: setup +5,037.9 ps (SS), hold +28.8 ps (SS) and +3.4 ps (FF) | met |
 | scan chains shift end to end | every chain | 36 of 36 chains, 25,570 flops, final netlists | met |
 | box tests per 1,000 cycles | at least 2,640 | 2,667 (bench `workload`, sign-off) | met |
 | latency without contention | at most 32 cycles | 28 (bench `latency`, sign-off) | met |
 | tile cells, planned | 27,000 | 25,768 synthesized, 27,262 routed without fill (release 1.0's count; tile-1.2 repeats that tile) | met |
-| top's own cells, planned | 17,000 | 22,371 synthesized (sign-off), 34,754 routed (`make check-slvt`'s count) | over plan |
+| top's own cells, planned | 17,000 | 22,371 synthesized (sign-off), 34,804 routed (`make check-slvt`'s count) | over plan |
 | tile starting utilization | 58% | 59.1% (`make check-floorplan`) | met |
 | channels between tiles in a row | at most 10 um | 9.29 to 9.72 um on the routed top | met |
 | SLVT share of cells | at most 28% | tile 24.6%, top 5.8%, block 22.0% on the routed databases | met |
 | slotted registers within 1 um of their slots | after routing | 707 of 707 at 0.000 um | met |
 | insertion delay, every `clk` sink | at most 595 ps | 463.4 ps at SS, 365.6 at TT, 315.5 at FF (`make check-clock-tree`) | met |
-| skew, every `clk` sink | at most 100 ps | **108.6 ps at SS** (`u_bank0`'s clock at 354.8 ps early, against 463.4 ps late), 89.8 at TT, 83.0 at FF | **missed at SS** |
-| port registers about their mean | at most 44.45 ps | 32.9 ps at SS, 28.7 at TT, 27.2 at FF (sign-off) | met |
+| skew, every `clk` sink | at most 100 ps | 93.2 ps at SS, 77.4 at TT, 72.9 at FF (`make check-clock-tree`) | met |
+| port registers about their mean | at most 44.45 ps | 23.8 ps at SS, 20.5 at TT, 19.4 at FF (sign-off) | met |
 | clock slew at TT | at most 60 ps | 42.5 ps (sign-off) | met |
 | data slew | at most 0.32 ns | 0.273 ns at SS, worst pin (sign-off) | met |
-| idle power share at TT | at most 15% | 3.4% (5.135 of 150.461 mW), final netlists and SPEF | met |
+| idle power share at TT | at most 15% | 3.4% (5.169 of 150.501 mW), final netlists and SPEF | met |
 | static IR drop | 1% tile, 2% top | tile 0.280%; top 1.56% VDD and 1.63% VSS (sign-off) | met |
 | DRC and LVS | kit's deck | tile clean; top clean on the windows that sign-off runs, LVS traced | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC a mode | built from the final databases and read back by `make handoff-check`, all passed | met |
@@ -48,23 +48,24 @@ lines are in `runs/obc_tile/signoff.txt` and `runs/obc_top/signoff.txt`, the own
 Release 1.0 is the signed-off release: its release run gave SIGNOFF PASS on `obc_tile` (28 checks
 passing) and on `obc_top` (30) (`runs/release.rst`).
 
-The RTL and constraints at this commit are release 1.2's, which is not released yet. Release 1.2
-mends three defects at the top's ports (the fill port took one fill every second cycle, a snapshot
-requested at the end of a core reset returned the capture from before it, and an APB access held
-through an APB reset completed with the response from before it), and its `shift` SDCs hold
+The RTL, constraints and flow at this commit are release 1.2's, which is not signed off yet.
+Release 1.2 mends three defects at the top's ports (the fill port took one fill every second cycle,
+a snapshot requested at the end of a core reset returned the capture from before it, and an APB
+access held through an APB reset completed with the response from before it), and its `shift` SDCs hold
 `scan_en` at 1 on the scan flops rather than on the port, so that OpenSTA times the registers behind
 the clock gates; at the top the reset ports also get the `shift` input budget. The top bench has a
 check for each defect that fails on the old RTL (`runs/port_defects.rst`). On the databases of
-runs tile-1.2 and top-1.2-2, `signoff run --release` gave SIGNOFF PASS on `obc_tile` (28 checks
-passing) and on `obc_top` (30). Every own check of `make signoff` passed but one: the flat clock
-skew at SS is 108.6 ps against the limit of 100 ps, from six SRAM clocks (354.8 to 361.5 ps early)
-that the ECO stage's SRAM rule, which reads late arrivals, leaves early. So release 1.2 misses one
-requirement and is not released; `signoff/pending` is empty, since `signoff` does not judge this
-skew.
+runs tile-1.2 and top-1.2-3, `signoff run --release` gave SIGNOFF PASS on `obc_tile` (28 checks
+passing) and on `obc_top` (30), and every own check of `make signoff` passed, the flat clock skew
+included (93.2 ps at SS). The top's third ECO round holds that skew: it delays the SRAM clocks and
+registers that the flat check reads early. Release 1.2 is signed off only when one `make signoff`
+run from a clean checkout passes, and none has been made: top-1.2-3 comes from a build folder kept
+across sessions, whose first two ECO rounds' stamps were renewed by hand when their make inputs
+changed. `signoff/pending` is empty, since no check fails on the present databases.
 
 Release 1.1's closure flow (the clock trunk routed and fixed first, the leaf trees balanced and the
 design repaired at global route, one detailed route and one ECO stage) was `make signoff`'s flow up
-to release 1.2, which runs the ECO stage twice.
+to release 1.2, which runs the ECO stage three times.
 Its databases gave SIGNOFF PASS at both levels on release 1.0's RTL (run top-1.1-3-eco-2 in
 `runs/top_closure.rst`), but its release run was not made before the RTL changed
 (`runs/release.rst`, Release 1.1). Release 1.0 is rebuilt from commit e20729a, whose `make signoff`
@@ -74,13 +75,10 @@ runs six ECO rounds at `TOP_THREADS=12`. Copies of that release's route and ECO 
 Open in the design and its checks (details in `runs/release.rst`, Release 1.0's known weaknesses,
 and `runs/port_defects.rst`):
 
-- Release 1.2's flat clock skew at SS (108.6 ps, limit 100 ps) on top-1.2-2: the ECO stage
-  delays an SRAM clock only when its late arrival is more than half a delay step before its
-  target, while the check takes each sink's early arrival. The six early SRAMs need about one
-  delay cell each, judged by early arrival against the latest late one.
-- Top hold at FF is +3.6 ps (sign-off) and +2.3 ps (flat timing) on top-1.2-2, at
-  `u_sort.tag0_q[11]_reg/SI`: the second ECO round's route took 8.7 ps of its 12.3 ps, below a
-  clock split buffer of the first round.
+- No `make signoff` run from a clean checkout has been made of release 1.2.
+- Flat hold at FF is +3.4 ps on top-1.2-3, inside `u_tile0` (`u_quat/matrix[166]_reg` to a
+  register of `u_rotate`), against +6.1 ps for the tile alone at sign-off. The flat skew at SS
+  (93.2 ps) is now set by `u_tile7`'s earliest registers, which the third ECO round cannot move.
 - The tile's Liberty views give no `max_transition`, so sign-off judges no slew at a tile pin.
 - The four-state simulation (`make xcheck`) runs on the RTL, not on a run's netlists.
 - The shift SDC leaves hold between `clk` and `pclk` untimed, and the resets' release untimed for
