@@ -13,8 +13,9 @@ release 1.2's routed top (run top-1.2-3), with the clock trunk in red.
 
 Figures name their run. Release 1.2's run is top-1.2-3 on tile-1.2, made with `make top-eco3
 top-final top-views` and the steps of `make signoff` from a build folder of this commit's flow
-inputs (`runs/port_defects.rst`); it is not a `make signoff` run from a clean checkout. The tile's RTL is unchanged and
-tile-1.2 repeated release 1.0's tile, so the tile's figures are also release 1.0's. The verdict
+inputs (`runs/port_defects.rst`); it is not a `make signoff` run from a clean checkout. The
+tile's RTL is unchanged and tile-1.2 repeated release 1.0's tile, so the tile's figures are also
+release 1.0's. The verdict
 lines are in `runs/obc_tile/signoff.txt` and `runs/obc_top/signoff.txt`, the own checks' lines in
 `runs/obc_top/checks.txt`. Release 1.0's figures are in `runs/release.rst`.
 
