@@ -287,3 +287,14 @@ in ``shift`` (setup +5,037.9 ps, hold as in ``func``); scan shift at both levels
 SLVT (tile 24.6%, top 5.8%, block 22.0%), slots (707 of 707), floorplan, hand-off, hand-off check
 and its self-test.
 
+Clean-checkout run of release 1.2 (started, not finished)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was started in a fresh clone of commit aea56e4, whose flow inputs are this
+release's, with an empty build folder. Its tile build passed in 43 minutes, and the tile's final
+netlist and DEF are byte for byte those of tile-1.2 (the SPEF differs only in its date line). The
+top's stages through repair printed the same slack as top-1.2-2's (balance pass 2: setup -135.1 ps,
+hold -16.9 ps; repair, trunk extracted: setup -19.6 ps, hold +11.7 ps). Its detailed route was
+running when this record was committed, about three hours short of its end, and the run stops
+with the session, so it has no sign-off verdict yet.
+

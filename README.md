@@ -60,7 +60,7 @@ runs tile-1.2 and top-1.2-3, `signoff run --release` gave SIGNOFF PASS on `obc_t
 passing) and on `obc_top` (30), and every own check of `make signoff` passed, the flat clock skew
 included (93.2 ps at SS). The top's third ECO round holds that skew: it delays the SRAM clocks and
 registers that the flat check reads early. Release 1.2 is signed off only when one `make signoff`
-run from a clean checkout passes, and none has been made: top-1.2-3 comes from a build folder kept
+run from a clean checkout passes, and none has finished: top-1.2-3 comes from a build folder kept
 across sessions, whose first two ECO rounds' stamps were renewed by hand when their make inputs
 changed. `signoff/pending` is empty, since no check fails on the present databases.
 
@@ -76,7 +76,9 @@ runs six ECO rounds at `TOP_THREADS=12`. Copies of that release's route and ECO 
 Open in the design and its checks (details in `runs/release.rst`, Release 1.0's known weaknesses,
 and `runs/port_defects.rst`):
 
-- No `make signoff` run from a clean checkout has been made of release 1.2.
+- No `make signoff` run from a clean checkout of release 1.2 has finished. One from commit
+  aea56e4 reproduced tile-1.2 exactly and top-1.2-2's slack through the repair stage, and was
+  in the top's detailed route at this commit (`runs/port_defects.rst`).
 - Flat hold at FF is +3.4 ps on top-1.2-3, inside `u_tile0` (`u_quat/matrix[166]_reg` to a
   register of `u_rotate`), against +6.1 ps for the tile alone at sign-off. The flat skew at SS
   (93.2 ps) is now set by `u_tile7`'s earliest registers, which the third ECO round cannot move.
