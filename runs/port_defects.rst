@@ -287,14 +287,41 @@ in ``shift`` (setup +5,037.9 ps, hold as in ``func``); scan shift at both levels
 SLVT (tile 24.6%, top 5.8%, block 22.0%), slots (707 of 707), floorplan, hand-off, hand-off check
 and its self-test.
 
-Clean-checkout run of release 1.2 (started, not finished)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clean-checkout run of release 1.2 (sign-off passed, own checks not finished)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` was started in a fresh clone of commit aea56e4, whose flow inputs are this
 release's, with an empty build folder. Its tile build passed in 43 minutes, and the tile's final
 netlist and DEF are byte for byte those of tile-1.2 (the SPEF differs only in its date line). The
 top's stages through repair printed the same slack as top-1.2-2's (balance pass 2: setup -135.1 ps,
-hold -16.9 ps; repair, trunk extracted: setup -19.6 ps, hold +11.7 ps). Its detailed route was
-running when this record was committed, about three hours short of its end, and the run stops
-with the session, so it has no sign-off verdict yet.
+hold -16.9 ps; repair, trunk extracted: setup -19.6 ps, hold +11.7 ps). A stop ended it in the
+top's detailed route.
 
+In the next session ``make signoff`` was started again in the same clone and build folder, with no
+file of either changed. The make stamps skipped the tile build (``PASS tile_build (1 s)``) and the
+top's stages through repair, and the top went on from ``5_1_repair.odb``: detailed route (3 h 17 min
+on 12 threads, beside a 3-core ``drc`` run), the three ECO rounds and the final stage. The route's
+``5_2_route.odb``, the third round's ``5_5_fix.odb`` and the final ``6_final.odb``, ``6_final.def``
+and ``6_final.v`` are byte for byte top-1.2-2's and top-1.2-3's (``cmp``); the GDS files differ. The
+console's lines up to the next stop::
+
+    PASS tile_build (1 s)
+    PASS top_build (18575 s)
+    PASS tile_signoff (396 s)
+    PASS top_signoff (1706 s)
+    PASS scan_shift_tile (16 s)
+    PASS scan_shift_top (296 s)
+    PASS four_state (569 s)
+    PASS flat_timing (1034 s)
+
+The verdicts: ``SIGNOFF PASS obc_tile: 27 passed`` (setup +11.9 ps, hold +6.1 ps) and
+``SIGNOFF PASS obc_top: 29 passed`` (setup +18.9 ps, hold +10.2 ps, 146.6 mW, cell area 5,327.5
+um2). Flat timing: ``func`` hold at FF +3.4 ps, ``shift`` setup +5,037.9 ps, hold +28.8 ps at SS
+and +3.4 ps at FF. The steps after it (clock tree, idle power, SLVT, slots, floorplan, the hand-off
+views, their check and self-test, the reports) were not run before the stop, so this run has not
+yet given the full verdict that signs the release off. The same command in the same clone goes on
+from the saved stages.
+
+Further DRC draws on top-1.2-3's databases (the same final database as this run's): the top's
+``drc`` check with ``--seed`` 1, 2, 3 and 4, each with its own ``--out`` and ``-j 3``, passed on
+240 windows each (64 to 77 min each).

@@ -77,8 +77,10 @@ Open in the design and its checks (details in `runs/release.rst`, Release 1.0's 
 and `runs/port_defects.rst`):
 
 - No `make signoff` run from a clean checkout of release 1.2 has finished. One from commit
-  aea56e4 reproduced tile-1.2 exactly and top-1.2-2's slack through the repair stage, and was
-  in the top's detailed route at this commit (`runs/port_defects.rst`).
+  aea56e4, continued after a stop from its saved stages, rebuilt tile-1.2 and top-1.2-3's final
+  database byte for byte and gave SIGNOFF PASS on `obc_tile` and `obc_top` and passed the scan,
+  four-state and flat-timing checks; its remaining own checks had not run at this commit
+  (`runs/port_defects.rst`).
 - Flat hold at FF is +3.4 ps on top-1.2-3, inside `u_tile0` (`u_quat/matrix[166]_reg` to a
   register of `u_rotate`), against +6.1 ps for the tile alone at sign-off. The flat skew at SS
   (93.2 ps) is now set by `u_tile7`'s earliest registers, which the third ECO round cannot move.
